@@ -1,0 +1,430 @@
+Quartzite-PUC specification
+===========================
+
+Quartzite-PUC corrects the photon-timing histograms of a dToF lidar sensor for
+paralyzable dead time. The SPAD front end re-arms only after a photon-free
+hold-off, so the live fraction of a bin is exp(-S), where S is the sum of the
+corrected rates of the d bins before it. For every bin the block forms
+x = h * (1/N) * exp(S) and the corrected rate r = -ln(1 - x), then moves the
+window on by adding r and removing the rate that left it.
+
+The block is one flat level, ``quartzite_puc``, with one clock ``clk`` at
+941 ps (1.0625 GHz) on ASAP7. Beats of eight raw bins enter on the west edge,
+four correction lanes each take one bin per cycle, and beats of eight rates
+leave on the east edge in the same order and framing. This document fixes the
+arithmetic bit for bit, the pipeline, flow control, reset, clocking and the
+floorplan. The port-level contract that a testbench is written from is in
+*Quartzite-PUC interface*.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - raw bin h
+     - unsigned integer, 16 bits
+     - 0 to 65535
+   * - photon count N
+     - unsigned integer, 16 bits
+     - 1 to 65535 (0 is not applied)
+   * - reciprocal R
+     - unsigned integer, 24 bits
+     - R = min(2^24 - 1, round(2^(24+k) / N)), k = position of N's leading one
+   * - window length d
+     - unsigned integer, 7 bits
+     - 1 to 64 (others are not applied)
+   * - corrected rate r
+     - unsigned 2.14
+     - 0 to 0xFFFF (3.99994)
+   * - window sum S
+     - unsigned 8.14, 22 bits
+     - at most 64 * 0xFFFF, below 256
+
+Rounding
+--------
+
+Every product that loses bits is rounded to nearest, ties to even. We write
+``rne(v, s)`` for v shifted right by s bits with that rounding, on signed
+integers (floor division, then +1 when the remainder is above half, or exactly
+half and the quotient is odd). Nothing else is rounded: operands that are cut
+to a field are truncated where this document says so.
+
+Arithmetic of one bin
+---------------------
+
+The steps below are the reference model's, and the pipeline registers hold
+exactly these intermediate values.
+
+1. **Scaled bin.** If h = 0 the rate is 0 and nothing else matters.
+   Otherwise P = h * R (40 bits, exact) and p = position of P's leading one.
+   The 1.23 mantissa is M_hr = rne(P, p - 23) when p >= 23, with a carry to
+   2^24 folded back to 2^23 and p + 1; when p < 23 it is P shifted left by
+   23 - p. The exponent is E_hr = p - 24 - k, so h/N = M_hr * 2^(E_hr - 23).
+2. **Window sum to base 2.** T = rne(S * 1512775, 14), where 1512775 is
+   log2(e) in units of 2^-20. The integer part I = T >> 20 lies in 0 to 369,
+   and f = T mod 2^20 is the fraction.
+3. **Exponential.** The 1.23 mantissa of 2^f is M_e, from the exp2 table
+   (below) with segment f[19:16] and t = f[15:0], clamped to
+   [2^23, 2^24 - 1].
+4. **Product.** E = E_hr + I. If E >= 0 then x >= 1 and r = 0xFFFF.
+   Otherwise Pm = M_hr * M_e (48 bits) and x = rne(Pm, min(22 - E, 49)) is x
+   in units of 2^-24. If x >= 2^24, r = 0xFFFF. If x = 0, r = 0.
+5. **One minus x.** u = 2^24 - x lies in 1 to 2^24 - 1. With q the position
+   of u's leading one, kz = 24 - q (at least 1). If kz >= 7 then u < 2^-6,
+   -ln(u) > 4 and r = 0xFFFF. Otherwise m = u shifted left by 23 - q, a 1.23
+   mantissa.
+6. **Logarithm.** L = log2 of m in units of 2^-25, from the log2 table with
+   segment m[22:19] and t = m[18:3]. The three lowest fraction bits of m are
+   dropped (truncated).
+7. **Rate.** Z = kz * 2^25 - L, and r = min(0xFFFF, rne(Z * 726817, 31)),
+   where 726817 is ln(2) in units of 2^-20.
+8. **Window.** For bin b of a pixel, S(b) = r(b-d) + ... + r(b-1), the rates
+   of that pixel's earlier bins in the same group that lie inside the window.
+   S(0) = 0, and S(b+1) = S(b) + r(b) - r(b-d), with r(b-d) = 0 for b < d.
+   The sum is exact, so S never leaves 0 to 64 * 0xFFFF.
+
+The worst error of r against -ln(1 - h/N * exp(S)) in double precision was
+below one unit of 2^-14 over 200,000 random draws (model run of
+``model/puc_model.py`` on the committed tables).
+
+Piecewise-quadratic tables
+--------------------------
+
+Both functions use 16 equal segments of their argument's fraction. On
+segment i the local variable is t / 2^16 in [0, 1), and three integer
+coefficients c0, c1, c2 in units of 2^-26 give, by Horner's rule,
+
+::
+
+   s1  = c1 + rne(c2 * t, 16)
+   acc = c0 + rne(s1 * t, 16)
+
+The exponential takes M_e = rne(acc, 3), the logarithm L = rne(acc, 1),
+clamped to [0, 2^25 - 1]. The coefficients interpolate 2^((i + tau)/16) and
+log2(1 + (i + tau)/16) at the three Chebyshev nodes of [0, 1] and are
+rounded to the nearest integer. The generator ``model/gen_tables.py`` writes
+both the model's table module and the RTL package ``puc_tables_pkg``; the
+generated files say so and CI checks that they are current. Over every
+argument the exponential is within 8 units of 2^-23 and the logarithm within
+154 units of 2^-25 of the exact function.
+
+Data order
+----------
+
+A group is 64 pixels (16 per lane, four lanes). The stream within a group is
+bin-major: bin 0 of every pixel, then bin 1, up to bin 1023. A beat carries
+eight consecutive items of a bin row, so a row is 8 beats and a group 8192
+beats. Item j of a row is pixel j of the group, which belongs to lane
+j mod 4 and slot j div 4.
+
+Each beat is split into two halves of four items, half 0 (items 0 to 3 of the
+beat) in one cycle and half 1 in the next. Lane n takes item n of a half. The
+slot of a half is 2 * (beat position in the row) + half, so the slot runs 0
+to 15 once per row. The lane count is fixed at four by trial synthesis
+(section Size). A three-lane gearbox is not built.
+
+Flow control
+------------
+
+The engine advances in lockstep. One signal, ``advance``, is the enable of
+every pipeline register between the input FIFO and the output FIFO and
+reaches them only through clock gates. It is decided by ``puc_flow`` from
+the input FIFO's fill, counting the beat in the input port register, and the
+output FIFO's free space, registered there, and registered once more in each
+lane and in each port unit. Every pipeline register sees the same value at
+the same edge. The item that enters the lanes at an edge was chosen in the
+cycle that the decision was made, and its data is delayed to match.
+
+On every edge at which ``advance`` is high, each lane takes one item. An item
+is either a bin or a null. A null changes no S, writes no history and makes
+no output. The engine's state is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - advances
+     - leaves it when
+   * - idle (after reset, or after a drain)
+     - never; a data beat opens a group at once
+     - a data beat arrives
+   * - open group
+     - on each edge for which a bin is ready; the pipeline stops otherwise
+     - a last-of-group beat is taken (to gap), or no bin for 64 cycles (to drain)
+   * - gap (after a last-of-group beat)
+     - on every edge, with nulls, for 32 cycles; a data beat opens a group at once
+     - 32 nulls are done (to idle), or a data beat arrives
+   * - drain (open group, no bin for 64 cycles)
+     - 32 nulls, then stops with the group still open
+     - the 32 nulls are done (back to open group)
+
+A new group may start at any phase of the loop, because bin 0 takes S = 0.
+Inside a group bins enter on consecutive advances, and a drain adds exactly
+32 nulls, so each pixel meets its own S. A bin needs 15 advances from the
+lane bus register to the packer, so 16 nulls would empty the pipeline; the
+drain uses 32, two turns of the ring, which leaves room for repeater
+registers on the lane buses without a change of the drain (design review R9).
+
+A data beat that arrives while no group is open opens one as if it were a
+first-of-group beat. A first-of-group beat inside a group closes the old
+group and opens a new one at once. A group whose 8192nd beat is not a
+last-of-group beat wraps to bin 0, which starts its windows again.
+
+The output FIFO may not overflow. ``advance`` is held low while the output
+FIFO's free entries, less the beats that the pipeline can still complete in
+the decision delay, would not hold one more beat.
+
+Configuration
+-------------
+
+A configuration beat sets pending values of N, R and d. A beat with N = 0 or
+d outside 1 to 64 is forwarded and changes nothing. When a data beat opens a
+group, the pending values become the group's. Until the first configuration
+the block uses N = 1 (R = 2^24 - 1, k = 0) and d = 1. The block computes k
+from N.
+
+The group's values travel with its items, not with the clock (review R5):
+R and k ride with each item into the multiply, and each item's history read
+address and read enable are formed from d when it enters the lane. A stall of
+any length between the parser and the lanes then cannot mix two groups.
+
+Configuration beats never enter the lanes. Each beat taken from the input
+FIFO pushes an order token (its type code) into a 16-entry token FIFO in the
+output port. A configuration beat is parked in a bypass queue as deep as the
+input FIFO (review R10). The packer pops tokens in order: for a data token it
+waits for the next beat from the lanes, for a configuration token it moves
+the head of the bypass queue. A configuration beat therefore leaves right
+after the data beat that preceded it, in its own place in the stream.
+
+Lane pipeline
+-------------
+
+A lane interleaves 16 pixels, one per cycle. The S of each pixel goes once
+round a ring of 16 registers (``loop0`` to ``loop15``) between two of its
+bins, and the ring is the only store of S. ``entry*`` registers carry a bin
+beside the ring until it joins it, and ``out*`` registers carry finished
+rates to the output port. Each stage is one cycle of 941 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work done in the cycle before the register
+   * - entry0
+     - item from the lane bus: h, R, k, slot, bin, valid; read address and read enable from d
+   * - entry1, entry2
+     - P = h * R as two 16 x 12 partial products, then their sum
+   * - entry3, entry4
+     - leading-one position of P and shift; rounding to M_hr and E_hr
+   * - loop0
+     - S from loop15, or 0 for bin 0; S * 1512775 as two partial products
+   * - loop1
+     - T = rne(sum, 14), giving I and f
+   * - loop2
+     - exp2 table lookup and s1 (first Horner step)
+   * - loop3
+     - acc and M_e (second Horner step); M_hr joins from entry4
+   * - loop4
+     - M_hr * M_e as two 24 x 12 partial products; E = E_hr + I
+   * - loop5
+     - Pm, the sum of the partial products; clamp flag for E >= 0
+   * - loop6
+     - alignment shift and rounding to x; clamp and zero flags
+   * - loop7
+     - u = 2^24 - x, leading-one position, kz and m
+   * - loop8
+     - log2 table lookup and s1
+   * - loop9
+     - acc and L
+   * - loop10
+     - Z and the rate product; history read address registered
+   * - loop11
+     - rne and saturation to r; the history macro reads r(b-d) at this edge
+   * - loop12
+     - the history macro writes r(b) at this edge; S - r(b-d)
+   * - loop13
+     - S + r(b) - r(b-d)
+   * - loop14, loop15
+     - transport back to loop0
+
+Work may move between stages as timing needs, but the ring stays 16 stages
+and the two history rules below hold. Register names keep the stage prefix
+(``loop7_u``, ``entry3_shift``, ``out0_rate``) so that the per-stage slack
+report can find them in the routed database.
+
+Window history
+--------------
+
+Each lane keeps 16 pixels x 64 rates x 16 bits in two ``fakeregfile_128x64``
+macros behind the wrapper ``puc_sram_2p_128x64``. The address of r(b) is
+{slot, pos} with pos = b mod 64: pos[5] selects the macro, {slot, pos[4:2]}
+is the word, and pos[1:0] the 16-bit field, set by the write mask and the
+read select.
+
+The read of r(b-d) is launched at the loop11 edge and its data is used in the
+loop12 cycle. The write of r(b) is at the loop12 edge. So the write follows
+the read of the same bin (d = 64 reads the field that r(b) overwrites), and
+precedes the next bin's read of the same pixel by 15 advances (d = 1 reads
+the rate just written). A read and a write at one edge therefore always
+belong to different pixels and so to different words. Bins with b < d read
+nothing and subtract zero, so the history is never cleared. Both enables are
+gated by ``advance`` and are off during reset. While the read enable is low
+the macro holds its last read data, which keeps the loop12 operand across a
+stall.
+
+Output port
+-----------
+
+Rates leave loop11 as ``out0``. The half-0 rates of a beat wait one cycle in
+``out1`` for half 1, and the packer forms the 130-bit beat with the type code
+from the token. The output port register is loaded straight from the packer
+while the output FIFO is empty and a credit is held, and from the FIFO
+otherwise. The FIFO holds 8 beats. A beat is sent only while a credit is held.
+
+Credits
+-------
+
+Both links use one-cycle credit pulses. The block starts with no credits and
+the readout with none. The block paces ``in_credit`` at one pulse per 2
+cycles, the lanes' beat rate, and keeps at most 4 credits outstanding. The
+input FIFO and the bypass queue each hold 6 beats, and a credit is issued
+only while the FIFO, the bypass queue and the outstanding credits together
+leave a free entry in each.
+
+Round trip on the west: a pulse registered at edge c is seen by the readout
+at edge c + 1; a readout that registers the pulse and sends at once has its
+beat sampled by the port register at edge c + 2. The interface allows up to
+8 cycles, and 4 outstanding credits cover 8 cycles at one beat per 2 cycles.
+
+Beats that meet no queue have one latency. The readout must start beats at
+least 2 cycles apart, even while it holds several credits (interface rule,
+checked by a testbench assertion at the port), and configuration beats
+belong between groups.
+
+Latency ledger
+--------------
+
+Edges are counted from the edge that samples a beat in the input port
+register (edge 0), with neither link pausing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - half 0 of the beat
+   * - 0
+     - input port register; ``puc_flow`` counts the beat
+   * - 1
+     - input FIFO written; ``advance`` decision registered in ``puc_flow``
+   * - 2
+     - lane bus register loaded; ``advance`` copies registered in the units
+   * - 3
+     - entry0
+   * - 4 to 7
+     - entry1 to entry4 beside loop0 to loop3
+   * - 8 to 15
+     - loop4 to loop11
+   * - 16
+     - out1 holds half 0; half 1 is in loop11
+   * - 17
+     - output port register: ``out_data`` holds the whole beat
+
+The fixed latency is therefore 17 cycles, and 3 cycles remain below the
+specification's 20 for a repeater register on the lane buses if layout needs
+one. ``latency_cycles`` is measured by the testbench as edge 17 minus edge 0.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the two-flop
+synchronizer ``puc_reset_sync``. Its second flop drives one reset register
+in each unit (input port, flow, output port, each lane), and only those
+registers fan the reset out to synchronous resets on control registers.
+Datapath registers have no reset. While the unit's reset is asserted every
+pipeline clock gate is on, so valid flags clear (review R3), and the history
+enables are off.
+
+``rst_n`` is the reset of both links too: the readout and the peak detector
+clear their credit state with it, and the host sends the configuration
+again. The minimum length is 2 rising edges of ``clk`` with ``rst_n`` low.
+The timing after release is in *Quartzite-PUC interface*, section Reset.
+
+Clock and test
+--------------
+
+One tree from the ``clk`` pin at the middle of the south edge. Each lane has
+clock gates for its stage groups, and the ports have their own; every gate is
+a ``puc_clock_gate`` (one ICG cell) with its test enable on ``scan_en``. The
+history macros' clock pins are hung on a branch about 50 ps earlier than the
+lane's registers at the fast corner, so their 50 ps hold is met by skew. Our
+own targets are 30 ps of skew among registers and 300 ps of insertion at the
+slow corner.
+
+All flops except the two synchronizer flops are scan flops in 8 balanced
+chains stitched by placement, with ``scan_in`` and ``scan_out`` on the south
+edge. The synchronizer's first flop ends no chain. Scan shift runs at 10 ns.
+
+Size
+----
+
+At four lanes we expect about 50,000 cells with 8,000 flops. The figures of
+the first synthesis are recorded in the run records, and the lane count is the
+one that comes nearest to the planned size.
+
+Floorplan and power
+-------------------
+
+Data flows west to east. The input port, its FIFO and ``puc_flow`` sit in a
+12 um strip along the west edge, the output port in a 12 um strip along the
+east edge, and the four lanes are columns in between, lane 0 in the west.
+Each lane's two macros (8.36 by 33.6 um) stand flush with the north core edge
+at the two sides of its column, the west one mirrored (MY) with its pins
+facing east and the east one unrotated (R0) with its pins facing west. The
+history logic sits between them and the loop below. Neighbouring lanes'
+macros stand back to back, and placement blockages keep cells out of the
+narrow gaps between them.
+
+The core is sized at 52% starting utilization over the scan-swapped
+netlist, the tap cells and the macros (review R7). The plan figures are
+6,700 um2 of cells, 580 um2 more for scan flops, 110 um2 of taps and
+2,247 um2 of macros, 9,640 um2 in all, so the core is about 18,500 um2, or
+192 by 96 um at 2:1. The flow sets the outline from the real scan-swapped
+netlist at the first floorplan, and the outline is frozen with the RTL.
+
+The 132 west pins and 132 east pins lie on M4 and M6 in bit order over the
+middle of their edges. The 19 south pins (clock, reset, scan enable, eight
+scan inputs and eight scan outputs) lie on M5 and M7, clock in the middle.
+Signals route on M1 to M7; M8 and M9 carry power. The grid has M1 and M2
+rails, M5 and M6 straps, an M7 stitch and M8 and M9 straps with the block's
+power pins on M9. Each macro's M4 rails join M5 straps in a macro grid.
+Static drop stays within 2% per rail with each macro taken at 1.5 mW.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - period
+     - 941 ps at SS, 0.63 V, 100 C; hold also at FF
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+   * - derates
+     - 5% early and late on cells and nets, 10% on the macros (typical view only)
+   * - west interface
+     - 375 ps outside, about 520 ps left from pin to the port register
+   * - east interface
+     - 470 ps outside, about 440 ps left from the port register to the pin
+   * - scan shift
+     - 10 ns, scan ports 3 ns outside
+   * - threshold voltage
+     - LVT; SLVT only from repair, at most 28% of cells
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay of the tree is inside the budget and not on top of it.
