@@ -24,7 +24,7 @@ named by their plusargs (``test=reset``).
    * - R2
      - A readout given one credit per FIFO entry sends a burst; beat i waits i cycles longer and latency varies.
      - serious
-     - Credits are paced at the lanes' beat rate with at most 4 outstanding, and the readout must start beats 2 cycles apart (S5).
+     - Credits are paced at the lanes' beat rate with at most 5 outstanding, and the readout must start beats 2 cycles apart (S5).
      - bench ``test=pauses``, ``test=workload``
    * - R3
      - Reset mid-group with the FIFO empty: advance is 0, no gated register sees an edge, stale items leave later with no order token and ``out_valid`` goes X.

@@ -151,7 +151,7 @@ It must start beats at least 2 cycles apart, even when it holds several
 credits, and it must answer a credit within 8 cycles if it wants the full
 rate: a credit pulse that the block registers at edge c must be followed by
 a beat sampled at edge c + 8 or earlier. The block issues at most one credit
-every 2 cycles and holds at most 4 outstanding.
+every 2 cycles and holds at most 5 outstanding.
 
 East link. The block raises ``out_valid`` for one cycle for each beat and
 sends only while it holds a credit. The peak detector pulses ``out_credit``

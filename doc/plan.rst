@@ -174,9 +174,9 @@ first-of-group beat. A first-of-group beat inside a group closes the old
 group and opens a new one at once. A group whose 8192nd beat is not a
 last-of-group beat wraps to bin 0, which starts its windows again.
 
-The output FIFO may not overflow. ``advance`` is held low while the output
-FIFO's free entries, less the beats that the pipeline can still complete in
-the decision delay, would not hold one more beat.
+No queue behind the lanes may overflow. ``advance`` is held low while the
+pack queue, with the beats that the decided advances can still complete,
+would not hold one more beat (section Output port).
 
 Configuration
 -------------
@@ -279,26 +279,39 @@ stall.
 Output port
 -----------
 
-Rates leave loop11 as ``out0``. The half-0 rates of a beat wait one cycle in
-``out1`` for half 1, and the packer forms the 130-bit beat with the type code
-from the token. The output port register is loaded straight from the packer
-while the output FIFO is empty and a credit is held, and from the FIFO
-otherwise. The FIFO holds 8 beats. A beat is sent only while a credit is held.
+Rates leave the lanes from loop11. The half-0 rates of a beat wait one cycle
+in ``out1`` for half 1, and the packer forms the 130-bit beat with the type
+code from the token. The output port register is loaded straight from the
+packer while nothing waits ahead of the beat and a credit is held. A beat is
+sent only while a credit is held.
+
+Two queues sit behind the packer. Packed data beats enter a 4-beat pack
+queue, and a beat moves on from there into the 8-beat output FIFO only when
+its token is at the head of the token FIFO. Configuration beats move from the
+bypass queue into the output FIFO the same way. The pack queue is needed
+because a run of configuration beats inside a group stalls the lanes while
+they leave the input FIFO, and a later drain or run of advances can bring a
+data beat to the packer while a configuration token is still ahead of it.
+``advance`` is held low while the pack queue, with the beats that the
+decided advances can still complete, would not fit.
 
 Credits
 -------
 
 Both links use one-cycle credit pulses. The block starts with no credits and
 the readout with none. The block paces ``in_credit`` at one pulse per 2
-cycles, the lanes' beat rate, and keeps at most 4 credits outstanding. The
-input FIFO and the bypass queue each hold 6 beats, and a credit is issued
-only while the FIFO, the bypass queue and the outstanding credits together
-leave a free entry in each.
+cycles, the lanes' beat rate, and keeps at most 5 credits outstanding. The
+input FIFO and the bypass queue each hold 6 beats. A credit is issued only
+while the FIFO, the port register and the outstanding credits leave a free
+FIFO entry, and the bypass queue, the configuration beats in the FIFO and
+the outstanding credits leave a free bypass entry.
 
 Round trip on the west: a pulse registered at edge c is seen by the readout
 at edge c + 1; a readout that registers the pulse and sends at once has its
 beat sampled by the port register at edge c + 2. The interface allows up to
-8 cycles, and 4 outstanding credits cover 8 cycles at one beat per 2 cycles.
+8 cycles. At one beat per 2 cycles that needs 5 credits outstanding, because
+the beat that returns a credit is sampled at the same edge at which the block
+decides its next credit.
 
 Beats that meet no queue have one latency. The readout must start beats at
 least 2 cycles apart, even while it holds several credits (interface rule,

@@ -1,0 +1,550 @@
+// Control testbench for quartzite_puc with behavioural lanes
+`timescale 1ns/1ps
+
+module tb_ctrl;
+
+  import tb_ctrl_pkg::*;
+
+  localparam int LATENCY = 17;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic [129:0] in_data = '0;
+  logic         in_credit;
+  logic         out_valid;
+  logic [129:0] out_data;
+  logic         out_credit = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  always #0.5 clk = !clk;
+
+  quartzite_puc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_credit  (in_credit),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_credit (out_credit),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run options
+  bit real_lane;
+  bit verbose;
+
+  // error count
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR edge %0d: %s", edge_number, message);
+  endtask
+
+  // edge count and reset edges
+  int edge_number = 0;
+  int first_high_edge = -1;
+  int fall_edges = 0;
+  bit in_reset = 1'b1;
+
+  // stimulus and scoreboard
+  typedef struct {
+    logic [129:0] beat;
+    int           pause;
+  } stimulus_t;
+
+  typedef struct {
+    logic [129:0] beat;
+    logic [129:0] source;
+    int           sample_edge;
+    bit           check_latency;
+  } expect_t;
+
+  stimulus_t stimulus[$];
+  expect_t   expected[$];
+
+  // test knobs
+  int  readout_extra_min = 0;
+  int  readout_extra_max = 0;
+  int  east_pause_percent = 0;
+  bit  latency_checked = 1'b0;
+  int  latency_beats = 0;
+  int  latency_min = 1 << 30;
+  int  latency_max = 0;
+  int  beats_in = 0;
+  int  beats_out = 0;
+
+  // group model in arrival order
+  logic [23:0] model_pending_recip, model_group_recip;
+  logic [3:0]  model_pending_k, model_group_k;
+  logic [6:0]  model_pending_d, model_group_d;
+  bit          model_open;
+  int          model_index;
+
+  task automatic model_reset();
+    model_pending_recip = 24'hFF_FFFF;
+    model_pending_k     = 4'd0;
+    model_pending_d     = 7'd1;
+    model_group_recip   = 24'hFF_FFFF;
+    model_group_k       = 4'd0;
+    model_group_d       = 7'd1;
+    model_open          = 1'b0;
+    model_index         = 0;
+  endtask
+
+  function automatic int leading_one(input int value);
+    int position = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      if (value[bit_index])
+        position = bit_index;
+    return position;
+  endfunction
+
+  function automatic logic [129:0] model_beat(input logic [129:0] beat);
+    logic [129:0] result;
+    logic [1:0]   beat_type = beat[129:128];
+    int           number;
+    int           window;
+    result = beat;
+    if (beat_type == 2'd3) begin
+      number = int'(beat[15:0]);
+      window = int'(beat[46:40]);
+      if (number != 0 && window >= 1 && window <= 64) begin
+        model_pending_recip = beat[39:16];
+        model_pending_k     = 4'(leading_one(number));
+        model_pending_d     = 7'(window);
+      end
+      return result;
+    end
+    if (!model_open || beat_type == 2'd1) begin
+      model_group_recip = model_pending_recip;
+      model_group_k     = model_pending_k;
+      model_group_d     = model_pending_d;
+      model_index       = 0;
+      model_open        = 1'b1;
+    end
+    for (int item = 0; item < 8; item++) begin
+      logic [3:0] slot = 4'(2 * (model_index % 8) + item / 4);
+      logic [9:0] bin  = 10'(model_index / 8);
+      result[16 * item +: 16] = real_lane ? 16'd0 :
+        stub_rate(beat[16 * item +: 16], model_group_recip, model_group_k,
+                  model_group_d, slot, bin);
+    end
+    model_index = (model_index + 1) % 8192;
+    if (beat_type == 2'd2)
+      model_open = 1'b0;
+    return result;
+  endfunction
+
+  // stimulus builders
+  function automatic logic [129:0] data_beat(input logic [1:0] beat_type);
+    logic [129:0] beat;
+    for (int item = 0; item < 8; item++)
+      beat[16 * item +: 16] = ($urandom_range(0, 7) == 0) ? 16'd0 : 16'($urandom);
+    beat[129:128] = beat_type;
+    return beat;
+  endfunction
+
+  function automatic logic [129:0] config_beat(input int number, input int window);
+    logic [129:0] beat = '0;
+    int k = leading_one(number);
+    longint recip = number == 0 ? 0 : ((longint'(1) << (25 + k)) / number + 1) / 2;
+    if (recip > 24'hFF_FFFF)
+      recip = 24'hFF_FFFF;
+    beat[15:0]    = 16'(number);
+    beat[39:16]   = 24'(recip);
+    beat[46:40]   = 7'(window);
+    beat[127:47]  = {$urandom, $urandom, $urandom} ;
+    beat[129:128] = 2'd3;
+    return beat;
+  endfunction
+
+  task automatic push_beat(input logic [129:0] beat, input int pause = 0);
+    stimulus_t entry;
+    entry.beat  = beat;
+    entry.pause = pause;
+    stimulus.push_back(entry);
+  endtask
+
+  task automatic push_group(input int beats, input bit last_type2 = 1'b1, input bit first_type1 = 1'b1);
+    for (int index = 0; index < beats; index++) begin
+      logic [1:0] beat_type = 2'd0;
+      if (index == 0 && first_type1)
+        beat_type = 2'd1;
+      else if (index == beats - 1 && last_type2)
+        beat_type = 2'd2;
+      push_beat(data_beat(beat_type));
+    end
+  endtask
+
+  // west readout
+  int credit_ready[$];
+  int last_send_edge = -100;
+  int credits_seen = 0;
+  int beats_driven = 0;
+  int beats_sampled = 0;
+  int last_credit_edge = -100;
+  int first_credit_edge = -1;
+  int last_data_sample = 0;
+
+  // east peak detector
+  int  granted = 0;
+  bit  east_paused = 1'b0;
+  bit  east_hold = 1'b0;
+  int  last_out_edge = 0;
+
+  // fill levels reached
+  int  max_fifo = 0, max_bypass = 0, max_token = 0, max_out = 0, max_pack = 0, drains = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_in_port.fifo_count > max_fifo)    max_fifo   = dut.u_in_port.fifo_count;
+    if (dut.u_out_port.bypass_count > max_bypass) max_bypass = dut.u_out_port.bypass_count;
+    if (dut.u_out_port.token_count > max_token) max_token  = dut.u_out_port.token_count;
+    if (dut.u_out_port.out_count > max_out)     max_out    = dut.u_out_port.out_count;
+    if (dut.u_out_port.pack_count > max_pack)   max_pack   = dut.u_out_port.pack_count;
+    if (dut.u_flow.state_next == 2'd3 && dut.u_flow.state != 2'd3 && !dut.u_flow.rst_q)
+      drains++;
+  end
+
+  // lane bus events
+  int  event_number = 0;
+  int  group_phase = 0;
+  int  null_run = 0;
+  int  null_runs[$];
+  int  last_bin_edge = 0;
+  int  drain_start = 0;
+
+  always @(posedge clk) begin
+    edge_number <= edge_number + 1;
+    if (edge_number > 1_000_000)
+      $fatal(1, "FAIL: watchdog at edge %0d with %0d errors", edge_number, errors);
+
+    // reset edges
+    if (rst_n && in_reset) begin
+      in_reset        = 1'b0;
+      first_high_edge = edge_number;
+      first_credit_edge = -1;
+    end
+    if (!rst_n)
+      fall_edges++;
+
+    // reset behaviour of the ports
+    if (!rst_n && fall_edges >= 3 && (in_credit || out_valid))
+      fail("in_credit or out_valid high two edges after rst_n fell");
+    if (!in_reset && in_credit && first_credit_edge < 0) begin
+      first_credit_edge = edge_number - 1;
+      if (first_credit_edge - first_high_edge < 8)
+        fail($sformatf("first in_credit at E%0d", first_credit_edge - first_high_edge));
+    end
+
+    // Both neighbours may still be in reset up to E2, so they drive junk there.
+    if (!rst_n || in_reset || edge_number < first_high_edge + 2) begin
+      in_valid   <= 1'($urandom_range(0, 1));
+      in_data    <= data_beat(2'd1);
+      out_credit <= 1'($urandom_range(0, 1));
+      credit_ready.delete();
+      granted        = 0;
+      credits_seen   = 0;
+      beats_driven   = 0;
+      beats_sampled  = 0;
+    end else begin
+      // west link checks
+      if (in_credit) begin
+        if (last_credit_edge == edge_number - 2)
+          fail("in_credit on consecutive edges");
+        last_credit_edge = edge_number - 1;
+        credits_seen++;
+        credit_ready.push_back(edge_number + $urandom_range(readout_extra_min, readout_extra_max));
+      end
+      if (credits_seen - beats_sampled > 5)
+        fail($sformatf("%0d credits outstanding", credits_seen - beats_sampled));
+      beats_sampled = beats_driven;
+
+      // west send
+      in_valid <= 1'b0;
+      if (credit_ready.size() != 0 && credit_ready[0] <= edge_number && stimulus.size() != 0
+          && edge_number >= last_send_edge + 2 + stimulus[0].pause) begin
+        stimulus_t next;
+        next = stimulus.pop_front();
+        void'(credit_ready.pop_front());
+        in_valid <= 1'b1;
+        in_data  <= next.beat;
+        last_send_edge = edge_number;
+        beats_driven++;
+        beats_in++;
+        if (next.beat[129:128] != 2'd3)
+          last_data_sample = edge_number + 1;
+        begin
+          expect_t entry;
+          entry.beat          = model_beat(next.beat);
+          entry.source        = next.beat;
+          entry.sample_edge   = edge_number + 1;
+          entry.check_latency = latency_checked && next.beat[129:128] != 2'd3;
+          expected.push_back(entry);
+        end
+      end
+
+      // east receive
+      if (out_valid) begin
+        beats_out++;
+        last_out_edge = edge_number - 1;
+        granted--;
+        if (granted < 0)
+          fail("out_valid without a credit");
+        if (expected.size() == 0) begin
+          fail("output beat with nothing expected");
+        end else begin
+          expect_t head;
+          int      latency;
+          head    = expected.pop_front();
+          latency = edge_number - 1 - head.sample_edge;
+          if (out_data[129:128] != head.beat[129:128])
+            fail($sformatf("type %0d, expected %0d", out_data[129:128], head.beat[129:128]));
+          else if (head.beat[129:128] == 2'd3 && out_data != head.beat)
+            fail("configuration beat changed");
+          else if (!real_lane && out_data != head.beat)
+            fail($sformatf("data %h, expected %h", out_data, head.beat));
+          if (real_lane && head.beat[129:128] != 2'd3)
+            for (int item = 0; item < 8; item++)
+              if (head.source[16 * item +: 16] == 16'd0 && out_data[16 * item +: 16] != 16'd0)
+                fail("nonzero rate for an empty bin");
+          if (head.check_latency) begin
+            latency_beats++;
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            if (latency != LATENCY)
+              fail($sformatf("latency %0d", latency));
+          end
+          if (verbose)
+            $display("out edge %0d type %0d latency %0d", edge_number - 1, out_data[129:128], latency);
+        end
+      end
+
+      // east credits, first one sampled at E8
+      out_credit <= 1'b0;
+      if ($urandom_range(0, 99) < east_pause_percent)
+        east_paused = !east_paused;
+      if (east_pause_percent == 0)
+        east_paused = 1'b0;
+      if (edge_number >= first_high_edge + 7 && granted < 15 && !east_paused && !east_hold) begin
+        out_credit <= 1'b1;
+        granted++;
+      end
+    end
+
+    // lane bus events: the bus loads at this edge when the flow's advance was high
+    if (!in_reset && dut.advance) begin
+      event_number++;
+      if (!dut.item_valid && null_run == 0)
+        drain_start = edge_number - last_bin_edge;
+      if (dut.item_valid) begin
+        last_bin_edge = edge_number;
+        if (null_run != 0)
+          null_runs.push_back(null_run);
+        null_run = 0;
+        if (dut.item_opens)
+          group_phase = (event_number - int'(dut.item_slot)) & 15;
+        else if (((event_number - int'(dut.item_slot)) & 15) != group_phase)
+          fail($sformatf("slot %0d off its ring phase", dut.item_slot));
+      end else begin
+        null_run++;
+      end
+    end
+
+    // internal limits
+    if (!in_reset) begin
+      if (dut.u_in_port.fifo_count > 6)      fail("input FIFO overflow");
+      if (dut.u_out_port.bypass_count > 6)   fail("bypass queue overflow");
+      if (dut.u_out_port.token_count > 16)   fail("token FIFO overflow");
+      if (dut.u_out_port.out_count > 8)      fail("output FIFO overflow");
+      if (dut.u_in_port.take && (dut.u_in_port.fifo_empty || dut.u_in_port.head_type == 2'd3))
+        fail("bin taken with no data beat at the head");
+      if (dut.u_out_port.pack_count > 4)     fail("pack queue overflow");
+      if (dut.u_out_port.move_data && !dut.u_out_port.data_ready)
+        fail("data token popped with no packed beat");
+      for (int lane = 1; lane < 4; lane++)
+        if (dut.loop11_valid[lane] != dut.loop11_valid[0]
+            || (dut.loop11_valid[0] && dut.loop11_half[lane] != dut.loop11_half[0]))
+          fail("lanes out of step");
+    end
+  end
+
+  // reset
+  task automatic apply_reset(input int low_edges);
+    #0.3;
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    fall_edges = 0;
+    stimulus.delete();
+    expected.delete();
+    model_reset();
+    repeat (low_edges) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_done(input string phase, input int limit);
+    int start = edge_number;
+    while (stimulus.size() != 0 || expected.size() != 0) begin
+      @(posedge clk);
+      if (edge_number - start > limit) begin
+        fail($sformatf("%s timed out with %0d beats unsent and %0d missing",
+                       phase, stimulus.size(), expected.size()));
+        return;
+      end
+    end
+    repeat (40) @(posedge clk);
+  endtask
+
+  // phases
+  task automatic phase_stream(input int extra);
+    int errors_before = errors;
+    readout_extra_min = extra;
+    readout_extra_max = extra;
+    latency_checked = 1'b1;
+    push_beat(config_beat(5, 10));
+    push_group(8192);
+    push_beat(config_beat(300, 64));
+    push_group(8192);
+    wait_done("stream", 40000);
+    latency_checked = 1'b0;
+    readout_extra_min = 0;
+    readout_extra_max = 0;
+    $display("stream (credit answered in %0d cycles): %0d data beats, latency %0d to %0d, %0d errors",
+             extra + 2, latency_beats, latency_min, latency_max, errors - errors_before);
+  endtask
+
+  task automatic phase_drain();
+    int errors_before = errors;
+    int drain_cycles;
+    push_beat(config_beat(1000, 33));
+    push_group(101, 1'b0);
+    null_runs.delete();
+    null_run = 0;
+    wait_done("drain start", 2000);
+    drain_cycles = last_out_edge - last_data_sample;
+    if (drain_cycles > 100)
+      fail($sformatf("drain took %0d cycles", drain_cycles));
+    repeat (200) @(posedge clk);
+    if (drain_start != 65)
+      fail($sformatf("drain began %0d cycles after the last bin", drain_start));
+    if (null_runs.size() != 0 || null_run != 32)
+      fail($sformatf("drain added %0d nulls in %0d runs", null_run, null_runs.size() + 1));
+    push_group(99, 1'b1, 1'b0);
+    wait_done("drain end", 2000);
+    repeat (200) @(posedge clk);
+    if (null_runs.size() != 1 || null_run != 32)
+      fail($sformatf("%0d null runs in the group, gap added %0d nulls", null_runs.size(), null_run));
+    $display("drain: last beat out %0d cycles after the last beat in, %0d errors",
+             drain_cycles, errors - errors_before);
+  endtask
+
+  task automatic phase_random(input int beats, input bit with_reset,
+                              input int config_permille, input int east_percent);
+    int errors_before = errors;
+    int reset_at = with_reset ? beats / 2 : -1;
+    readout_extra_max = 6;
+    east_pause_percent = east_percent;
+    for (int index = 0; index < beats; index++) begin
+      int choice = $urandom_range(0, 999);
+      int pause  = ($urandom_range(0, 19) == 0) ? $urandom_range(1, 80) : 0;
+      logic [129:0] beat;
+      if (choice < config_permille)
+        beat = config_beat($urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 65535),
+                           $urandom_range(0, 70));
+      else if (choice < config_permille + 6)
+        beat = data_beat(2'd1);
+      else if (choice < config_permille + 12)
+        beat = data_beat(2'd2);
+      else
+        beat = data_beat(2'd0);
+      push_beat(beat, pause);
+      if (index == reset_at) begin
+        while (stimulus.size() > beats / 4) @(posedge clk);
+        apply_reset($urandom_range(2, 5));
+        $display("random: reset at edge %0d", edge_number);
+        readout_extra_max = 6;
+      end
+    end
+    wait_done("random", 40 * beats + 2000);
+    readout_extra_max = 0;
+    east_pause_percent = 0;
+    $display("random: %0d beats, %0d per mille configuration, %0d errors",
+             beats, config_permille, errors - errors_before);
+  endtask
+
+  // Dense data and then configuration beats while the east link holds its
+  // credits, to fill the token FIFO.
+  task automatic phase_tokens();
+    int errors_before = errors;
+    int peak_before = max_token;
+    max_token = 0;
+    repeat (100) @(posedge clk);
+    east_hold = 1'b1;
+    repeat (40) @(posedge clk);
+    push_group(21, 1'b0);
+    for (int index = 0; index < 8; index++)
+      push_beat(config_beat($urandom_range(1, 65535), $urandom_range(1, 64)));
+    push_group(30, 1'b1, 1'b0);
+    repeat (600) @(posedge clk);
+    east_hold = 1'b0;
+    wait_done("tokens", 4000);
+    $display("tokens: peak %0d tokens, %0d errors", max_token, errors - errors_before);
+    if (peak_before > max_token)
+      max_token = peak_before;
+  endtask
+
+  task automatic phase_wrap();
+    int errors_before = errors;
+    push_group(8192 + 40, 1'b0);
+    push_beat(data_beat(2'd2));
+    wait_done("wrap", 40000);
+    $display("wrap: %0d errors", errors - errors_before);
+  endtask
+
+  initial begin
+    string test_name;
+    real_lane = $test$plusargs("real_lane");
+    verbose   = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "all";
+    model_reset();
+    repeat (3) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+
+    if (test_name == "all" || test_name == "stream") phase_stream(0);
+    if (test_name == "all" || test_name == "drain")  phase_drain();
+    if (test_name == "all" || test_name == "wrap")   phase_wrap();
+    if (test_name == "all" || test_name == "tokens") phase_tokens();
+    if (test_name == "all" || test_name == "random") phase_random(20000, 1'b1, 8, 4);
+    if (test_name == "all" || test_name == "storm")  phase_random(20000, 1'b0, 400, 10);
+    // readout answering at the interface's 8-cycle limit
+    if (test_name == "stream8") phase_stream(6);
+    if (test_name == "smoke") begin
+      latency_checked = 1'b1;
+      push_beat(config_beat(5, 10));
+      push_group(400);
+      push_beat(config_beat(3000, 64));
+      push_group(400);
+      wait_done("smoke", 4000);
+      $display("smoke: %0d data beats, latency %0d to %0d", latency_beats, latency_min, latency_max);
+    end
+
+    $display("in %0d beats, out %0d beats, first credit at E%0d, %0d errors",
+             beats_in, beats_out, first_credit_edge - first_high_edge, errors);
+    $display("peak fill: input FIFO %0d, bypass %0d, tokens %0d, pack %0d, output FIFO %0d; %0d drains",
+             max_fifo, max_bypass, max_token, max_pack, max_out, drains);
+    if (errors != 0)
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
