@@ -56,8 +56,9 @@ to a field are truncated where this document says so.
 Arithmetic of one bin
 ---------------------
 
-The steps below are the reference model's, and the pipeline registers hold
-exactly these intermediate values.
+The steps below are the reference model's. The pipeline computes exactly
+these values, and some of its registers hold them in carry-save form, a sum
+and a carry vector, until the one carry-propagate add of the next stage.
 
 1. **Scaled bin.** If h = 0 the rate is 0 and nothing else matters.
    Otherwise P = h * R (40 bits, exact) and p = position of P's leading one.
@@ -216,40 +217,38 @@ rates to the output port. Each stage is one cycle of 941 ps.
      - work done in the cycle before the register
    * - entry0
      - item from the lane bus: h, R, k, slot, bin, valid; read address and read enable from d
-   * - entry1, entry2
-     - P = h * R as two 16 x 12 partial products, then their sum
-   * - entry3, entry4
-     - leading-one position of P and shift; rounding to M_hr and E_hr
+   * - entry1
+     - P = h * R in carry-save form
+   * - entry2
+     - P, the sum, and its leading-one position; history read address
+   * - entry3
+     - normalization and rounding to M_hr and E_hr
    * - loop0
-     - S from loop15, or 0 for bin 0; S * 1512775 as two partial products
+     - bin 0 forces S, I and f to 0; s1 * t of the exp2 table in carry-save form
    * - loop1
-     - T = rne(sum, 14), giving I and f
+     - exp2 acc
    * - loop2
-     - exp2 table lookup and s1 (first Horner step)
+     - M_e (``loop2_mantissa_e``); the history macro reads r(b-d) at this edge
    * - loop3
-     - acc and M_e (second Horner step); M_hr joins from entry4
+     - M_hr * M_e in carry-save form, E and the alignment shift; S' = S - r(b-d)
    * - loop4
-     - M_hr * M_e as two 24 x 12 partial products; E = E_hr + I
+     - Pm, the aligned x with its guard and sticky bits
    * - loop5
-     - Pm, the sum of the partial products; clamp flag for E >= 0
-   * - loop6
-     - alignment shift and rounding to x; clamp and zero flags
-   * - loop7
-     - u = 2^24 - x, leading-one position, kz and m
-   * - loop8
-     - log2 table lookup and s1
-   * - loop9
-     - acc and L
+     - u = 2^24 - x with the rounding of x folded in, kz and m
+   * - loop6, loop7
+     - log2 table, first Horner step
+   * - loop8, loop9
+     - log2 table, second Horner step up to acc
    * - loop10
-     - Z and the rate product; history read address registered
+     - Z * 726817 in carry-save form, with the rounding and clamp of L folded in
    * - loop11
-     - rne and saturation to r; the history macro reads r(b-d) at this edge
+     - rne and saturation to r
    * - loop12
-     - the history macro writes r(b) at this edge; S - r(b-d)
+     - the history macro writes r(b) at this edge; S = S' + r and S * 1512775 in carry-save form
    * - loop13
-     - S + r(b) - r(b-d)
+     - T = rne(S * 1512775, 14), giving I and f
    * - loop14, loop15
-     - transport back to loop0
+     - exp2 table, first Horner step (c2 * t in carry-save form, then s1)
 
 Work may move between stages as timing needs, but the ring stays 16 stages
 and the two history rules below hold. Register names keep the stage prefix
@@ -265,15 +264,16 @@ macros behind the wrapper ``puc_sram_2p_128x64``. The address of r(b) is
 is the word, and pos[1:0] the 16-bit field, set by the write mask and the
 read select.
 
-The read of r(b-d) is launched at the loop11 edge and its data is used in the
-loop12 cycle. The write of r(b) is at the loop12 edge. So the write follows
-the read of the same bin (d = 64 reads the field that r(b) overwrites), and
-precedes the next bin's read of the same pixel by 15 advances (d = 1 reads
+The read of r(b-d) is launched at the loop2 edge and its data is used in the
+loop3 cycle, so the window subtraction is off the critical part of the loop.
+The write of r(b) is at the loop12 edge. So the write follows the read of the
+same bin by 10 advances (d = 64 reads the field that r(b) overwrites), and
+precedes the next bin's read of the same pixel by 6 advances (d = 1 reads
 the rate just written). A read and a write at one edge therefore always
 belong to different pixels and so to different words. Bins with b < d read
 nothing and subtract zero, so the history is never cleared. Both enables are
 gated by ``advance`` and are off during reset. While the read enable is low
-the macro holds its last read data, which keeps the loop12 operand across a
+the macro holds its last read data, which keeps the loop3 operand across a
 stall.
 
 Output port
@@ -337,10 +337,10 @@ register (edge 0), with neither link pausing.
      - lane bus register loaded; ``advance`` copies registered in the units
    * - 3
      - entry0
-   * - 4 to 7
-     - entry1 to entry4 beside loop0 to loop3
-   * - 8 to 15
-     - loop4 to loop11
+   * - 4 to 6
+     - entry1 to entry3 beside loop0 to loop2
+   * - 7 to 15
+     - loop3 to loop11
    * - 16
      - out1 holds half 0; half 1 is in loop11
    * - 17

@@ -1,16 +1,17 @@
 // Window history of one lane: r(b) of 16 pixels x 64 positions in two macros.
 // The address of r(b) is {slot, b mod 64}. Position bit 5 picks the macro, {slot, position[4:2]}
-// the word and position[1:0] the 16-bit field. The read of r(b-d) is launched at the loop11 edge
-// and used in the loop12 cycle, and r(b) is written at the loop12 edge.
+// the word and position[1:0] the 16-bit field. The read of r(b-d) is launched at the loop2 edge
+// from the entry2 registers and used in the loop3 cycle, and r(b) is written at the loop12 edge,
+// so a bin reads before its own write and six advances after the write of its pixel's last bin.
 
 module puc_history (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_q,
   input  logic        advance,
-  input  logic        loop9_read_enable,
-  input  logic [3:0]  loop9_slot,
-  input  logic [5:0]  loop9_read_position,
+  input  logic        entry2_read_enable,
+  input  logic [3:0]  entry2_slot,
+  input  logic [5:0]  entry2_read_position,
   input  logic        loop11_valid,
   input  logic [3:0]  loop11_slot,
   input  logic [5:0]  loop11_position,
@@ -18,29 +19,22 @@ module puc_history (
   output logic [15:0] leaving_rate
 );
 
-  // read address
-  logic        loop10_read_enable;
-  logic [3:0]  loop10_read_slot;
-  logic [5:0]  loop10_read_position;
-  logic        loop11_read_enable;
-  logic        loop11_read_bank;
-  logic [1:0]  loop11_read_field;
+  // read field of the launched read
+  logic loop2_read_enable;
+  logic loop2_read_bank;
+  logic [1:0] loop2_read_field;
 
   always_ff @(posedge gated_clk) begin
     if (rst_q) begin
-      loop10_read_enable <= 1'b0;
-      loop11_read_enable <= 1'b0;
+      loop2_read_enable <= 1'b0;
     end else begin
-      loop10_read_enable <= loop9_read_enable;
-      loop11_read_enable <= loop10_read_enable;
+      loop2_read_enable <= entry2_read_enable;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    loop10_read_slot <= loop9_slot;
-    loop10_read_position <= loop9_read_position;
-    loop11_read_bank <= loop10_read_position[5];
-    loop11_read_field <= loop10_read_position[1:0];
+    loop2_read_bank <= entry2_read_position[5];
+    loop2_read_field <= entry2_read_position[1:0];
   end
 
   // macro enables
@@ -52,11 +46,11 @@ module puc_history (
 
   // The macros run on the free clock, so every operation is qualified by advance here.
   assign port_enable = advance & !rst_q;
-  assign read_enable[0] = port_enable & loop10_read_enable & !loop10_read_position[5];
-  assign read_enable[1] = port_enable & loop10_read_enable & loop10_read_position[5];
+  assign read_enable[0] = port_enable & entry2_read_enable & !entry2_read_position[5];
+  assign read_enable[1] = port_enable & entry2_read_enable & entry2_read_position[5];
   assign write_enable[0] = port_enable & loop11_valid & !loop11_position[5];
   assign write_enable[1] = port_enable & loop11_valid & loop11_position[5];
-  assign read_word = {loop10_read_slot, loop10_read_position[4:2]};
+  assign read_word = {entry2_slot, entry2_read_position[4:2]};
   assign write_word = {loop11_slot, loop11_position[4:2]};
 
   // write data and field mask
@@ -89,7 +83,7 @@ module puc_history (
   // read select
   logic [63:0] bank_data;
 
-  assign bank_data = read_data[loop11_read_bank];
-  assign leaving_rate = loop11_read_enable ? bank_data[16 * loop11_read_field +: 16] : 16'd0;
+  assign bank_data = read_data[loop2_read_bank];
+  assign leaving_rate = loop2_read_enable ? bank_data[16 * loop2_read_field +: 16] : 16'd0;
 
 endmodule

@@ -1,8 +1,9 @@
 // One correction lane. Sixteen pixels take the lane in turn, one per cycle, and the window
 // sum S of each pixel goes once round the ring loop0 to loop15 between two of its bins.
-// While a bin's S becomes exp(S) in loop0 to loop3, its h/N is formed beside the ring in
-// entry1 to entry4. The rate leaves loop11, is written to the history at loop12 and moves
-// the pixel's S on at loop13. Every stage moves only at edges where advance_q is high.
+// h/N is formed beside the ring in entry1 to entry3 while exp(S) comes out of loop2, and the
+// two meet in the multiply at loop3. The rate leaves loop11 and is written to the history at
+// loop12, where it also moves the pixel's S on, so that exp(S) of the pixel's next bin can
+// start at once. Every stage moves only at edges where advance_q is high.
 
 module puc_lane (
   input  logic        clk,
@@ -107,12 +108,9 @@ module puc_lane (
   logic entry1_valid;
   logic entry2_valid;
   logic entry3_valid;
-  logic entry4_valid;
   logic entry0_read_enable;
   logic entry1_read_enable;
   logic entry2_read_enable;
-  logic entry3_read_enable;
-  logic entry4_read_enable;
 
   always_ff @(posedge clk_entry) begin
     if (rst_q) begin
@@ -120,23 +118,17 @@ module puc_lane (
       entry1_valid <= 1'b0;
       entry2_valid <= 1'b0;
       entry3_valid <= 1'b0;
-      entry4_valid <= 1'b0;
       entry0_read_enable <= 1'b0;
       entry1_read_enable <= 1'b0;
       entry2_read_enable <= 1'b0;
-      entry3_read_enable <= 1'b0;
-      entry4_read_enable <= 1'b0;
     end else begin
       entry0_valid <= bus_valid;
       entry1_valid <= entry0_valid;
       entry2_valid <= entry1_valid;
       entry3_valid <= entry2_valid;
-      entry4_valid <= entry3_valid;
       entry0_read_enable <= bus_valid && bus_bin >= 10'(bus_d);
       entry1_read_enable <= entry0_read_enable;
       entry2_read_enable <= entry1_read_enable;
-      entry3_read_enable <= entry2_read_enable;
-      entry4_read_enable <= entry3_read_enable;
     end
   end
 
@@ -157,87 +149,102 @@ module puc_lane (
     entry0_item.read_position <= bus_bin[5:0] - bus_d[5:0];
   end
 
-  // entry1: h * R as two 16 x 12 partial products
-  logic [27:0] entry1_product_low;
-  logic [27:0] entry1_product_high;
-  logic        entry1_zero;
-  logic [3:0]  entry1_k;
-  item_t       entry1_item;
+  // entry1: h * R in carry-save form
+  logic [15:0][39:0] scaled_rows;
+  logic [39:0]       scaled_sum;
+  logic [39:0]       scaled_carry;
+  logic [39:0]       entry1_product_sum;
+  logic [39:0]       entry1_product_carry;
+  logic              entry1_zero;
+  logic [3:0]        entry1_k;
+  item_t             entry1_item;
+
+  for (genvar row = 0; row < 16; row++) begin : g_scaled_rows
+    assign scaled_rows[row] = entry0_h[row] ? 40'(entry0_recip) << row : '0;
+  end
+
+  puc_csa_tree #(.ROWS(16), .WIDTH(40)) u_scaled_tree (
+    .rows  (scaled_rows),
+    .sum   (scaled_sum),
+    .carry (scaled_carry)
+  );
 
   always_ff @(posedge clk_entry) begin
-    entry1_product_low <= entry0_h * entry0_recip[11:0];
-    entry1_product_high <= entry0_h * entry0_recip[23:12];
+    entry1_product_sum <= scaled_sum;
+    entry1_product_carry <= scaled_carry;
     entry1_zero <= entry0_h == 16'd0;
     entry1_k <= entry0_k;
     entry1_item <= entry0_item;
   end
 
-  // entry2: P = h * R
+  // entry2: P = h * R and the position of its leading one
+  function automatic logic [5:0] leading_one(input logic [39:0] value);
+    logic [2:0] group;
+    logic [7:0] bits;
+    logic [2:0] position;
+    group = 3'd0;
+    for (int index = 0; index < 5; index++) begin
+      if (|value[8 * index +: 8]) begin
+        group = 3'(index);
+      end
+    end
+    bits = value[8 * group +: 8];
+    position = 3'd0;
+    for (int index = 0; index < 8; index++) begin
+      if (bits[index]) begin
+        position = 3'(index);
+      end
+    end
+    return {group, position};
+  endfunction
+
+  logic [39:0] product;
   logic [39:0] entry2_product;
+  logic [5:0]  entry2_lead;
   logic        entry2_zero;
   logic [3:0]  entry2_k;
   item_t       entry2_item;
 
+  assign product = entry1_product_sum + entry1_product_carry;
+
   always_ff @(posedge clk_entry) begin
-    entry2_product <= entry1_product_low + {entry1_product_high, 12'd0};
+    entry2_product <= product;
+    entry2_lead <= leading_one(product);
     entry2_zero <= entry1_zero;
     entry2_k <= entry1_k;
     entry2_item <= entry1_item;
   end
 
-  // entry3: normalize P
-  logic [5:0]  product_lead;
+  // entry3: M_hr = rne of the normalized product, E_hr
   logic [39:0] product_normalized;
+  logic [24:0] product_top;
+  logic        product_sticky;
+  logic        product_round;
+  logic [24:0] product_rounded;
   logic [6:0]  product_exponent;
-
-  always_comb begin
-    product_lead = 6'd0;
-    for (int i = 0; i < 40; i++) begin
-      if (entry2_product[i]) begin
-        product_lead = 6'(i);
-      end
-    end
-  end
-
-  // P = 0 only for R = 0, which the model treats as a leading one at position -1.
-  assign product_normalized = entry2_product << (6'd39 - product_lead);
-  assign product_exponent = (entry2_product == 40'd0 ? 7'h7F : {1'b0, product_lead}) - 7'd24 - {3'd0, entry2_k};
-
-  logic [24:0] entry3_mantissa;
-  logic        entry3_sticky;
+  logic [23:0] entry3_mantissa;
   logic [6:0]  entry3_exponent;
   logic        entry3_zero;
   item_t       entry3_item;
 
+  assign product_normalized = entry2_product << (6'd39 - entry2_lead);
+  assign product_top = product_normalized[39:15];
+  assign product_sticky = |product_normalized[14:0];
+  assign product_round = product_top[0] & (product_top[1] | product_sticky);
+  assign product_rounded = {1'b0, product_top[24:1]} + 25'(product_round);
+
+  // P = 0 only for R = 0, which the model treats as a leading one at position -1.
+  assign product_exponent = (entry2_product == 40'd0 ? 7'h7F : {1'b0, entry2_lead}) - 7'd24 - {3'd0, entry2_k};
+
+  // A carry out of the rounding gives 2^24, which is folded back to 2^23 with E_hr + 1.
   always_ff @(posedge clk_entry) begin
-    entry3_mantissa <= product_normalized[39:15];
-    entry3_sticky <= |product_normalized[14:0];
-    entry3_exponent <= product_exponent;
+    entry3_mantissa <= {product_rounded[24] | product_rounded[23], product_rounded[22:0]};
+    entry3_exponent <= product_exponent + 7'(product_rounded[24]);
     entry3_zero <= entry2_zero;
     entry3_item <= entry2_item;
   end
 
-  // entry4: M_hr = rne of the normalized product, E_hr
-  logic        product_round;
-  logic [24:0] product_rounded;
-  logic [23:0] entry4_mantissa;
-  logic [6:0]  entry4_exponent;
-  logic        entry4_zero;
-  item_t       entry4_item;
-
-  assign product_round = entry3_mantissa[0] & (entry3_mantissa[1] | entry3_sticky);
-  assign product_rounded = {1'b0, entry3_mantissa[24:1]} + 25'(product_round);
-
-  // A carry out of the rounding gives 2^24, which is folded back to 2^23 with E_hr + 1.
-  always_ff @(posedge clk_entry) begin
-    entry4_mantissa <= {product_rounded[24] | product_rounded[23], product_rounded[22:0]};
-    entry4_exponent <= entry3_exponent + 7'(product_rounded[24]);
-    entry4_zero <= entry3_zero;
-    entry4_item <= entry3_item;
-  end
-
   // ring
-  logic [21:0] entering_s;
   logic [21:0] loop0_s;
   logic [21:0] loop1_s;
   logic [21:0] loop2_s;
@@ -254,15 +261,15 @@ module puc_lane (
   logic [21:0] loop13_s;
   logic [21:0] loop14_s;
   logic [21:0] loop15_s;
+  logic [15:0] leaving_rate;
+  logic [15:0] loop11_joining_rate;
 
   // A pixel's first bin starts from an empty window, whatever the ring holds.
-  assign entering_s = entry0_first ? 22'd0 : loop15_s;
-
   always_ff @(posedge clk_loop0) begin
-    loop0_s <= entering_s;
+    loop0_s <= entry0_first ? 22'd0 : loop15_s;
     loop1_s <= loop0_s;
     loop2_s <= loop1_s;
-    loop3_s <= loop2_s;
+    loop3_s <= loop2_s - 22'(leaving_rate);
   end
 
   always_ff @(posedge clk_loop4) begin
@@ -279,18 +286,30 @@ module puc_lane (
     loop11_s <= loop10_s;
   end
 
-  // loop0 to loop3: exp(S)
-  logic [8:0]  loop3_integer;
-  logic [23:0] loop3_mantissa_e;
+  always_ff @(posedge clk_loop12) begin
+    loop12_s <= loop11_s + 22'(loop11_joining_rate);
+    loop13_s <= loop12_s;
+    loop14_s <= loop13_s;
+    loop15_s <= loop14_s;
+  end
+
+  // loop10 to loop2: exp(S) of the pixel's next bin
+  logic [8:0]  loop2_integer;
+  logic [23:0] loop2_mantissa_e;
 
   puc_exp2 u_exp2 (
-    .clk              (clk_loop0),
-    .entering_s       (entering_s),
-    .loop3_integer    (loop3_integer),
-    .loop3_mantissa_e (loop3_mantissa_e)
+    .clk_loop8        (clk_loop8),
+    .clk_loop12       (clk_loop12),
+    .clk_loop0        (clk_loop0),
+    .loop9_s          (loop9_s),
+    .joining_rate     (loop11_joining_rate),
+    .entry0_first     (entry0_first),
+    .loop2_integer    (loop2_integer),
+    .loop2_mantissa_e (loop2_mantissa_e)
   );
 
-  // valid and read-enable flags from the join on
+  // valid flags from the join on
+  logic loop3_valid;
   logic loop4_valid;
   logic loop5_valid;
   logic loop6_valid;
@@ -298,12 +317,14 @@ module puc_lane (
   logic loop8_valid;
   logic loop9_valid;
   logic loop10_valid;
-  logic loop4_read_enable;
-  logic loop5_read_enable;
-  logic loop6_read_enable;
-  logic loop7_read_enable;
-  logic loop8_read_enable;
-  logic loop9_read_enable;
+
+  always_ff @(posedge clk_loop0) begin
+    if (rst_q) begin
+      loop3_valid <= 1'b0;
+    end else begin
+      loop3_valid <= entry3_valid;
+    end
+  end
 
   always_ff @(posedge clk_loop4) begin
     if (rst_q) begin
@@ -311,19 +332,11 @@ module puc_lane (
       loop5_valid <= 1'b0;
       loop6_valid <= 1'b0;
       loop7_valid <= 1'b0;
-      loop4_read_enable <= 1'b0;
-      loop5_read_enable <= 1'b0;
-      loop6_read_enable <= 1'b0;
-      loop7_read_enable <= 1'b0;
     end else begin
-      loop4_valid <= entry4_valid;
+      loop4_valid <= loop3_valid;
       loop5_valid <= loop4_valid;
       loop6_valid <= loop5_valid;
       loop7_valid <= loop6_valid;
-      loop4_read_enable <= entry4_read_enable;
-      loop5_read_enable <= loop4_read_enable;
-      loop6_read_enable <= loop5_read_enable;
-      loop7_read_enable <= loop6_read_enable;
     end
   end
 
@@ -333,85 +346,97 @@ module puc_lane (
       loop9_valid <= 1'b0;
       loop10_valid <= 1'b0;
       loop11_valid <= 1'b0;
-      loop8_read_enable <= 1'b0;
-      loop9_read_enable <= 1'b0;
     end else begin
       loop8_valid <= loop7_valid;
       loop9_valid <= loop8_valid;
       loop10_valid <= loop9_valid;
       loop11_valid <= loop10_valid;
-      loop8_read_enable <= loop7_read_enable;
-      loop9_read_enable <= loop8_read_enable;
     end
   end
 
-  // loop4: M_hr * M_e as two 24 x 12 partial products, E = E_hr + I
-  logic [35:0]        loop4_product_low;
-  logic [35:0]        loop4_product_high;
-  logic signed [10:0] loop4_exponent;
-  logic               loop4_zero;
-  item_t              loop4_item;
+  // loop3: M_hr * M_e in carry-save form, E = E_hr + I
+  logic [23:0][47:0]  joint_rows;
+  logic [47:0]        joint_sum;
+  logic [47:0]        joint_carry;
+  logic signed [10:0] exponent;
+  logic [10:0]        exponent_complement;
+  logic [47:0]        loop3_product_sum;
+  logic [47:0]        loop3_product_carry;
+  logic [4:0]         loop3_align;
+  logic               loop3_saturate;
+  logic               loop3_zero;
+  item_t              loop3_item;
 
-  always_ff @(posedge clk_loop4) begin
-    loop4_product_low <= entry4_mantissa * loop3_mantissa_e[11:0];
-    loop4_product_high <= entry4_mantissa * loop3_mantissa_e[23:12];
-    loop4_exponent <= signed'(entry4_exponent) + signed'({2'd0, loop3_integer});
-    loop4_zero <= entry4_zero;
-    loop4_item <= entry4_item;
+  for (genvar row = 0; row < 24; row++) begin : g_joint_rows
+    assign joint_rows[row] = loop2_mantissa_e[row] ? 48'(entry3_mantissa) << row : '0;
   end
 
-  // loop5: Pm, clamp for E >= 0, alignment below 23 bits of shift
-  logic [10:0] exponent_complement;
-  logic [47:0] loop5_product;
-  logic [4:0]  loop5_align;
-  logic        loop5_zero;
-  logic        loop5_saturate;
-  item_t       loop5_item;
+  puc_csa_tree #(.ROWS(24), .WIDTH(48)) u_joint_tree (
+    .rows  (joint_rows),
+    .sum   (joint_sum),
+    .carry (joint_carry)
+  );
 
   // For E < 0 the shift is 22 - E = 23 + ~E, and shifts past 49 give the same x = 0.
-  assign exponent_complement = ~loop4_exponent;
+  assign exponent = signed'(entry3_exponent) + signed'({2'd0, loop2_integer});
+  assign exponent_complement = ~exponent;
 
-  always_ff @(posedge clk_loop4) begin
-    loop5_product <= loop4_product_low + {loop4_product_high, 12'd0};
-    loop5_align <= exponent_complement > 11'd26 ? 5'd26 : exponent_complement[4:0];
-    loop5_zero <= loop4_zero;
-    loop5_saturate <= !loop4_exponent[10];
-    loop5_item <= loop4_item;
+  always_ff @(posedge clk_loop0) begin
+    loop3_product_sum <= joint_sum;
+    loop3_product_carry <= joint_carry;
+    loop3_align <= exponent_complement > 11'd26 ? 5'd26 : exponent_complement[4:0];
+    loop3_saturate <= !exponent[10];
+    loop3_zero <= entry3_zero;
+    loop3_item <= entry3_item;
   end
 
-  // loop6: x = rne(Pm, 23 + align)
-  logic [73:0] product_aligned;
-  logic        product_aligned_round;
-  logic [25:0] loop6_x;
-  logic        loop6_zero;
-  logic        loop6_saturate;
-  item_t       loop6_item;
+  // loop4: Pm, and x = rne(Pm, 23 + align) as a truncated value, guard and sticky bit
+  logic [47:0] joint_product;
+  logic [5:0]  guard_position;
+  logic [48:0] joint_shifted;
+  logic [47:0] sticky_mask;
+  logic [24:0] loop4_x;
+  logic        loop4_guard;
+  logic        loop4_sticky;
+  logic        loop4_saturate;
+  logic        loop4_zero;
+  item_t       loop4_item;
 
-  assign product_aligned = {loop5_product, 26'd0} >> loop5_align;
-  assign product_aligned_round = product_aligned[48] & (product_aligned[49] | (|product_aligned[47:0]));
+  assign joint_product = loop3_product_sum + loop3_product_carry;
+  assign guard_position = 6'd22 + 6'(loop3_align);
+  assign joint_shifted = {1'b0, joint_product} >> guard_position;
 
-  always_ff @(posedge clk_loop4) begin
-    loop6_x <= {1'b0, product_aligned[73:49]} + 26'(product_aligned_round);
-    loop6_zero <= loop5_zero;
-    loop6_saturate <= loop5_saturate;
-    loop6_item <= loop5_item;
+  for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_sticky_mask
+    assign sticky_mask[bit_index] = 6'(bit_index) < guard_position;
   end
 
-  // loop7: u = 2^24 - x, kz and m
+  always_ff @(posedge clk_loop4) begin
+    loop4_x <= joint_shifted[25:1];
+    loop4_guard <= joint_shifted[0];
+    loop4_sticky <= |(joint_product & sticky_mask);
+    loop4_saturate <= loop3_saturate;
+    loop4_zero <= loop3_zero;
+    loop4_item <= loop3_item;
+  end
+
+  // loop5: u = 2^24 - x, kz and m
+  // The round-up of x and the negation share one increment: u = ~x + 1 - round_up.
+  logic        x_round;
   logic        x_large;
   logic        x_none;
   logic [23:0] complement;
   logic [2:0]  complement_kz;
   logic [22:0] complement_fraction;
-  logic [22:0] loop7_fraction;
-  logic [2:0]  loop7_kz;
-  logic        loop7_zero;
-  logic        loop7_saturate;
-  item_t       loop7_item;
+  logic [22:0] loop5_fraction;
+  logic [2:0]  loop5_kz;
+  logic        loop5_zero;
+  logic        loop5_saturate;
+  item_t       loop5_item;
 
-  assign x_large = |loop6_x[25:24];
-  assign x_none = loop6_x == 26'd0;
-  assign complement = 24'd0 - loop6_x[23:0];
+  assign x_round = loop4_guard & (loop4_x[0] | loop4_sticky);
+  assign x_large = loop4_x[24] | (&loop4_x[23:0] & x_round);
+  assign x_none = loop4_x == 25'd0 && !x_round;
+  assign complement = ~loop4_x[23:0] + 24'(!x_round);
 
   // Only kz of 1 to 6 reach the logarithm, so the shift is at most 5.
   always_comb begin
@@ -435,22 +460,31 @@ module puc_lane (
   assign complement_fraction = complement[22:0] << (complement_kz - 3'd1);
 
   always_ff @(posedge clk_loop4) begin
-    loop7_fraction <= complement_fraction;
-    loop7_kz <= complement_kz;
-    loop7_zero <= loop6_zero | (!loop6_saturate & x_none);
-    loop7_saturate <= loop6_saturate | x_large | (!x_none & complement_kz == 3'd7);
-    loop7_item <= loop6_item;
+    loop5_fraction <= complement_fraction;
+    loop5_kz <= complement_kz;
+    loop5_zero <= loop4_zero | (!loop4_saturate & x_none);
+    loop5_saturate <= loop4_saturate | x_large | (!x_none & complement_kz == 3'd7);
+    loop5_item <= loop4_item;
   end
 
-  // loop8, loop9: L = log2(m)
-  logic [24:0] loop9_log;
+  // loop6 to loop9: the logarithm up to acc
+  logic [28:0] loop9_acc;
 
   puc_log2 u_log2 (
-    .clk            (clk_loop8),
-    .loop7_fraction (loop7_fraction),
-    .loop9_log      (loop9_log)
+    .clk_loop4      (clk_loop4),
+    .clk_loop8      (clk_loop8),
+    .loop5_fraction (loop5_fraction),
+    .loop9_acc      (loop9_acc)
   );
 
+  logic [2:0] loop6_kz;
+  logic       loop6_zero;
+  logic       loop6_saturate;
+  item_t      loop6_item;
+  logic [2:0] loop7_kz;
+  logic       loop7_zero;
+  logic       loop7_saturate;
+  item_t      loop7_item;
   logic [2:0] loop8_kz;
   logic       loop8_zero;
   logic       loop8_saturate;
@@ -459,6 +493,17 @@ module puc_lane (
   logic       loop9_zero;
   logic       loop9_saturate;
   item_t      loop9_item;
+
+  always_ff @(posedge clk_loop4) begin
+    loop6_kz <= loop5_kz;
+    loop6_zero <= loop5_zero;
+    loop6_saturate <= loop5_saturate;
+    loop6_item <= loop5_item;
+    loop7_kz <= loop6_kz;
+    loop7_zero <= loop6_zero;
+    loop7_saturate <= loop6_saturate;
+    loop7_item <= loop6_item;
+  end
 
   always_ff @(posedge clk_loop8) begin
     loop8_kz <= loop7_kz;
@@ -471,20 +516,72 @@ module puc_lane (
     loop9_item <= loop8_item;
   end
 
-  // loop10: Z = kz * 2^25 - L, Z * ln(2) as two partial products
-  logic [27:0] log_negated;
-  logic [33:0] loop10_product_low;
-  logic [33:0] loop10_product_high;
-  logic        loop10_zero;
-  logic        loop10_saturate;
-  logic [3:0]  loop10_slot;
-  logic [5:0]  loop10_position;
+  // loop10: Z * ln(2) in carry-save form, Z = kz * 2^25 - L, L = rne(acc, 1) clamped to [0, 2^25 - 1]
+  // We never form L. With acc in range, Z = {kz - 1, ~acc[25:1]} + 1 - (acc[0] & acc[1]),
+  // and the two clamps only change the low field and the +1, so the +1 becomes one more
+  // row of ln(2). A negative acc includes acc = -1, whose L is 0 without the clamp.
+  localparam int LN2_ONES = $countones(LN2);
 
-  assign log_negated = {loop9_kz, 25'd0} - {3'd0, loop9_log};
+  function automatic int ln2_position(input int index);
+    int seen;
+    seen = 0;
+    for (int position = 0; position < 20; position++) begin
+      if (LN2[position]) begin
+        if (seen == index) begin
+          return position;
+        end
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
+  logic                  log_round;
+  logic                  log_high;
+  logic [24:0]           log_field;
+  logic                  log_increment;
+  logic [27:0]           log_base;
+  logic [LN2_ONES:0][48:0] rate_rows;
+  logic [48:0]           rate_sum;
+  logic [48:0]           rate_carry;
+  logic [48:0]           loop10_rate_sum;
+  logic [48:0]           loop10_rate_carry;
+  logic                  loop10_zero;
+  logic                  loop10_saturate;
+  logic [3:0]            loop10_slot;
+  logic [5:0]            loop10_position;
+
+  assign log_round = loop9_acc[0] & loop9_acc[1];
+  assign log_high = !loop9_acc[28] && (|loop9_acc[27:26] || (&loop9_acc[25:1] && log_round));
+
+  always_comb begin
+    if (loop9_acc[28]) begin
+      log_field = '1;
+    end else if (log_high) begin
+      log_field = '0;
+    end else begin
+      log_field = ~loop9_acc[25:1];
+    end
+  end
+
+  assign log_increment = loop9_acc[28] | log_high | !log_round;
+  assign log_base = {loop9_kz - 3'd1, log_field};
+
+  for (genvar row = 0; row < LN2_ONES; row++) begin : g_rate_rows
+    assign rate_rows[row] = 49'(log_base) << ln2_position(row);
+  end
+
+  assign rate_rows[LN2_ONES] = log_increment ? 49'(LN2) : '0;
+
+  puc_csa_tree #(.ROWS(LN2_ONES + 1), .WIDTH(49)) u_rate_tree (
+    .rows  (rate_rows),
+    .sum   (rate_sum),
+    .carry (rate_carry)
+  );
 
   always_ff @(posedge clk_loop8) begin
-    loop10_product_low <= log_negated[13:0] * LN2;
-    loop10_product_high <= log_negated[27:14] * LN2;
+    loop10_rate_sum <= rate_sum;
+    loop10_rate_carry <= rate_carry;
     loop10_zero <= loop9_zero;
     loop10_saturate <= loop9_saturate;
     loop10_slot <= loop9_item.slot;
@@ -492,16 +589,17 @@ module puc_lane (
   end
 
   // loop11: r = min(0xFFFF, rne(Z * ln(2), 31))
-  logic [47:0] rate_product;
-  logic        rate_round;
   logic [17:0] rate_rounded;
   logic [15:0] rate;
   logic [3:0]  loop11_slot;
   logic [5:0]  loop11_position;
 
-  assign rate_product = loop10_product_low + {loop10_product_high, 14'd0};
-  assign rate_round = rate_product[30] & (rate_product[31] | (|rate_product[29:0]));
-  assign rate_rounded = {1'b0, rate_product[47:31]} + 18'(rate_round);
+  puc_round_add #(.SHIFT(31), .OUT(18)) u_rate_round (
+    .sum    (loop10_rate_sum),
+    .carry  (loop10_rate_carry),
+    .addend (18'd0),
+    .result (rate_rounded)
+  );
 
   always_comb begin
     if (loop10_zero) begin
@@ -513,8 +611,11 @@ module puc_lane (
     end
   end
 
+  // The ring takes its own copy of the rate, zero for a null so that S stays put. It also
+  // keeps the fan-out of loop11_rate, which drives the history and the output port, low.
   always_ff @(posedge clk_loop8) begin
     loop11_rate <= rate;
+    loop11_joining_rate <= loop10_valid ? rate : 16'd0;
     loop11_slot <= loop10_slot;
     loop11_position <= loop10_position;
   end
@@ -522,32 +623,19 @@ module puc_lane (
   assign loop11_half = loop11_slot[0];
 
   // window history
-  logic [15:0] leaving_rate;
-
   puc_history u_history (
-    .clk                 (clk),
-    .gated_clk           (clk_history),
-    .rst_q               (rst_q),
-    .advance             (advance_q),
-    .loop9_read_enable   (loop9_read_enable),
-    .loop9_slot          (loop9_item.slot),
-    .loop9_read_position (loop9_item.read_position),
-    .loop11_valid        (loop11_valid),
-    .loop11_slot         (loop11_slot),
-    .loop11_position     (loop11_position),
-    .loop11_rate         (loop11_rate),
-    .leaving_rate        (leaving_rate)
+    .clk                  (clk),
+    .gated_clk            (clk_history),
+    .rst_q                (rst_q),
+    .advance              (advance_q),
+    .entry2_read_enable   (entry2_read_enable),
+    .entry2_slot          (entry2_item.slot),
+    .entry2_read_position (entry2_item.read_position),
+    .loop11_valid         (loop11_valid),
+    .loop11_slot          (loop11_slot),
+    .loop11_position      (loop11_position),
+    .loop11_rate          (loop11_rate),
+    .leaving_rate         (leaving_rate)
   );
-
-  // loop12, loop13: S moves on by r(b) - r(b-d); nulls leave it alone
-  logic [15:0] loop12_rate;
-
-  always_ff @(posedge clk_loop12) begin
-    loop12_s <= loop11_s - 22'(leaving_rate);
-    loop12_rate <= loop11_valid ? loop11_rate : 16'd0;
-    loop13_s <= loop12_s + 22'(loop12_rate);
-    loop14_s <= loop13_s;
-    loop15_s <= loop14_s;
-  end
 
 endmodule

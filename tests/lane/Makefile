@@ -9,6 +9,8 @@ SOURCES := \
 	$(ROOT)/rtl/puc_clock_gate.sv \
 	$(ROOT)/rtl/puc_sram_2p_128x64.sv \
 	$(ROOT)/rtl/puc_history.sv \
+	$(ROOT)/rtl/puc_csa_tree.sv \
+	$(ROOT)/rtl/puc_round_add.sv \
 	$(ROOT)/rtl/puc_exp2.sv \
 	$(ROOT)/rtl/puc_log2.sv \
 	$(ROOT)/rtl/puc_lane.sv \

@@ -67,9 +67,9 @@ module tb_lane;
     end
     if (want[20]) begin
       probed++;
-      if (dut.loop3_mantissa_e !== want[44:21]) begin
+      if (dut.loop2_mantissa_e !== want[44:21]) begin
         errors++;
-        $display("edge %0d: M_e %06h, expected %06h", index, dut.loop3_mantissa_e, want[44:21]);
+        $display("edge %0d: M_e %06h, expected %06h", index, dut.loop2_mantissa_e, want[44:21]);
       end
     end
     if (loop11_valid !== want[1]) begin

@@ -1,0 +1,1226 @@
+// Top-level testbench of quartzite_puc
+
+module quartzite_puc_tb;
+
+  localparam int LATENCY = 17;
+  localparam int GROUP_BEATS = 8192;
+  localparam int ROW_BEATS = 8;
+  localparam int DRAIN_EDGES = 100;
+  localparam int WEST_OUTSTANDING = 5;
+  localparam int EAST_CREDITS = 15;
+  localparam int FIRST_CREDIT_EDGE = 8;
+  localparam int MAX_ERRORS = 20;
+  localparam int STALL_EDGES = 4000;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  localparam int TYPE_DATA = 0;
+  localparam int TYPE_FIRST = 1;
+  localparam int TYPE_LAST = 2;
+  localparam int TYPE_CONFIG = 3;
+
+  localparam int BINS_SCENE = 0;
+  localparam int BINS_RANDOM = 1;
+  localparam int BINS_EDGE = 2;
+  localparam int BINS_SATURATE = 3;
+  localparam int BINS_SPARSE = 4;
+
+  localparam int PLAN_CONFIG = 0;
+  localparam int PLAN_GROUP = 1;
+  localparam int PLAN_SCENE = 2;
+
+  localparam int PROFILE_KEEP = -1;
+  localparam int PROFILE_STEADY = 0;
+  localparam int PROFILE_JITTER = 1;
+  localparam int PROFILE_SLOW = 2;
+  localparam int PROFILE_HOARD = 3;
+  localparam int PROFILE_NARROW = 4;
+
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic [129:0] in_data;
+  wire in_credit;
+  wire out_valid;
+  wire [129:0] out_data;
+  logic out_credit;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  quartzite_puc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_credit(in_credit),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_credit(out_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  `include "puc_rate_ref.svh"
+
+  typedef struct {
+    logic [129:0] data;
+    logic [129:0] expected;
+    int spacing;
+    int east_stall;
+    int readout_profile;
+    int detector_profile;
+    int index;
+    int group;
+    int position;
+    longint sent_edge;
+    bit timed;
+  } beat_t;
+
+  // what a test asks for; the engine turns it into beats as the readout needs them
+  typedef struct {
+    int kind;
+    int unsigned n;
+    int unsigned recip;
+    int d;
+    int beats;
+    int policy;
+    bit closed;
+    int first_kind;
+    int spacing;
+    int stall_at;
+    int stall_edges;
+    int readout_profile;
+    int detector_profile;
+  } plan_t;
+
+  plan_t plans [$];
+  int plan_done;
+  beat_t send_queue [$];
+  beat_t flight [$];
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int high_ps;
+  int low_ps;
+  int errors;
+  bit hold_bus;
+  bit stop_now;
+  bit trace;
+  longint edge_no;
+
+  // reset state
+  bit reset_low;
+  bit armed;
+  longint fall_edge;
+  longint release_edge;
+  longint readout_release;
+  longint detector_release;
+  longint detector_first_edge;
+  bit garbage_in_reset;
+  bit fall_pending;
+
+  // west link
+  bit beat_driven;
+  longint west_credits;
+  longint west_beats;
+  longint last_credit_edge;
+  longint last_beat_edge;
+  longint last_data_edge;
+  longint first_credit_edge;
+  longint first_beat_edge;
+  longint credit_ready [$];
+  bit sent_open;
+  bit hoarding;
+  longint hoard_since;
+  int readout_extra_max;
+  int readout_pause_pct;
+  int readout_gap_pct;
+  int readout_hoard;
+
+  // east link
+  bit credit_driven;
+  longint east_credits;
+  longint east_beats;
+  longint east_beats_lag;
+  longint detector_granted;
+  longint detector_drained;
+  longint stall_until;
+  longint last_east_zero;
+  longint last_output_edge;
+  int detector_capacity;
+  int detector_drain_pct;
+  int detector_grant_pct;
+
+  // latency chain
+  bit chain_ok;
+  longint timed_beats;
+  longint data_beats_out;
+  longint beats_out;
+  longint beats_in;
+  int latency_min;
+  int latency_max;
+  bit drain_reported;
+  longint group_first_out [0:15];
+  int worst_drain;
+
+  // reference model of the stream
+  bit model_open;
+  int model_position;
+  int model_group;
+  int stream_count;
+  int unsigned pending_n;
+  int unsigned pending_recip;
+  int pending_k;
+  int pending_d;
+  int unsigned group_n;
+  int unsigned group_recip;
+  int group_k;
+  int group_d;
+  int unsigned window_sum [64];
+  int unsigned history [64][64];
+
+  // histogram scene
+  int scene_peak [64];
+  real scene_width [64];
+  real scene_amplitude [64];
+  real scene_background [64];
+
+  longint unsigned random_state;
+
+  // random numbers
+
+  function automatic longint unsigned random64();
+    longint unsigned z;
+    random_state = random_state + 64'h9E37_79B9_7F4A_7C15;
+    z = random_state;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random64() % longint'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random64() >> 11) / 9007199254740992.0;
+  endfunction
+
+  function automatic logic [127:0] random_bits();
+    return {random64(), random64()};
+  endfunction
+
+  // failures
+
+  function automatic void fail(string message);
+    errors = errors + 1;
+    if (errors <= MAX_ERRORS) $display("BENCH FAIL edge %0d: %s", edge_no, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d edges=%0d beats_in=%0d beats_out=%0d data_out=%0d timed=%0d latency=%0d..%0d errors=%0d",
+             test_name, seed, edge_no, beats_in, beats_out, data_beats_out, timed_beats,
+             latency_min, latency_max, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // stream model
+
+  function automatic void model_reset();
+    model_open = 0;
+    model_position = 0;
+    model_group = 0;
+    pending_n = 1;
+    pending_recip = 32'(RECIP_MAX);
+    pending_k = 0;
+    pending_d = 1;
+    group_n = 1;
+    group_recip = 32'(RECIP_MAX);
+    group_k = 0;
+    group_d = 1;
+    for (int p = 0; p < 64; p++) begin
+      window_sum[p] = 0;
+      for (int b = 0; b < 64; b++) history[p][b] = 0;
+    end
+  endfunction
+
+  function automatic beat_t new_beat(logic [129:0] data);
+    beat_t beat;
+    beat.data = data;
+    beat.expected = data;
+    beat.spacing = 0;
+    beat.east_stall = 0;
+    beat.readout_profile = PROFILE_KEEP;
+    beat.detector_profile = PROFILE_KEEP;
+    beat.index = stream_count;
+    beat.group = model_group;
+    beat.position = -1;
+    beat.sent_edge = 0;
+    beat.timed = 0;
+    stream_count = stream_count + 1;
+    return beat;
+  endfunction
+
+  function automatic void push_config(int unsigned n, int unsigned recip, int d);
+    logic [129:0] data;
+    data[127:0] = random_bits();
+    data[15:0] = n[15:0];
+    data[39:16] = recip[23:0];
+    data[46:40] = d[6:0];
+    data[129:128] = 2'(TYPE_CONFIG);
+    if (n != 0 && d >= 1 && d <= 64) begin
+      pending_n = n;
+      pending_recip = recip;
+      pending_k = leading_one(longint'(n));
+      pending_d = d;
+    end
+    send_queue.push_back(new_beat(data));
+  endfunction
+
+  // position and N that the next data beat of this type will see
+  function automatic int next_position(int kind);
+    return (!model_open || kind == TYPE_FIRST) ? 0 : model_position;
+  endfunction
+
+  function automatic int unsigned next_n(int kind);
+    return (!model_open || kind == TYPE_FIRST) ? pending_n : group_n;
+  endfunction
+
+  function automatic void push_data(int kind, logic [127:0] raw_bins);
+    beat_t beat;
+    logic [129:0] expected;
+    int bin;
+    int base;
+    int pixel;
+    int unsigned rate;
+    int unsigned leaving;
+
+    if (!model_open || kind == TYPE_FIRST) begin
+      model_open = 1;
+      model_position = 0;
+      model_group = model_group + 1;
+      group_n = pending_n;
+      group_recip = pending_recip;
+      group_k = pending_k;
+      group_d = pending_d;
+    end
+
+    bin = model_position / ROW_BEATS;
+    base = ROW_BEATS * (model_position % ROW_BEATS);
+    for (int j = 0; j < 8; j++) begin
+      pixel = base + j;
+      if (bin == 0) window_sum[pixel] = 0;
+      rate = ref_rate(32'(raw_bins[16*j +: 16]), group_recip, group_k, window_sum[pixel]);
+      leaving = (bin >= group_d) ? history[pixel][(bin - group_d) % 64] : 0;
+      history[pixel][bin % 64] = rate;
+      window_sum[pixel] = window_sum[pixel] + rate - leaving;
+      expected[16*j +: 16] = rate[15:0];
+    end
+    expected[129:128] = kind[1:0];
+
+    beat = new_beat({kind[1:0], raw_bins});
+    beat.expected = expected;
+    beat.position = model_position;
+    send_queue.push_back(beat);
+
+    model_position = (model_position + 1) % GROUP_BEATS;
+    if (kind == TYPE_LAST) model_open = 0;
+  endfunction
+
+  // bins
+
+  function automatic void new_scene(int unsigned n, bit early);
+    real level;
+    for (int p = 0; p < 64; p++) begin
+      level = random_unit();
+      scene_peak[p] = (early && p % 8 == 0) ? random_range(2, 60) : random_range(20, 1000);
+      scene_width[p] = 0.7 + 4.0 * random_unit();
+      scene_amplitude[p] = real'(n) * (0.01 + 1.2 * level * level);
+      scene_background[p] = real'(n) * (0.0003 + 0.012 * random_unit());
+    end
+  endfunction
+
+  function automatic int unsigned scene_bin(int pixel, int bin);
+    real distance, mean, noise, value;
+    distance = real'(bin - scene_peak[pixel]) / scene_width[pixel];
+    mean = scene_background[pixel];
+    if (distance > -8.0 && distance < 8.0)
+      mean = mean + scene_amplitude[pixel] * $exp(-0.5 * distance * distance);
+    noise = (random_unit() + random_unit() + random_unit() - 1.5) * 2.0;
+    value = mean + noise * $sqrt(mean);
+    if (value < 0.0) return 0;
+    if (value > 65535.0) return 65535;
+    return int'($floor(value + 0.5));
+  endfunction
+
+  // a bin that puts x just below or above one for the pixel's current window
+  function automatic int unsigned edge_bin(int unsigned n, int unsigned window);
+    real ceiling;
+    int value;
+    ceiling = real'(n) * $exp(-real'(window) / 16384.0);
+    case (random_range(0, 9))
+      0: value = 0;
+      1: value = int'(n) + random_range(0, 3);
+      2: value = 65535;
+      3: value = int'($floor(ceiling)) + random_range(-2, 2);
+      default: value = int'($floor(ceiling * (1.0 - $pow(2.0, -real'(random_range(0, 14)) - random_unit()))));
+    endcase
+    if (value < 0) return 0;
+    if (value > 65535) return 65535;
+    return value;
+  endfunction
+
+  function automatic logic [127:0] make_bins(int kind, int policy);
+    logic [127:0] raw_bins;
+    int position;
+    int bin;
+    int pixel;
+    int unsigned n;
+    int unsigned h;
+    position = next_position(kind);
+    bin = position / ROW_BEATS;
+    n = next_n(kind);
+    for (int j = 0; j < 8; j++) begin
+      pixel = ROW_BEATS * (position % ROW_BEATS) + j;
+      case (policy)
+        BINS_SCENE: h = scene_bin(pixel, bin);
+        BINS_EDGE: h = edge_bin(n, (bin == 0) ? 0 : window_sum[pixel]);
+        BINS_SATURATE: begin
+          if (pixel % 4 == 0) h = (bin < 64) ? n : random_range(0, 8);
+          else if (pixel % 4 == 1) h = (bin % 5 == 0) ? 0 : random_range(0, int'(n));
+          else h = edge_bin(n, (bin == 0) ? 0 : window_sum[pixel]);
+        end
+        BINS_SPARSE: h = chance(70) ? 0 : random_range(0, (n > 16) ? int'(n / 16) : 1);
+        default: begin
+          case (random_range(0, 9))
+            0: h = 0;
+            1: h = random_range(0, 65535);
+            2: h = random_range(0, int'(n));
+            default: h = random_range(0, (n > 8) ? int'(n / 8) : 1);
+          endcase
+        end
+      endcase
+      if (h > 65535) h = 65535;
+      raw_bins[16*j +: 16] = h[15:0];
+    end
+    return raw_bins;
+  endfunction
+
+  // plans
+
+  function automatic plan_t new_plan(int kind);
+    plan_t plan;
+    plan.kind = kind;
+    plan.n = 1;
+    plan.recip = 0;
+    plan.d = 1;
+    plan.beats = 1;
+    plan.policy = BINS_RANDOM;
+    plan.closed = 1;
+    plan.first_kind = TYPE_FIRST;
+    plan.spacing = 0;
+    plan.stall_at = -1;
+    plan.stall_edges = 0;
+    plan.readout_profile = PROFILE_KEEP;
+    plan.detector_profile = PROFILE_KEEP;
+    return plan;
+  endfunction
+
+  function automatic void plan_raw_config(int unsigned n, int unsigned recip, int d);
+    plan_t plan;
+    plan = new_plan(PLAN_CONFIG);
+    plan.n = n;
+    plan.recip = recip;
+    plan.d = d;
+    plans.push_back(plan);
+  endfunction
+
+  function automatic void plan_config(int unsigned n, int d);
+    plan_raw_config(n, host_recip(n), d);
+  endfunction
+
+  // data beats; the last is type 2 when closed
+  function automatic void plan_group(int beats, int policy, bit closed = 1, int first_kind = TYPE_FIRST);
+    plan_t plan;
+    plan = new_plan(PLAN_GROUP);
+    plan.beats = beats;
+    plan.policy = policy;
+    plan.closed = closed;
+    plan.first_kind = first_kind;
+    plans.push_back(plan);
+  endfunction
+
+  function automatic void plan_scene(int unsigned n, bit early = 0);
+    plan_t plan;
+    plan = new_plan(PLAN_SCENE);
+    plan.n = n;
+    plan.d = early;
+    plans.push_back(plan);
+  endfunction
+
+  // settings of the last plan: its first beat waits `spacing` edges after the previous one
+  function automatic void plan_spacing(int spacing);
+    plans[plans.size() - 1].spacing = spacing;
+  endfunction
+
+  function automatic void plan_profiles(int readout_profile, int detector_profile);
+    plans[plans.size() - 1].readout_profile = readout_profile;
+    plans[plans.size() - 1].detector_profile = detector_profile;
+  endfunction
+
+  function automatic void plan_stall(int beat, int edges);
+    plans[plans.size() - 1].stall_at = beat;
+    plans[plans.size() - 1].stall_edges = edges;
+  endfunction
+
+  function automatic bit busy();
+    return plans.size() > 0 || send_queue.size() > 0 || flight.size() > 0;
+  endfunction
+
+  function automatic void expand_plans();
+    plan_t plan;
+    int kind;
+    int last;
+    while (plans.size() > 0 && send_queue.size() < 32) begin
+      plan = plans[0];
+      if (plan.kind == PLAN_SCENE) begin
+        new_scene(plan.n, plan.d != 0);
+        void'(plans.pop_front());
+        continue;
+      end
+
+      if (plan.kind == PLAN_CONFIG) begin
+        push_config(plan.n, plan.recip, plan.d);
+      end else begin
+        kind = (plan_done == 0) ? plan.first_kind : TYPE_DATA;
+        if (plan.closed && plan_done == plan.beats - 1) kind = TYPE_LAST;
+        push_data(kind, make_bins(kind, plan.policy));
+      end
+
+      last = send_queue.size() - 1;
+      if (plan_done == 0) begin
+        send_queue[last].spacing = plan.spacing;
+        send_queue[last].readout_profile = plan.readout_profile;
+        send_queue[last].detector_profile = plan.detector_profile;
+      end
+      if (plan_done == plan.stall_at) send_queue[last].east_stall = plan.stall_edges;
+
+      plan_done++;
+      if (plan.kind == PLAN_CONFIG || plan_done == plan.beats) begin
+        plan_done = 0;
+        void'(plans.pop_front());
+      end
+    end
+  endfunction
+
+  // partner behaviour
+
+  function automatic void set_readout(int profile);
+    readout_extra_max = 0;
+    readout_pause_pct = 0;
+    readout_gap_pct = 0;
+    readout_hoard = 0;
+    case (profile)
+      PROFILE_JITTER: begin
+        readout_extra_max = 2;
+        readout_pause_pct = 25;
+        readout_gap_pct = 2;
+      end
+      PROFILE_SLOW: readout_extra_max = 6;
+      PROFILE_HOARD: readout_hoard = 4;
+      PROFILE_NARROW: readout_pause_pct = 10;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void set_detector(int profile);
+    detector_capacity = EAST_CREDITS;
+    detector_drain_pct = 100;
+    detector_grant_pct = 100;
+    case (profile)
+      PROFILE_JITTER: begin
+        detector_capacity = random_range(2, EAST_CREDITS);
+        detector_drain_pct = random_range(30, 80);
+        detector_grant_pct = random_range(40, 90);
+      end
+      PROFILE_SLOW: begin
+        detector_capacity = 3;
+        detector_drain_pct = 40;
+      end
+      PROFILE_HOARD: detector_capacity = 1;
+      PROFILE_NARROW: detector_capacity = 2;
+      default: ;
+    endcase
+  endfunction
+
+  // every beat in flight has been held up
+  function automatic void break_chain();
+    chain_ok = 0;
+    foreach (flight[i]) flight[i].timed = 0;
+  endfunction
+
+  function automatic int data_in_flight();
+    int count;
+    count = 0;
+    foreach (flight[i])
+      if (flight[i].expected[129:128] != 2'(TYPE_CONFIG)) count++;
+    return count;
+  endfunction
+
+  function automatic void send_beat(longint edge_at);
+    beat_t beat;
+    int kind;
+    beat = send_queue.pop_front();
+    kind = int'(beat.data[129:128]);
+    foreach (credit_ready[i])
+      if (credit_ready[i] <= edge_at) begin
+        credit_ready.delete(i);
+        break;
+      end
+
+    // A data beat meets no queue once every data beat before it has left and the block is not
+    // draining. A gap inside a group has already broken the chain in drive_readout.
+    if (kind != TYPE_CONFIG) begin
+      if (!chain_ok && data_in_flight() == 0 && (!sent_open || edge_at - last_data_edge >= 128)) chain_ok = 1;
+      beat.timed = chain_ok;
+      sent_open = (kind != TYPE_LAST);
+      last_data_edge = edge_at;
+    end else begin
+      if (sent_open) break_chain();
+      beat.timed = 0;
+    end
+
+    if (beat.readout_profile != PROFILE_KEEP) set_readout(beat.readout_profile);
+    if (beat.detector_profile != PROFILE_KEEP) set_detector(beat.detector_profile);
+    if (beat.east_stall > 0) stall_until = edge_at + beat.east_stall;
+
+    beat.sent_edge = edge_at;
+    flight.push_back(beat);
+    last_beat_edge = edge_at;
+    if (first_beat_edge == NEVER) first_beat_edge = edge_at;
+    in_valid = 1'b1;
+    in_data = beat.data;
+    beat_driven = 1;
+  endfunction
+
+  // readout: a beat for edge_at if a credit and the spacing allow it
+  function automatic void drive_readout(longint edge_at);
+    bit ready;
+    int usable;
+    usable = 0;
+    foreach (credit_ready[i])
+      if (credit_ready[i] <= edge_at) usable++;
+
+    ready = send_queue.size() > 0 && usable > 0 && edge_at - last_beat_edge >= 2;
+    if (ready && edge_at - last_beat_edge < send_queue[0].spacing) ready = 0;
+    if (ready && chance(readout_pause_pct)) ready = 0;
+    if (ready && readout_gap_pct > 0 && chance(readout_gap_pct)) begin
+      send_queue[0].spacing = int'(edge_at - last_beat_edge) + random_range(8, 150);
+      ready = 0;
+    end
+    if (readout_hoard > 0) begin
+      if (usable == 0 && !hoarding) begin
+        hoarding = 1;
+        hoard_since = edge_at;
+      end
+      if (hoarding && (usable >= readout_hoard || edge_at - hoard_since > 40)) hoarding = 0;
+      if (hoarding) ready = 0;
+    end
+
+    if (ready) send_beat(edge_at);
+    else if (sent_open && edge_at >= last_beat_edge + 2) break_chain();
+  endfunction
+
+  // peak detector: frees buffered beats and grants one credit per free entry
+  function automatic void drive_detector(longint edge_at);
+    if (detector_drained < east_beats_lag && chance(detector_drain_pct)) detector_drained++;
+    if (edge_at < detector_first_edge || edge_at < stall_until) return;
+    if (detector_granted - detector_drained >= detector_capacity) return;
+    if (!chance(detector_grant_pct)) return;
+    out_credit = 1'b1;
+    credit_driven = 1;
+    detector_granted++;
+  endfunction
+
+  // checks at the ports
+
+  function automatic void compare_beat(longint edge_at);
+    beat_t beat;
+    int kind;
+    int latency;
+    int bin;
+    string detail;
+
+    if (flight.size() == 0) begin
+      fail($sformatf("output beat of type %0d with none expected", out_data[129:128]));
+      return;
+    end
+    beat = flight.pop_front();
+    kind = int'(beat.expected[129:128]);
+    beats_out++;
+
+    if (out_data !== beat.expected) begin
+      detail = "";
+      if (kind != TYPE_CONFIG) begin
+        bin = beat.position / ROW_BEATS;
+        for (int j = 0; j < 8; j++)
+          if (out_data[16*j +: 16] !== beat.expected[16*j +: 16])
+            detail = {detail, $sformatf(" pixel %0d bin %0d h %0d: got %h want %h;", ROW_BEATS * (beat.position % ROW_BEATS) + j,
+                                        bin, beat.data[16*j +: 16], out_data[16*j +: 16], beat.expected[16*j +: 16])};
+      end
+      fail($sformatf("beat %0d (type %0d, group %0d, position %0d, in at edge %0d) differs: got %h want %h%s",
+                     beat.index, kind, beat.group, beat.position, beat.sent_edge, out_data, beat.expected, detail));
+    end
+
+    if (kind == TYPE_CONFIG) return;
+    data_beats_out++;
+    latency = int'(edge_at - beat.sent_edge);
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (beat.timed) begin
+      timed_beats++;
+      if (latency != LATENCY)
+        fail($sformatf("beat %0d (type %0d, group %0d, position %0d) took %0d edges with neither link pausing, not %0d",
+                       beat.index, kind, beat.group, beat.position, latency, LATENCY));
+    end
+    if (beat.position == 0 && beat.group < 16) group_first_out[beat.group] = edge_at;
+  endfunction
+
+  function automatic void observe(longint edge_at);
+    bit after_fall;
+
+    if (trace)
+      $display("edge %0d: in_valid %b type %0d in_credit %b out_valid %b type %0d out_credit %b west %0d east %0d flight %0d",
+               edge_at, beat_driven, in_data[129:128], in_credit, out_valid, out_data[129:128], credit_driven,
+               west_credits - west_beats, east_credits - east_beats, flight.size());
+
+    // inputs sampled at this edge
+    if (beat_driven) begin
+      beats_in++;
+      if (west_credits - west_beats < 1) fail("in_valid without a credit held");
+      west_beats++;
+    end
+
+    after_fall = armed && edge_at >= fall_edge + 2;
+    if (after_fall && $isunknown({in_credit, out_valid})) fail("in_credit or out_valid unknown after reset");
+    if (after_fall && (reset_low || edge_at < release_edge)) begin
+      if (in_credit) fail("in_credit during reset");
+      if (out_valid) fail("out_valid during reset");
+    end
+    if (!armed || reset_low || edge_at < release_edge) begin
+      east_beats_lag = 0;
+      return;
+    end
+
+    // west credit
+    if (in_credit) begin
+      if (edge_at < release_edge + FIRST_CREDIT_EDGE)
+        fail($sformatf("in_credit registered at E%0d, before E%0d", edge_at - release_edge, FIRST_CREDIT_EDGE));
+      if (edge_at - last_credit_edge < 2) fail("in_credit pulses less than 2 cycles apart");
+      last_credit_edge = edge_at;
+      if (first_credit_edge == NEVER) first_credit_edge = edge_at;
+      west_credits++;
+      if (west_credits - west_beats > WEST_OUTSTANDING)
+        fail($sformatf("%0d west credits outstanding", west_credits - west_beats));
+      if (edge_at + 1 >= readout_release)
+        credit_ready.push_back(edge_at + 2 + random_range(0, readout_extra_max));
+    end
+
+    // east beat, then the credit sampled at this edge
+    east_beats_lag = east_beats;
+    if (out_valid) begin
+      if ($isunknown(out_data)) fail("out_data unknown with out_valid");
+      if (east_credits - east_beats < 1) fail("out_valid without a credit held");
+      east_beats++;
+      last_output_edge = edge_at;
+      compare_beat(edge_at);
+    end
+    if (credit_driven) east_credits++;
+    if (east_credits - east_beats > EAST_CREDITS) fail("bench granted more than 15 east credits");
+
+    if (east_credits - east_beats == 0) begin
+      last_east_zero = edge_at;
+      if (flight.size() > 0) break_chain();
+    end
+
+    // every bin leaves within 100 cycles of the last beat while the east link flows
+    if (flight.size() > 0 && edge_at - last_beat_edge > DRAIN_EDGES && last_east_zero < last_beat_edge - 16
+        && !drain_reported) begin
+      fail($sformatf("%0d beats still inside %0d edges after the last beat", flight.size(), DRAIN_EDGES));
+      drain_reported = 1;
+    end
+    if (flight.size() == 0 && last_output_edge >= last_beat_edge && last_east_zero < last_beat_edge - 16
+        && last_output_edge - last_beat_edge > worst_drain && last_beat_edge > release_edge)
+      worst_drain = int'(last_output_edge - last_beat_edge);
+
+    if (flight.size() > 0 && edge_at - last_output_edge > STALL_EDGES && edge_at - last_beat_edge > STALL_EDGES) begin
+      fail($sformatf("no output for %0d edges with %0d beats inside", STALL_EDGES, flight.size()));
+      stop_now = 1;
+    end
+    if (send_queue.size() > 0 && edge_at - (last_beat_edge > release_edge ? last_beat_edge : release_edge) > STALL_EDGES) begin
+      fail($sformatf("readout sent nothing for %0d edges with beats waiting", STALL_EDGES));
+      stop_now = 1;
+    end
+  endfunction
+
+  function automatic void drive(longint edge_at);
+    longint unsigned junk;
+    beat_driven = 0;
+    credit_driven = 0;
+    in_valid = 1'b0;
+    out_credit = 1'b0;
+    junk = random64();
+    if (!hold_bus) in_data = {junk[1:0], random_bits()};
+
+    if (reset_low) begin
+      if (garbage_in_reset) begin
+        in_valid = junk[2];
+        out_credit = junk[3];
+      end
+      return;
+    end
+    if (edge_at >= readout_release) drive_readout(edge_at);
+    if (edge_at >= detector_release) drive_detector(edge_at);
+  endfunction
+
+  // cycle and reset
+
+  // Every check and both partners run here, once per cycle at the falling edge. The tests only
+  // queue plans and wait, so Verilator inlines the heavy functions once.
+  task automatic engine();
+    forever begin
+      @(posedge clk);
+      edge_no++;
+      @(negedge clk);
+      observe(edge_no);
+      expand_plans();
+      drive(edge_no + 1);
+      if (errors >= MAX_ERRORS || stop_now) finish_run();
+    end
+  endtask
+
+  task automatic run_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // until every planned beat has been sent and has come back
+  task automatic run_until_idle(int limit = 100000);
+    longint start;
+    start = edge_no;
+    do @(negedge clk);
+    while (busy() && edge_no - start < limit);
+    if (busy()) begin
+      fail($sformatf("stream not finished after %0d edges", limit));
+      finish_run();
+    end
+    run_edges(40);
+  endtask
+
+  function automatic void clear_links();
+    plans.delete();
+    plan_done = 0;
+    send_queue.delete();
+    flight.delete();
+    credit_ready.delete();
+    beat_driven = 0;
+    credit_driven = 0;
+    west_credits = 0;
+    west_beats = 0;
+    last_credit_edge = -NEVER;
+    last_beat_edge = -NEVER;
+    last_data_edge = -NEVER;
+    first_credit_edge = NEVER;
+    first_beat_edge = NEVER;
+    sent_open = 0;
+    hoarding = 0;
+    hoard_since = 0;
+    east_credits = 0;
+    east_beats = 0;
+    east_beats_lag = 0;
+    detector_granted = 0;
+    detector_drained = 0;
+    stall_until = 0;
+    last_east_zero = -NEVER;
+    last_output_edge = -NEVER;
+    chain_ok = 1;
+    drain_reported = 0;
+    model_reset();
+  endfunction
+
+  // rst_n falls at a random point of the next cycle; both partners reset with it
+  task automatic assert_reset();
+    int offset_ps;
+    offset_ps = random_range(5, low_ps + high_ps - 5);
+    if (offset_ps > low_ps - 5 && offset_ps < low_ps + 5) offset_ps = low_ps + 5;
+    fall_pending = 1;
+    fork
+      begin
+        #(real'(offset_ps) / 1000.0);
+        reset_fall();
+      end
+    join_none
+  endtask
+
+  function automatic void reset_fall();
+    fall_pending = 0;
+    rst_n = 1'b0;
+    reset_low = 1;
+    armed = 1;
+    fall_edge = edge_no;
+    release_edge = NEVER;
+    readout_release = NEVER;
+    detector_release = NEVER;
+    in_valid = 1'b0;
+    out_credit = 1'b0;
+    clear_links();
+  endfunction
+
+  // low for exactly `edges` rising edges, released in the low phase before the next one
+  task automatic release_reset(int edges, int readout_after, int detector_after, int first_credit);
+    while (fall_pending || edge_no < fall_edge + edges) @(negedge clk);
+    #(real'(random_range(5, low_ps - 5)) / 1000.0);
+    rst_n = 1'b1;
+    reset_low = 0;
+    garbage_in_reset = 0;
+    in_valid = 1'b0;
+    out_credit = 1'b0;
+    release_edge = edge_no + 1;
+    readout_release = release_edge + readout_after;
+    detector_release = release_edge + detector_after;
+    detector_first_edge = release_edge + first_credit;
+  endtask
+
+  // tests
+
+  task automatic test_vectors();
+    logic [87:0] vectors [0:8191];
+    int count;
+    int checked;
+    int unsigned want, got;
+    for (int i = 0; i < 8192; i++) vectors[i] = '1;
+    $readmemh("tests/cases/rate_vectors.hex", vectors);
+    count = 0;
+    while (count < 8192 && vectors[count][47:40] != 8'hFE && vectors[count] != '1) count++;
+    if (count >= 8192 || vectors[count][47:40] != 8'hFE) fail("rate vector file has no end line");
+    else if ({vectors[count][71:48], vectors[count][87:72]} != 40'(count))
+      fail($sformatf("rate vector file holds %0d vectors, end line says %0d", count,
+                     {vectors[count][71:48], vectors[count][87:72]}));
+    if (count < 1000) fail($sformatf("only %0d rate vectors", count));
+    checked = 0;
+    for (int i = 0; i < count; i++) begin
+      want = 32'(vectors[i][15:0]);
+      got = ref_rate(32'(vectors[i][87:72]), 32'(vectors[i][71:48]), int'(vectors[i][47:40]), 32'(vectors[i][39:16]));
+      if (got != want)
+        fail($sformatf("vector %0d: h %0d R %0d k %0d S %0d gives r %h, model %h", i, vectors[i][87:72],
+                       vectors[i][71:48], vectors[i][47:40], vectors[i][39:16], got, want));
+      checked++;
+    end
+    $display("rate vectors checked %0d", checked);
+    plan_group(16, BINS_RANDOM);
+    run_until_idle();
+  endtask
+
+  // Both groups run back to back with no configuration beat between them, because that beat
+  // would take a 2-cycle slot of its own and move the second group by 2 cycles.
+  task automatic test_workload();
+    hold_bus = 1;
+    plan_config(2000, 24);
+    plan_scene(2000);
+    plan_group(GROUP_BEATS, BINS_SCENE);
+    plan_scene(2000);
+    plan_group(GROUP_BEATS, BINS_SCENE);
+    run_until_idle();
+    if (timed_beats != 2 * GROUP_BEATS)
+      fail($sformatf("only %0d of %0d data beats met no pause", timed_beats, 2 * GROUP_BEATS));
+    if (latency_min != latency_max) fail($sformatf("latency varies from %0d to %0d", latency_min, latency_max));
+    $display("FIGURE group_cycles %0d", group_first_out[2] - group_first_out[1]);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_pauses();
+    int profile;
+    int beats;
+    int unsigned n;
+    for (int g = 0; g < 36; g++) begin
+      profile = random_range(0, 4);
+      if (g % 4 == 0) profile = PROFILE_STEADY;
+      n = random_range(1, 65535);
+      if (random_range(0, 2) == 0) n = random_range(1, 64);
+
+      // a steady group waits until the block is empty, so its beats must keep the fixed latency
+      if (profile == PROFILE_STEADY) begin
+        plan_config(n, random_range(1, 64));
+        plan_spacing(140);
+        plan_profiles(PROFILE_STEADY, PROFILE_STEADY);
+      end else if (chance(60)) begin
+        plan_config(n, random_range(1, 64));
+      end
+
+      beats = random_range(1, 6) == 1 ? random_range(70, 300) : random_range(1, 60);
+      if (profile != PROFILE_STEADY && chance(20)) plan_group(beats, BINS_RANDOM, 1, TYPE_DATA);
+      else if (profile != PROFILE_STEADY && chance(15)) plan_group(beats, BINS_EDGE, 0);
+      else plan_group(beats, chance(50) ? BINS_RANDOM : BINS_SPARSE);
+      if (profile != PROFILE_STEADY) plan_profiles(profile, random_range(0, 4));
+    end
+    run_until_idle();
+    if (timed_beats == 0) fail("no beat met a stretch without pauses");
+  endtask
+
+  task automatic test_config();
+    // defaults before any configuration, from a type 0 beat
+    plan_group(24, BINS_RANDOM, 1, TYPE_DATA);
+    run_until_idle();
+
+    // new N and d while the old group's last bins are in flight
+    plan_config(700, 5);
+    plan_group(48, BINS_RANDOM);
+    plan_config(65535, 1);
+    plan_group(40, BINS_EDGE);
+    plan_config(3, 2);
+    plan_group(24, BINS_RANDOM);
+    run_until_idle();
+
+    // the same with the east link stalled across the change
+    plan_config(40000, 9);
+    plan_group(40, BINS_SATURATE);
+    plan_profiles(PROFILE_KEEP, PROFILE_NARROW);
+    plan_stall(36, 90);
+    plan_config(1234, 33);
+    plan_group(40, BINS_RANDOM);
+    plan_config(17, 64);
+    plan_group(16, BINS_EDGE);
+    plan_profiles(PROFILE_KEEP, PROFILE_STEADY);
+    run_until_idle();
+
+    // d = 64 and d = 1 over more than 64 bins
+    plan_config(20000, 64);
+    plan_scene(20000, 1);
+    plan_group(8 * 72, BINS_SCENE);
+    plan_config(9000, 1);
+    plan_group(8 * 70, BINS_SCENE);
+    run_until_idle();
+
+    // invalid configurations are forwarded and change nothing
+    plan_config(3000, 12);
+    plan_raw_config(0, host_recip(500), 10);
+    plan_raw_config(500, host_recip(500), 0);
+    plan_raw_config(500, host_recip(500), 65);
+    plan_raw_config(500, host_recip(500), 127);
+    plan_raw_config(0, 0, 0);
+    plan_group(40, BINS_RANDOM);
+    plan_raw_config(0, host_recip(77), 7);
+    plan_group(24, BINS_RANDOM);
+
+    // one inside a group waits for the next group
+    plan_config(100, 3);
+    plan_group(16, BINS_RANDOM, 0);
+    plan_config(50000, 40);
+    plan_group(16, BINS_RANDOM, 1, TYPE_DATA);
+    plan_group(16, BINS_EDGE);
+    run_until_idle();
+  endtask
+
+  task automatic test_corners();
+    // N = 1: every nonzero bin saturates
+    plan_config(1, 3);
+    plan_group(24, BINS_RANDOM);
+
+    // x close to one, h >= N, and saturation from a full window
+    plan_config(65535, 64);
+    plan_group(8 * 70, BINS_SATURATE);
+    plan_config(997, 64);
+    plan_group(8 * 68, BINS_SATURATE);
+    plan_config(32768, 7);
+    plan_group(8 * 12, BINS_EDGE);
+    plan_config(2, 2);
+    plan_group(8 * 6, BINS_EDGE);
+
+    // reciprocals the host would not send: the left-shift path and x = 0
+    plan_raw_config(65535, 1, 4);
+    plan_group(32, BINS_RANDOM);
+    plan_raw_config(65535, 12000, 4);
+    plan_group(16, BINS_RANDOM);
+    plan_raw_config(1, 255, 64);
+    plan_group(16, BINS_EDGE);
+    run_until_idle();
+  endtask
+
+  task automatic test_framing();
+    longint first;
+    plan_config(4000, 6);
+
+    // a type 0 beat opens a group, a type 1 inside it opens another
+    plan_group(13, BINS_RANDOM, 0, TYPE_DATA);
+    plan_group(21, BINS_RANDOM);
+
+    // a lone type 2 is a group of one beat, then type 0 opens again
+    plan_group(1, BINS_RANDOM, 1, TYPE_LAST);
+    plan_group(10, BINS_RANDOM, 0, TYPE_DATA);
+
+    // more configuration beats inside a group than the bypass queue holds
+    for (int i = 0; i < 9; i++)
+      plan_raw_config(i == 4 ? 0 : 100 + 7 * i, host_recip(100 + 7 * i), 1 + 7 * i);
+    plan_group(12, BINS_RANDOM, 1, TYPE_DATA);
+    plan_group(16, BINS_RANDOM);
+    run_until_idle();
+
+    // configuration between groups in a continuous stream keeps the latency
+    first = timed_beats;
+    plan_config(800, 16);
+    plan_group(40, BINS_RANDOM);
+    plan_config(801, 17);
+    plan_group(40, BINS_RANDOM);
+    plan_config(802, 18);
+    plan_group(40, BINS_RANDOM);
+    run_until_idle();
+    if (timed_beats - first != 120)
+      fail($sformatf("only %0d of 120 beats across configuration beats met no pause", timed_beats - first));
+
+    // a gap inside a group drains the pipeline, and the group goes on
+    plan_group(30, BINS_RANDOM, 0);
+    plan_group(30, BINS_RANDOM, 0, TYPE_DATA);
+    plan_spacing(90);
+    plan_group(20, BINS_RANDOM, 0, TYPE_DATA);
+    plan_spacing(300);
+
+    // the stream ends without a type 2
+    run_until_idle();
+    $display("drain edges after the last beat %0d", worst_drain);
+    if (worst_drain > DRAIN_EDGES) fail($sformatf("last bins left %0d edges after the last beat", worst_drain));
+  endtask
+
+  task automatic test_reset();
+    int readout_after;
+    int detector_after;
+    for (int round = 0; round < 5; round++) begin
+      set_readout(round == 2 ? PROFILE_JITTER : PROFILE_STEADY);
+      set_detector(round == 3 ? PROFILE_JITTER : PROFILE_STEADY);
+      if (round != 1) plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(random_range(20, 120), BINS_RANDOM);
+      plan_group(random_range(20, 120), BINS_EDGE, chance(50));
+      if (round == 4) begin
+        run_until_idle();
+        break;
+      end
+      run_edges(random_range(30, 300));
+
+      // partners leave reset first and last in turn
+      garbage_in_reset = (round == 1);
+      readout_after = (round % 2 == 0) ? 0 : 6;
+      detector_after = (round % 2 == 0) ? 6 : 0;
+      if (round == 3) begin
+        readout_after = 2;
+        detector_after = 2;
+      end
+      assert_reset();
+      release_reset(2, readout_after, detector_after, FIRST_CREDIT_EDGE);
+      run_edges(1);
+    end
+    $display("after the last reset: first in_credit at E%0d, first beat at E%0d",
+             first_credit_edge - release_edge, first_beat_edge - release_edge);
+  endtask
+
+  task automatic test_wrap();
+    plan_config(5000, 64);
+    plan_scene(5000);
+    plan_group(GROUP_BEATS + 8 * 70, BINS_SCENE);
+    run_until_idle();
+  endtask
+
+  // main
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_credit = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    edge_no = 0;
+    hold_bus = 0;
+    stop_now = 0;
+    reset_low = 0;
+    armed = 0;
+    fall_edge = 0;
+    release_edge = NEVER;
+    readout_release = NEVER;
+    detector_release = NEVER;
+    detector_first_edge = NEVER;
+    garbage_in_reset = 0;
+    fall_pending = 0;
+    stream_count = 0;
+    timed_beats = 0;
+    data_beats_out = 0;
+    beats_out = 0;
+    beats_in = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    worst_drain = 0;
+    for (int g = 0; g < 16; g++) group_first_out[g] = 0;
+    for (int p = 0; p < 64; p++) begin
+      scene_peak[p] = 0;
+      scene_width[p] = 1.0;
+      scene_amplitude[p] = 0.0;
+      scene_background[p] = 0.0;
+    end
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    random_state = 64'(seed) * 64'hD1B5_4A32_D192_ED03 + 64'h1234_5678;
+    high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
+    low_ps = int'(period_ns * 1000.0 + 0.5) - high_ps;
+    set_readout(PROFILE_STEADY);
+    set_detector(PROFILE_STEADY);
+    clear_links();
+
+    if (!load_rate_tables("tests/cases/rate_tables.hex")) begin
+      fail("cannot read tests/cases/rate_tables.hex");
+      finish_run();
+    end
+
+    fork
+      forever begin
+        #(real'(low_ps) / 1000.0) clk = 1'b1;
+        #(real'(high_ps) / 1000.0) clk = 1'b0;
+      end
+      engine();
+      begin
+        #(real'(low_ps + high_ps) / 1000.0 * ((test_name == "workload" || test_name == "wrap") ? 60000.0 : 40000.0));
+        fail("watchdog");
+        finish_run();
+      end
+    join_none
+
+    // judge nothing before this first reset has acted
+    run_edges(1);
+    assert_reset();
+    release_reset(4, 0, 0, FIRST_CREDIT_EDGE);
+
+    case (test_name)
+      "workload": test_workload();
+      "pauses": test_pauses();
+      "config": test_config();
+      "corners": test_corners();
+      "framing": test_framing();
+      "reset": test_reset();
+      "wrap": test_wrap();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
