@@ -80,8 +80,10 @@ module puc_flow #(
     state_next = state;
     case (state)
       IDLE, GAP: begin
-        if (take_bin)
-          state_next = closes ? GAP : OPEN;
+        if (take_bin && closes)
+          state_next = GAP;
+        else if (take_bin)
+          state_next = OPEN;
         else if (nulls_done)
           state_next = IDLE;
       end

@@ -1,0 +1,52 @@
+# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization SOURCE.odb TARGET.odb
+"""Bad databases for the scan and utilization checks, made from a good one."""
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+kind, source, target = sys.argv[1:4]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+
+
+def driver(net):
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            return term
+    return None
+
+
+if kind == "scan":
+    # Chain 3 skips one flop: 100 flops back from scan_out, a flop's SI is
+    # moved to the net ahead of its upstream neighbour.
+    net = block.findBTerm("scan_out[3]").getNet()
+    flops = []
+    while len(flops) < 102:
+        inst = driver(net).getInst()
+        if inst.getMaster().getName().startswith("SDFH"):
+            flops.append(inst)
+            net = inst.findITerm("SI").getNet()
+        else:
+            net = next(term for term in inst.getITerms() if term.isInputSignal()).getNet()
+    si = flops[99].findITerm("SI")
+    skipped_net = flops[100].findITerm("SI").getNet()
+    si.disconnect()
+    si.connect(skipped_net)
+    print(f"chain 3: {flops[99].getName()} SI moved past {flops[100].getName()}")
+elif kind == "utilization":
+    # Unplaced buffers worth 3 points of the core
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    master = block.getDataBase().findMaster("BUFx2_ASAP7_75t_L")
+    area = master.getWidth() * master.getHeight()
+    count = int(0.03 * core.dx() * core.dy() / area) + 1
+    for index in range(count):
+        odb.dbInst_create(block, master, f"extra_buffer_{index}")
+    print(f"added {count} BUFx2 cells ({count * area / dbu ** 2:.1f} um2)")
+else:
+    sys.exit(f"break_db: unknown kind {kind}")
+design.writeDb(target)
