@@ -59,13 +59,17 @@ module puc_history (
 
   assign write_data = {4{loop11_rate}};
 
-  always_comb begin
-    write_mask = '0;
-    write_mask[16 * loop11_position[1:0] +: 16] = '1;
-  end
+  // Constant selects only. Yosys's Verilog of the variable part-select and
+  // of the indexed read array here did not simulate like the RTL.
+  assign write_mask = {{16{loop11_position[1:0] == 2'd3}},
+                       {16{loop11_position[1:0] == 2'd2}},
+                       {16{loop11_position[1:0] == 2'd1}},
+                       {16{loop11_position[1:0] == 2'd0}}};
 
   // macros
   logic [63:0] read_data [2];
+  logic [63:0] read_data_low;
+  logic [63:0] read_data_high;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     puc_sram_2p_128x64 u_sram (
@@ -82,8 +86,21 @@ module puc_history (
 
   // read select
   logic [63:0] bank_data;
+  logic [15:0] field_data;
 
-  assign bank_data = read_data[loop2_read_bank];
-  assign leaving_rate = loop2_read_enable ? bank_data[16 * loop2_read_field +: 16] : 16'd0;
+  assign read_data_low = read_data[0];
+  assign read_data_high = read_data[1];
+  assign bank_data = loop2_read_bank ? read_data_high : read_data_low;
+
+  always_comb begin
+    case (loop2_read_field)
+      2'd0: field_data = bank_data[15:0];
+      2'd1: field_data = bank_data[31:16];
+      2'd2: field_data = bank_data[47:32];
+      default: field_data = bank_data[63:48];
+    endcase
+  end
+
+  assign leaving_rate = loop2_read_enable ? field_data : 16'd0;
 
 endmodule
