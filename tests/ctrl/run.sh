@@ -12,7 +12,7 @@ mkdir -p "$build"
 if [ "$mode" = real_lane ]; then
   sources="$root/tests/models/ICGx1_ASAP7_75t_L.v $root/tb/models/fakeregfile_128x64.sv
     $rtl/puc_tables_pkg.sv $rtl/puc_clock_gate.sv $rtl/puc_sram_2p_128x64.sv
-    $rtl/puc_history.sv $rtl/puc_exp2.sv $rtl/puc_log2.sv $rtl/puc_lane.sv"
+    $rtl/puc_history.sv $rtl/puc_csa_tree.sv $rtl/puc_round_add.sv $rtl/puc_exp2.sv $rtl/puc_log2.sv $rtl/puc_lane.sv"
   plusargs="+real_lane +test=smoke"
 else
   sources="$root/tests/ctrl/puc_clock_gate_stub.sv $root/tests/ctrl/puc_lane_stub.sv"
