@@ -1,0 +1,63 @@
+# quartzite_puc functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The history SRAM has only a typical view, which stands in at SS and FF,
+# so its own arcs carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Test mode
+# Functional mode holds scan_en low, so every scan flop takes D and every
+# clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [get_ports {in_valid in_data[*] in_credit}]
+set_load 6 [get_ports {out_valid out_data[*] out_credit}]
+set_load 4 [get_ports {scan_en scan_in[*] scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West interface, histogram readout
+set_input_delay {*}$outside -max 375 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$outside -max 375 [get_ports in_credit]
+set_output_delay {*}$outside -min 0 [get_ports in_credit]
+
+# East interface, peak detector
+set_input_delay {*}$outside -max 470 [get_ports out_credit]
+set_input_delay {*}$outside -min 0 [get_ports out_credit]
+set_output_delay {*}$outside -max 470 [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*]}]
+
+# Scan ports
+# Nothing samples scan_out and no flop selects SI while scan_en is low. The
+# ports keep a half-period budget so that they stay timed without steering
+# placement.
+set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asserted asynchronously and released through the two-flop
+# synchronizer, so it has no clocked budget. The bound keeps its arrival at
+# both synchronizer flops within half a period, and the hold check is dropped
+# because the synchronizer, not the edge, decides the release cycle.
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
