@@ -136,7 +136,8 @@ Opening and closing groups
 
 A group is open after reset only once a data beat arrives. After 8192 beats
 without a type 2 the position wraps to bin 0 of pixel 0, and the windows
-start again there. In every case the output beat keeps the input beat's type.
+start again there. The group stays open at the wrap, so a pending
+configuration is not applied there. In every case the output beat keeps the input beat's type.
 
 Flow control
 ------------

@@ -384,9 +384,15 @@ edge. The synchronizer's first flop ends no chain. Scan shift runs at 10 ns.
 Size
 ----
 
-At four lanes we expect about 50,000 cells with 8,000 flops. The figures of
-the first synthesis are recorded in the run records, and the lane count is the
-one that comes nearest to the planned size.
+The plan expected about 50,000 cells with 8,000 flops at four lanes. The
+first synthesis gave 107,011 cells and 9,213 flops (run 001), and the lane
+restaged for timing gives 118,562 cells and 10,913 flops (run 002). A lane
+alone is about 25,500 cells, most of them in its eight multipliers, so three
+lanes would give about 93,000 cells. Both counts are far above the plan.
+Three lanes would come nearer to it, but they need the three-lane gearbox
+and its due-time output port, which are not built, and they would load a
+frame at 94.7% of capacity. The block therefore has four lanes, and the size
+stays an open item of the specification's targets.
 
 Floorplan and power
 -------------------

@@ -29,6 +29,7 @@ check-vectors:
 	$(PYTHON) gen_vectors.py --check
 
 $(BUILD)/Vtb_lane: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -Wno-fatal -j 4 --top-module tb_lane -Mdir $(BUILD)/obj -o $(BUILD)/Vtb_lane $(SOURCES)
 
 run: $(BUILD)/Vtb_lane
