@@ -39,7 +39,8 @@
     ],
     "data": [
       "tests/cases/rate_vectors.hex",
-      "tests/cases/rate_tables.hex"
+      "tests/cases/rate_tables.hex",
+      "tests/cases/rare_bins.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -51,6 +52,7 @@
       "+test=framing",
       "+test=reset",
       "+test=wrap",
+      "+test=rare",
       "+test=pauses +seed=1",
       "+test=pauses +seed=2",
       "+test=pauses +seed=3"

@@ -32,6 +32,7 @@ signoff_step() {
 
 run tables python3 model/gen_tables.py --check
 run rate_vectors python3 tests/gen_rate_vectors.py --check
+run rare_bins python3 tests/gen_rare_bins.py --check
 run lane make -C tests/lane
 run control tests/ctrl/run.sh
 run control_stream8 build/ctrl/stub/obj/Vtb_ctrl +test=stream8

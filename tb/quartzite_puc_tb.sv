@@ -11,6 +11,9 @@ module quartzite_puc_tb;
   localparam int FIRST_CREDIT_EDGE = 8;
   localparam int MAX_ERRORS = 20;
   localparam int STALL_EDGES = 4000;
+  localparam int OUT_FIFO_BEATS = 8;
+  localparam int PACK_BEATS = 4;
+  localparam int RARE_WORDS = 1024;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   localparam int TYPE_DATA = 0;
@@ -150,6 +153,8 @@ module quartzite_puc_tb;
   longint stall_until;
   longint last_east_zero;
   longint last_output_edge;
+  int burst;
+  int longest_burst;
   int detector_capacity;
   int detector_drain_pct;
   int detector_grant_pct;
@@ -741,6 +746,8 @@ module quartzite_puc_tb;
       if ($isunknown(out_data)) fail("out_data unknown with out_valid");
       if (east_credits - east_beats < 1) fail("out_valid without a credit held");
       east_beats++;
+      burst = (edge_at == last_output_edge + 1) ? burst + 1 : 1;
+      if (burst > longest_burst) longest_burst = burst;
       last_output_edge = edge_at;
       compare_beat(edge_at);
     end
@@ -851,6 +858,8 @@ module quartzite_puc_tb;
     stall_until = 0;
     last_east_zero = -NEVER;
     last_output_edge = -NEVER;
+    burst = 0;
+    longest_burst = 0;
     chain_ok = 1;
     drain_reported = 0;
     model_reset();
@@ -1129,6 +1138,46 @@ module quartzite_puc_tb;
              first_credit_edge - release_edge, first_beat_edge - release_edge);
   endtask
 
+  // pixel histories from tests/gen_rare_bins.py, each ending on a bin that meets a rare rounding case
+  task automatic test_rare_bins();
+    logic [135:0] words [0:RARE_WORDS-1];
+    int count;
+    for (int i = 0; i < RARE_WORDS; i++) words[i] = '1;
+    $readmemh("tests/cases/rare_bins.hex", words);
+    count = 0;
+    while (count < RARE_WORDS && words[count][135:132] == 4'h0) count++;
+    if (count >= RARE_WORDS || words[count][135:132] != 4'hE || words[count][129:0] != 130'(count)) begin
+      fail($sformatf("rare bin file is truncated or has no end line after %0d beats", count));
+      return;
+    end
+    if (count < 30) fail($sformatf("only %0d beats in the rare bin file", count));
+
+    for (int i = 0; i < count; i++) begin
+      if (words[i][129:128] == 2'(TYPE_CONFIG))
+        push_config(32'(words[i][15:0]), 32'(words[i][39:16]), int'(words[i][46:40]));
+      else
+        push_data(int'(words[i][129:128]), words[i][127:0]);
+    end
+    $display("rare bin beats sent %0d", count);
+    run_until_idle();
+  endtask
+
+  // A long east stall fills the output FIFO and the pack queue. Once credits come back at one
+  // per edge, both must empty on consecutive edges before the lanes set the pace again.
+  task automatic test_backlog();
+    set_readout(PROFILE_STEADY);
+    set_detector(PROFILE_STEADY);
+    longest_burst = 0;
+    plan_config(30000, 20);
+    plan_group(160, BINS_RANDOM);
+    plan_stall(10, 400);
+    run_until_idle();
+    $display("longest run of output beats on consecutive edges %0d", longest_burst);
+    if (longest_burst < OUT_FIFO_BEATS + PACK_BEATS)
+      fail($sformatf("after the east stall only %0d beats left back to back, not %0d", longest_burst,
+                     OUT_FIFO_BEATS + PACK_BEATS));
+  endtask
+
   task automatic test_wrap();
     plan_config(5000, 64);
     plan_scene(5000);
@@ -1218,6 +1267,10 @@ module quartzite_puc_tb;
       "reset": test_reset();
       "wrap": test_wrap();
       "vectors": test_vectors();
+      "rare": begin
+        test_rare_bins();
+        test_backlog();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
