@@ -131,6 +131,7 @@ module quartzite_puc_tb;
   longint west_beats;
   longint last_credit_edge;
   longint last_beat_edge;
+  longint last_sampled_beat_edge = -100;
   longint last_data_edge;
   longint first_credit_edge;
   longint first_beat_edge;
@@ -711,6 +712,9 @@ module quartzite_puc_tb;
     // inputs sampled at this edge
     if (beat_driven) begin
       beats_in++;
+      // readout spacing rule: a beat on consecutive edges would queue and lose the fixed latency
+      if (edge_at - last_sampled_beat_edge < 2) fail("in_valid on consecutive edges");
+      last_sampled_beat_edge = edge_at;
       if (west_credits - west_beats < 1) fail("in_valid without a credit held");
       west_beats++;
     end
