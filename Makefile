@@ -22,6 +22,11 @@ TOOLS := $(shell { $(YOSYS) -V; $(OPENROAD) -version; } 2>&1 | tr '\n' ' ')
 SYNTH := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE := $(BUILD)/place/$(DESIGN).odb
+CTS := $(BUILD)/cts/$(DESIGN).odb
+ROUTE := $(BUILD)/route/$(DESIGN).odb
+ECO := $(BUILD)/eco/$(DESIGN).odb
+FINAL := $(BUILD)/final/$(DESIGN).gds
+HANDOFF := $(BUILD)/handoff/$(DESIGN).lef
 
 COMMON := flow/config.tcl flow/load.tcl flow/flowdb.py
 INPUTS_synth := design.json $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script
@@ -30,6 +35,13 @@ INPUTS_floorplan := $(SYNTH) $(COMMON) flow/floorplan.tcl flow/scan_swap.py flow
 INPUTS_place := $(FLOORPLAN) $(COMMON) constraints/func.sdc flow/rc.tcl flow/global_place.tcl \
   flow/clone.py flow/stitch.py flow/detail_place.tcl flow/timing_report.tcl flow/checks.tcl \
   flow/image.py
+BACKEND := $(COMMON) flow/backend.tcl flow/rc.tcl flow/timing_summary.tcl constraints/func.sdc
+INPUTS_cts := $(PLACE) $(BACKEND) flow/clock_tree.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/checks.tcl
+INPUTS_route := $(CTS) $(BACKEND) flow/global_route.tcl flow/detail_route.tcl
+INPUTS_eco := $(ROUTE) $(BACKEND) flow/eco.tcl
+INPUTS_final := $(ECO) $(BACKEND) flow/final.tcl flow/final_timing.tcl flow/gds.py flow/route_image.py \
+  constraints/shift.sdc
+INPUTS_handoff := $(FINAL) $(BACKEND) flow/handoff.tcl constraints/shift.sdc
 
 # One OpenROAD or Yosys step: log, wall time, and no SDC name that matches
 # nothing (OpenSTA only warns about those, with STA-0xxx)
@@ -42,11 +54,17 @@ define step
 	  echo "$(1)/$(2).log: SDC objects that match nothing"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan place ci-flow check-floorplan signoff-early clean FORCE
+.PHONY: all synth floorplan place cts route eco final handoff ci-flow check-floorplan check-route \
+  signoff-early signoff clean clean-backend FORCE
 all: place
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 place: $(PLACE)
+cts: $(CTS)
+route: $(ROUTE)
+eco: $(ECO)
+final: $(FINAL)
+handoff: $(HANDOFF)
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -55,6 +73,11 @@ $(BUILD)/%/inputs.sha: FORCE
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH)
 $(BUILD)/place/inputs.sha: $(FLOORPLAN)
+$(BUILD)/cts/inputs.sha: $(PLACE)
+$(BUILD)/route/inputs.sha: $(CTS)
+$(BUILD)/eco/inputs.sha: $(ROUTE)
+$(BUILD)/final/inputs.sha: $(ECO)
+$(BUILD)/handoff/inputs.sha: $(FINAL)
 
 # Synthesis
 $(SYNTH): $(BUILD)/synth/inputs.sha
@@ -85,6 +108,56 @@ $(PLACE): $(BUILD)/place/inputs.sha
 	@cp $(@D)/4_detail.odb $@
 	@cat $(@D)/timing.txt | head -40
 
+# Clock tree: SRAM clocks off, tree, SRAM branch, repair, checks
+$(CTS): $(BUILD)/cts/inputs.sha
+	@rm -f $(@D)/time.txt
+	$(call step,$(@D),1_tree,OUT_DIR=$(@D) PLACE_DB=$(PLACE) $(OPENROAD) -no_init -exit flow/clock_tree.tcl)
+	$(call step,$(@D),2_macro_clock,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/macro_clock.tcl)
+	$(call step,$(@D),3_repair,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/clock_repair.tcl)
+	$(call step,$(@D),4_checks,OUT_DIR=$(@D) DB=$(@D)/3_repair.odb $(OPENROAD) -no_init -exit flow/checks.tcl)
+	@cp $(@D)/3_repair.odb $@
+
+# Routing: global route with repair, then detailed route
+$(ROUTE): $(BUILD)/route/inputs.sha
+	@rm -f $(@D)/time.txt
+	$(call step,$(@D),1_global,OUT_DIR=$(@D) CTS_DB=$(CTS) $(OPENROAD) -no_init -exit flow/global_route.tcl)
+	$(call step,$(@D),2_detail,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/detail_route.tcl)
+	@cp $(@D)/2_detail.odb $@
+
+# Timing ECO on the routed block, a copy when nothing fails
+$(ECO): $(BUILD)/eco/inputs.sha
+	@rm -f $(@D)/time.txt
+	$(call step,$(@D),eco,OUT_DIR=$(@D) ROUTE_DB=$(ROUTE) $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+# Fill, views, extraction, GDS and the final timing
+GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FINAL): $(BUILD)/final/inputs.sha
+	@rm -f $(@D)/time.txt
+	$(call step,$(@D),1_views,OUT_DIR=$(@D) ROUTE_DB=$(ECO) $(OPENROAD) -no_init -exit flow/final.tcl)
+	$(call step,$(@D),2_timing,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/final_timing.tcl)
+	$(call step,$(@D),3_image,$(OPENROAD) -python -exit flow/route_image.py $(@D)/$(DESIGN).odb $(@D)/layout.png)
+	$(call step,$(@D),4_gds,$(KLAYOUT_PYTHON) flow/gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(@D)/$(DESIGN).def $@.new $(DESIGN) "$(LEF_FILES)" "$(GDS_FILES)" 'fakeregfile_128x64')
+	@mv $@.new $@
+	@head -8 $(@D)/timing.txt
+
+# Hand-off views: GDS, abstract, timing models per corner, netlist, SPEF, SDC
+$(HANDOFF): $(BUILD)/handoff/inputs.sha
+	@rm -f $(@D)/time.txt
+	@cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_slow.spef \
+	  $(BUILD)/final/$(DESIGN)_fast.spef constraints/func.sdc constraints/shift.sdc $(@D)/
+	$(call step,$(@D),1_slow,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=slow $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call step,$(@D),2_fast,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=fast $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	@mv $(@D)/$(DESIGN).lef.new $@
+	@ls $(@D)
+
 # Project checks on the placed block
 check-floorplan: $(PLACE)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(PLACE) > $(BUILD)/place/check_floorplan.txt 2>&1 \
@@ -101,7 +174,40 @@ signoff-early: $(PLACE)
 ci-flow: place check-floorplan signoff-early
 	@cat $(BUILD)/synth/time.txt $(BUILD)/floorplan/time.txt $(BUILD)/place/time.txt
 
+# The router's own markers, from the last detailed route of the block.
+# tests/cases/route/drc_marker.rpt holds one marker and must fail.
+ROUTE_DRC ?= $(if $(wildcard $(BUILD)/eco/drc.rpt),$(BUILD)/eco/drc.rpt,$(BUILD)/route/drc.rpt)
+check-route:
+	@test -f $(ROUTE_DRC) || { echo "FAIL check-route: no $(ROUTE_DRC)"; exit 1; }
+	@count=$$(grep -c '^violation type' $(ROUTE_DRC) || true); \
+	if [ "$$count" -eq 0 ]; then echo "PASS check-route: no router marker in $(ROUTE_DRC)"; \
+	else echo "FAIL check-route: $$count router markers in $(ROUTE_DRC)"; exit 1; fi
+
+# Sign-off from an empty build folder. Every check runs, and the target
+# fails at the end if any of them did.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+CHECK_VARS := CHECK_FINAL_DB=$(BUILD)/final/$(DESIGN).odb CHECK_CTS_DB=$(BUILD)/final/$(DESIGN).odb \
+  CHECK_SPEF_SS=$(BUILD)/final/$(DESIGN)_slow.spef CHECK_SPEF_FF=$(BUILD)/final/$(DESIGN)_fast.spef
+
+signoff:
+	$(MAKE) clean clean-backend
+	$(MAKE) handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	tail -1 $(BUILD)/signoff.log | grep -q 'SIGNOFF PASS' || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-route || failed="$$failed check-route"; \
+	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop \
+	  check-bad-inputs; do \
+	  $(MAKE) -f scripts/checks.mk $$check $(CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off and every project check passed"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/signoff_early $(BUILD)/signoff_early.log
+
+clean-backend:
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(SIGNOFF_OUT) $(BUILD)/signoff.log
 
 FORCE:

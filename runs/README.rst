@@ -1,10 +1,13 @@
 Run records
 ===========
 
-Each row is one run of the flow from a clean ``build/``, with its record in
-this folder. Timing is at SS with ideal clocks, the derates and the
-uncertainty of the functional SDC. Hold is at FF before any hold repair.
-Area is standard-cell area after placement repair, taps and macros aside.
+Each row is one run of the flow, with its record in this folder. Runs 001
+and 002 start from a clean ``build/``, and run 003 from the placement of
+run 002. Timing is at SS (setup) and FF (hold) with the derates and the
+uncertainty of the functional SDC, taken at the last stage reached. At
+placement the clocks are ideal and hold is before any repair. Once routed,
+the clocks are propagated and the parasitics extracted. Area is
+standard-cell area at that stage, taps, fill and macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +39,21 @@ Area is standard-cell area after placement repair, taps and macros aside.
      - 0.100
      - not routed
      - 14,443
+   * - `003 <003-first-route.rst>`_
+     - 557fffa
+     - GDS and hand-off views
+     - +33.1
+     - 0.0
+     - -2.7
+     - 0 (global route)
+     - 0
+     - 15,336
+   * - `004 <004-first-signoff.rst>`_
+     - 557fffa
+     - sign-off of run 003
+     - +33.1
+     - 0.0
+     - -2.7
+     - 0 (global route)
+     - 0
+     - 15,336

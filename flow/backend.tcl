@@ -1,0 +1,43 @@
+# Back-end settings for quartzite_puc, by stage. The front end's settings
+# are in config.tcl, which this file follows.
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Clusters of 10 flops within 30 um gave 87 ps of skew at SS on the placed
+# block, against 103 ps with the tool's own clustering.
+set clock_cluster_size 10
+set clock_cluster_diameter 30
+
+# SRAM clock branch
+# The pins lead the lane's registers by this much at FF, which covers the
+# SRAM's own hold time. The branch delay is what a BUFx4 into both clock
+# pins and its wire added at FF on the first tree (about 70 ps, nearly
+# independent of distance). The distance weight keeps the branch short.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 50.0
+set macro_clock_buffer_delay 70.0
+set macro_clock_ps_per_um 0.3
+
+# Repair after the tree (ps)
+# The hold margin covers the few ps by which routed and extracted hold came
+# out worse than the placement estimate on this kit.
+set setup_margin 5
+set hold_margin 10
+
+# Routing
+# The platform's own 0.25 on every signal layer
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 64
+
+# Final
+# Fill comes in every flavour in use, because the filler placer matches
+# each gap's implant (DPL-0050 otherwise). The kit's decap cells are not
+# used, as in the platform's own fill list.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO on the routed block (ps)
+set eco_hold_margin 5

@@ -1,0 +1,39 @@
+# Global route and repair on its parasitics
+source flow/load.tcl
+source flow/backend.tcl
+set out_dir $::env(OUT_DIR)
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+
+# Layer adjustments
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# scan_en is freed for hold repair only, as after the tree.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use $dont_use
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+write_db $out_dir/1_global.odb
+
+estimate_parasitics -global_routing
+set timing_note "global route: setup at SS, hold at FF, clocks propagated, global-route parasitics"
+source flow/timing_summary.tcl

@@ -10,32 +10,40 @@ loop that holds S, and each lane keeps its window history in two
 `fakeregfile_128x64` SRAMs. The block is one flat level, `quartzite_puc`, on
 ASAP7 at 1.0625 GHz (941 ps).
 
-![placed block, run 002](runs/002-trial-placement.png)
+![routed block, run 003](runs/003-route.png)
 
-The picture is the placed block of run 002 (lanes left to right, the eight
-history SRAMs along the north edge, input port in the west and output port in
-the east). It is not routed yet.
+The picture is the routed block of run 003: lanes left to right, the eight
+history SRAMs along the north edge, the input port in the west and the
+output port in the east.
 
 ## Targets and results
 
+Figures come from runs 003 and 004 (RTL and flow at commit 557fffa and
+c5e37f8), and from the sign-off function checks at commit 3b52ed1.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | placed WNS -34.7 ps, TNS -0.127 ns (ideal clock) | runs/002, RTL 557fffa |
-| hold at FF | no violation | -12.5 ps before hold repair (placed) | runs/002 |
-| bin latency, port registers included | fixed, at most 20 cycles | 17 cycles | bench `test=workload`, sign-off `bench` at 557fffa |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +33.1 ps, routed, extracted | sign-off `slack`, run 004 |
+| hold at FF | no violation | -2.7 ps on 2 scan hops (open) | sign-off `slack`, run 004 |
+| bin latency, port registers included | fixed, at most 20 cycles | 17 cycles | bench `test=workload` under sign-off |
 | group throughput | 16,384 cycles | 16,384 cycles | bench `test=workload` |
-| bit-exact against the reference model | every bin | every bin of ten bench runs | sign-off `bench` |
+| bit-exact against the reference model | every bin | every bin of 11 bench runs, on RTL and both netlists | sign-off `bench`, `gatesim` |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| size | about 50,000 cells | 118,562 cells after synthesis | runs/002 |
-| outline | 2:1 at 52% starting utilization | core 253.4 x 125.3 um, 52.1% | runs/002 |
-| SLVT share | at most 28% of cells | 0% (no timing repair yet) | runs/002 |
-| lines and branches covered | at least 90% | 98.5% and 97.9% | sign-off `coverage` at 557fffa |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off `mutants` at 557fffa |
-| static IR drop per rail | within 2% | not run | |
-| DRC, LVS, routed timing, power | clean | not run (not routed yet) | |
+| every loop and output stage, setup at SS | positive | positive (worst setup +33.1 ps) | run 003 final timing |
+| size | about 50,000 cells | 118,562 cells after synthesis (open) | run 002 |
+| outline | 2:1 at 52% starting utilization | core 253.4 x 125.3 um at 52.1% | run 002 |
+| SLVT share | at most 28% of cells | 0.1% | run 003 |
+| register fan-out | at most 32 inputs | cloned at placement; own check not yet run on the final netlist | run 002 |
+| clock skew and insertion at SS (own targets) | 30 ps, 300 ps | 87 ps, 405 ps (open) | run 003 |
+| clock slew at TT | at most 60 ps | 77.4 ps at one pin (open) | sign-off `clocks`, run 004 |
+| static IR drop per rail | within 2% | 2.06% on VSS (open) | sign-off `ir`, run 004 |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, run 004 |
+| lines and branches covered | at least 90% | 98.5% and 97.9% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 
 The block is **not signed off**. Only a whole `signoff` run that ends in
-SIGNOFF PASS signs it off, and no whole run has been made yet.
+SIGNOFF PASS signs it off. The checks that still fail are listed, with
+their figures and causes, in `signoff/pending`.
 
 ## Status
 
@@ -45,22 +53,30 @@ Done:
   notes and the design review table with the test or run for each finding.
 - Bit-exact Python model and the table generator that writes the RTL's
   coefficient package.
-- RTL of every unit at full size, four lanes and eight SRAMs.
-- Top-level testbench from the specification, ten runs, passing under the
-  `signoff` command with both figures; lane and control unit tests; a
+- RTL of every unit at full size, four lanes and eight SRAMs, with the lane
+  arithmetic in carry-save form so that the 16-stage loop meets 941 ps.
+- Top-level testbench from the specification, eleven runs, passing under
+  the `signoff` command with both figures; lane and control unit tests; a
   four-state Icarus run.
-- Own flow through placement, with constraints by mode, scan chains, register
-  cloning, and the floorplan check.
+- Own flow to GDS: synthesis, floorplan, power grid, scan, placement,
+  cloning, clock tree, repair, routing, fill, extraction, GDS and timing
+  models (run 003), and a first sign-off of the result (run 004).
 
 Open:
 
+- Five sign-off checks fail on the first routed block: hold on two scan
+  hops, clock slew at one pin, the `rst_n` input buffer, static drop on VSS
+  by 0.06 points, and the rtl comparison (see run 004). The ECO stage that
+  should fix the first three crashed in run 003.
 - Size. The arithmetic of the specification needs about 25,000 cells a lane,
   so the block is 2.4 times the planned 50,000 cells and the core is larger
   than the plan's 192 x 96 um. Three lanes would come nearer to the plan
   (about 93,000 cells) but need the three-lane gearbox, which is not built.
-- Clock tree, routing, fill, GDS, hand-off views and the first whole sign-off
-  run.
-- Five mutants survive (listed in the run records); they need better tests.
+- Clock tree skew and insertion against the plan's own targets.
+- `make signoff` from a clean checkout has not been run end to end, and
+  the project's own scripts have not been run on the routed database.
+- One mutant survives (29 of 30); it changes M_e only where the rate
+  saturates anyway, which was shown by enumeration, not by a proof.
 
 ## Tools
 
@@ -86,6 +102,8 @@ Flow stages, each rerun when the content of its inputs changes:
     make floorplan    # outline, macros, pins, power grid, scan swap
     make place        # placement, cloning, chains, timing report
     make ci-flow      # the above with the floorplan check and the early sign-off
+    make cts route eco final handoff   # clock tree to GDS and hand-off views
+    make signoff      # everything from a clean checkout, then the signoff command and own checks
 
 ## Layout of the repository
 
