@@ -3,7 +3,8 @@ Run 003: clock tree, routing and the first GDS
 
 This run starts from the placed database of run 002 (commit c5e37f8, the
 same RTL as 557fffa) and takes it through the clock tree, timing repair,
-global and detailed routing, fill, extraction, GDS and the hand-off views.
+global and detailed routing, an ECO, fill, extraction, GDS and the hand-off
+views.
 The stages were run one by one from the command line with the scripts
 under ``flow/``, not through ``make``.
 
@@ -186,6 +187,47 @@ The routed block has 471,404 filler cells in all three flavours, SLVT at
 remaining functional hold misses are three SI pins and two west port
 registers, by up to 2.7 ps, which the ECO stage is meant to clear.
 
+ECO
+---
+
+The first ECO repaired hold on the extracted database (71 buffers) and
+then routed only the touched nets incrementally. The router reported
+connectivity breaks on about 12,000 nets it had not been given and
+crashed::
+
+   Error: checkConnectivity break, net clknet_leaf_171_clk_regs
+   rc=139
+
+The ECO now takes every signal wire off after the repair and routes the
+block again from a fresh global route. That round took 26 minutes, ended
+with no router marker, and the final views were written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, extracted RC
+     - routed
+     - after the ECO
+   * - setup WNS at SS
+     - +33.1 ps
+     - +30.1 ps
+   * - hold WNS at FF, functional
+     - -2.7 ps (5 endpoints)
+     - -0.7 ps (1 endpoint)
+   * - hold WNS at FF, shift SDC
+     - +3.9 ps
+     - +6.8 ps
+   * - router markers
+     - 0
+     - 0
+   * - cells / cell area
+     - 124,133 / 15,336 um2
+     - 124,204 / 15,341 um2
+
+The last miss is an SI pin in the output port
+(``u_out_port.bypass_fifo[2][104]``), repaired with 5 ps of margin on the
+routed RC but 0.7 ps short once routed again.
+
 The GDS streams the DEF with the platform's layer map and the cell layouts
 of all three flavours. It holds 1,101,270 via instances and the SRAMs as
 empty cells (the kit has no layout for them). The timing models show the
@@ -201,10 +243,12 @@ Not run or not met
 ------------------
 
 The tree misses the plan's targets for skew (87 ps at SS) and insertion
-(405 ps at SS). Port registers are up to 46 ps from the mean arrival at
-FF, against the 30 ps that sign-off allows, and this is expected to fail
-its clock check. Functional hold at FF misses by 2.7 ps in the routed
-database. The first ECO (incremental routing of the touched nets) broke
-the connectivity of about 12,000 other nets and crashed with a
-segmentation fault. Sign-off, the project checks of ``scripts/checks.mk``
-and ``make signoff`` were not run.
+(405 ps at SS). Port registers were up to 46 ps from the mean arrival at
+FF after the tree, against the 30 ps that sign-off allows, so its clock
+check is expected to fail. Functional hold at FF misses by 0.7 ps on one
+endpoint after the ECO. The first ECO (incremental routing of the touched
+nets) crashed, and the full reroute that replaced it is slow. Run 004 is
+the sign-off of the database from before the ECO. The database after the
+ECO has not been signed off, the project checks of ``scripts/checks.mk``
+and ``make signoff`` were not run, and the stages have not yet been run
+through ``make``.

@@ -1,7 +1,8 @@
 Run 004: first sign-off of the routed block
 ===========================================
 
-The routed database, netlist and GDS of run 003 were judged by the
+The routed database, netlist and GDS of run 003, as they stood before its
+ECO stage (setup +33.1 ps, hold -2.7 ps), were judged by the
 ``signoff`` command in three parts, since the whole run had not been set up
 under ``make signoff`` yet: every layout, logic and timing check with gate
 simulation (``build/signoff_main``), DRC and LVS (``build/signoff_decks``),
@@ -24,8 +25,9 @@ Failed, each listed in ``signoff/pending``::
 
 The first four are small and have known fixes: an input buffer on
 ``rst_n``, two hold buffers on scan hops, a resized leaf clock buffer, and a
-denser macro grid or more feed points near lane 2. The ECO stage that should
-place the buffers crashed in run 003, so none of them is in this database.
+denser macro grid or more feed points near lane 2. The first ECO attempt of
+run 003 crashed, so none of them is in this database. The ECO stage that was
+made to work afterwards adds the hold buffers only (run 005).
 
 The rtl failure is not understood yet. The same final netlist is proved
 equal to the synthesized one (equiv), and every bench run passes on both

@@ -42,18 +42,27 @@ standard-cell area at that stage, taps, fill and macros aside.
    * - `003 <003-first-route.rst>`_
      - 557fffa
      - GDS and hand-off views
-     - +33.1
+     - +30.1
      - 0.0
-     - -2.7
+     - -0.7
      - 0 (global route)
      - 0
-     - 15,336
+     - 15,341
    * - `004 <004-first-signoff.rst>`_
      - 557fffa
-     - sign-off of run 003
+     - sign-off of run 003 before its ECO
      - +33.1
      - 0.0
      - -2.7
      - 0 (global route)
      - 0
      - 15,336
+   * - `005 <005-signoff-after-eco.rst>`_
+     - 557fffa
+     - sign-off of run 003 after its ECO
+     - +30.1
+     - 0.0
+     - -0.7
+     - 0 (global route)
+     - 0
+     - 15,341

@@ -18,26 +18,26 @@ output port in the east.
 
 ## Targets and results
 
-Figures come from runs 003 and 004 (RTL and flow at commit 557fffa and
-c5e37f8), and from the sign-off function checks at commit 3b52ed1.
+Figures come from runs 003 and 005 (RTL at commit 557fffa, flow at
+a6ec7bc), and from the sign-off function checks at commit 3b52ed1.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +33.1 ps, routed, extracted | sign-off `slack`, run 004 |
-| hold at FF | no violation | -2.7 ps on 2 scan hops (open) | sign-off `slack`, run 004 |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +30.1 ps, routed, extracted | sign-off `slack`, run 005 |
+| hold at FF | no violation | -0.7 ps on 1 scan hop (open) | sign-off `slack`, run 005 |
 | bin latency, port registers included | fixed, at most 20 cycles | 17 cycles | bench `test=workload` under sign-off |
 | group throughput | 16,384 cycles | 16,384 cycles | bench `test=workload` |
 | bit-exact against the reference model | every bin | every bin of 11 bench runs, on RTL and both netlists | sign-off `bench`, `gatesim` |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| every loop and output stage, setup at SS | positive | positive (worst setup +33.1 ps) | run 003 final timing |
+| every loop and output stage, setup at SS | positive | positive, least loop14 +40.5 ps | own stage slack script, run 005 |
 | size | about 50,000 cells | 118,562 cells after synthesis (open) | run 002 |
 | outline | 2:1 at 52% starting utilization | core 253.4 x 125.3 um at 52.1% | run 002 |
-| SLVT share | at most 28% of cells | 0.1% | run 003 |
-| register fan-out | at most 32 inputs | cloned at placement; own check not yet run on the final netlist | run 002 |
-| clock skew and insertion at SS (own targets) | 30 ps, 300 ps | 87 ps, 405 ps (open) | run 003 |
-| clock slew at TT | at most 60 ps | 77.4 ps at one pin (open) | sign-off `clocks`, run 004 |
-| static IR drop per rail | within 2% | 2.06% on VSS (open) | sign-off `ir`, run 004 |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, run 004 |
+| SLVT share | at most 28% of cells | 0.1% | own script, run 005 |
+| register fan-out | at most 32 inputs | 89 registers over, worst 154 (open) | own script, run 005 |
+| clock skew and insertion at SS (own targets) | 30 ps, 300 ps | 102 ps, 388 ps (open) | own script, run 005 |
+| clock slew at TT | at most 60 ps | 76.6 ps at one pin (open) | sign-off `clocks`, run 005 |
+| static IR drop per rail | within 2% | 2.06% on VSS (open) | sign-off `ir`, run 005 |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, run 005 |
 | lines and branches covered | at least 90% | 98.5% and 97.9% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -64,17 +64,19 @@ Done:
 
 Open:
 
-- Five sign-off checks fail on the first routed block: hold on two scan
-  hops, clock slew at one pin, the `rst_n` input buffer, static drop on VSS
-  by 0.06 points, and the rtl comparison (see run 004). The ECO stage that
-  should fix the first three crashed in run 003.
+- Five sign-off checks fail on the routed block: hold on one scan hop by
+  0.7 ps, clock slew at one pin, the `rst_n` input buffer, static drop on
+  VSS by 0.06 points, and the rtl comparison (runs 004 and 005).
+- Register fan-out: the cloning stage follows buffers but not inverters, so
+  89 registers still drive more than 32 inputs by the project's check.
 - Size. The arithmetic of the specification needs about 25,000 cells a lane,
   so the block is 2.4 times the planned 50,000 cells and the core is larger
   than the plan's 192 x 96 um. Three lanes would come nearer to the plan
   (about 93,000 cells) but need the three-lane gearbox, which is not built.
 - Clock tree skew and insertion against the plan's own targets.
-- `make signoff` from a clean checkout has not been run end to end, and
-  the project's own scripts have not been run on the routed database.
+- `make signoff` from a clean checkout has not been run end to end; the
+  stages after placement were run one by one. The scan shift simulation has
+  not been run on the routed netlist.
 - One mutant survives (29 of 30); it changes M_e only where the rate
   saturates anyway, which was shown by enumeration, not by a proof.
 
