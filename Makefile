@@ -186,6 +186,8 @@ check-route:
 # Sign-off from an empty build folder. Every check runs, and the target
 # fails at the end if any of them did.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+# --record here renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 CHECK_VARS := CHECK_FINAL_DB=$(BUILD)/final/$(DESIGN).odb CHECK_CTS_DB=$(BUILD)/final/$(DESIGN).odb \
   CHECK_SPEF_SS=$(BUILD)/final/$(DESIGN)_slow.spef CHECK_SPEF_FF=$(BUILD)/final/$(DESIGN)_fast.spef
 
@@ -193,7 +195,7 @@ signoff:
 	$(MAKE) clean clean-backend
 	$(MAKE) handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
 	tail -1 $(BUILD)/signoff.log | grep -q 'SIGNOFF PASS' || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-route || failed="$$failed check-route"; \

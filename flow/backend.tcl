@@ -9,6 +9,11 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 
+# A register clock pin slower than this at SS with placement parasitics
+# gets a buffer of its own. The limit is the specification's TT bound.
+set clock_sink_slew 60.0
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+
 # SRAM clock branch
 # The pins lead the lane's registers by this much at FF, which covers the
 # SRAM's own hold time. The branch delay is what a BUFx4 into both clock
@@ -40,4 +45,4 @@ foreach vt {L R SL} {
 }
 
 # ECO on the routed block (ps)
-set eco_hold_margin 5
+set eco_hold_margin 10

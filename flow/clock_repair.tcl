@@ -11,6 +11,29 @@ read_sdc constraints/func.sdc
 source flow/rc.tcl
 estimate_parasitics -placement
 
+# Register clock pins hung far from their driver
+# The tree builder leaves the odd register on an upper tree net, tens of
+# um from its buffer. Such a pin gets its own buffer beside the driver.
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property $pin slew_max_rise] > $clock_sink_slew} {
+    lappend slow_clock_pins $pin
+  }
+}
+set index 0
+foreach pin $slow_clock_pins {
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+  puts [format "clock pin %s at %.1f ps, buffered" [get_full_name $pin] [get_property $pin slew_max_rise]]
+  insert_buffer -buffer_cell $clock_sink_buffer -net [get_full_name $net] -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name clock_sink_buffer_$index -net_name clock_sink_net_$index
+  incr index
+}
+estimate_parasitics -placement
+
 # scan_en buffer tree
 # Each SDC holds scan_en constant, so repair would leave its net (every
 # scan flop and clock gate) on the input port. It is freed for this

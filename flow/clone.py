@@ -12,13 +12,20 @@ from flowdb import Session, fail
 source, target, report = sys.argv[1], sys.argv[2], sys.argv[3]
 session = Session(source)
 block = session.block
-limit = int(session.number("clone_fanout"))
+# One input of each register's fan-out is kept for the next flop's SI.
+limit = int(session.number("clone_fanout")) - 1
 sync_pattern = session.setting("sync_pattern")
 buffer_master = re.compile(r"^(BUF|HB)")
+inverter_master = re.compile(r"^(INV|CKINV)")
+inverter = session.master(session.setting("clone_inverter"))
 
 
 def is_buffer(inst):
     return buffer_master.match(inst.getMaster().getName()) is not None
+
+
+def is_inverter(inst):
+    return inverter_master.match(inst.getMaster().getName()) is not None
 
 
 def output(inst):
@@ -28,24 +35,27 @@ def output(inst):
     return None
 
 
-def leaves(net, buffers):
-    # Input pins that the net reaches directly or through buffers
+def leaves(net, buffers, inverted=False):
+    # Input pins that the net reaches directly or through buffers and
+    # inverters, each with its polarity
     found = []
     for term in net.getITerms():
         if not term.isInputSignal():
             continue
         inst = term.getInst()
-        if is_buffer(inst):
+        if is_buffer(inst) or is_inverter(inst):
             buffers.append(inst)
             driven = output(inst).getNet()
             if driven is not None:
-                found += leaves(driven, buffers)
+                found += leaves(driven, buffers, inverted != is_inverter(inst))
         else:
-            found.append(term)
+            found.append((term, inverted))
     return found
 
 
 def centre(term):
+    if isinstance(term, tuple):
+        term = term[0]
     box = term.getInst().getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
@@ -87,7 +97,7 @@ for flop in list(block.getInsts()):
     if qn is None:
         continue
     buffers = []
-    loads = [term for term in leaves(qn, buffers) if term.getInst() != flop]
+    loads = [load for load in leaves(qn, buffers) if load[0].getInst() != flop]
     if len(loads) <= limit:
         continue
     parts = math.ceil(len(loads) / limit)
@@ -103,14 +113,24 @@ for flop in list(block.getInsts()):
             clone.findITerm(pin).connect(nets[pin])
         clone.findITerm("QN").connect(net)
         clone.findITerm("SI").connect(net)
-        for term in group:
-            term.disconnect()
-            term.connect(net)
         xs = [centre(term)[0] for term in group]
         ys = [centre(term)[1] for term in group]
         clone.setLocation(sum(xs) // len(xs), sum(ys) // len(ys))
         clone.setPlacementStatus("PLACED")
         clones += 1
+
+        # Loads behind an odd number of inverters share one new inverter
+        inverted_net = None
+        if any(inverted for _, inverted in group):
+            gate = odb.dbInst_create(block, inverter, f"{name}_inverter")
+            inverted_net = odb.dbNet_create(block, f"{name}_Q")
+            gate.findITerm("A").connect(net)
+            gate.findITerm("Y").connect(inverted_net)
+            gate.setLocation(sum(xs) // len(xs), sum(ys) // len(ys))
+            gate.setPlacementStatus("PLACED")
+        for term, inverted in group:
+            term.disconnect()
+            term.connect(inverted_net if inverted else net)
     remove_dead_buffers(buffers)
     lines.append(f"{flop.getName()} {len(loads)} loads, {parts - 1} clones")
 

@@ -83,5 +83,6 @@ set min_clock_layer M4
 # Placement
 set place_density 0.62
 set clone_fanout 32
+set clone_inverter INVx2_ASAP7_75t_L
 set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_L

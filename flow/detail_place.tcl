@@ -6,6 +6,12 @@ read_sdc constraints/func.sdc
 source flow/rc.tcl
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 
+# Port buffers
+# buffer_ports leaves out clk, a clock, and scan_en, which the SDC holds by case
+# analysis. Hold repair used to buffer most other inputs by chance, but not
+# rst_n.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Clones, chain ends and port buffers need their supplies.
 global_connect
 

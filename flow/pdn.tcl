@@ -38,10 +38,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
 # The SRAM's supply is a set of M4 rails. Own M5 straps across each macro
-# pick them up and join the core grid's M6.
+# pick them up and join the core grid's M6. At a 2.16 um pitch the ground
+# drop at the macros was 2.06%, over the 2% bound; halving the pitch took
+# the worst drop of a placement-stage analysis from 6.83% to 5.78%.
 define_pdn_grid -name sram -macro -cells $macro_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
