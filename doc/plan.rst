@@ -295,6 +295,14 @@ data beat to the packer while a configuration token is still ahead of it.
 ``advance`` is held low while the pack queue, with the beats that the
 decided advances can still complete, would not fit.
 
+Every wide queue (input FIFO, bypass, pack and output) is read through a
+one-hot select that rotates on each pop. A 130-bit read needs 130 gates on
+each select bit, so the select is kept in five identical copies, each serving
+a 26-bit slice of the word. No select flop then drives more than 32 inputs,
+and the copies stand in the RTL, so the netlist and the RTL name the same
+registers. Cloning them in the layout instead left the RTL comparison of
+sign-off unable to pair the clones with any RTL register.
+
 Credits
 -------
 

@@ -60,9 +60,14 @@ module puc_in_port #(
   assign port_type = port_data[129:128];
 
   // input FIFO
-  logic [129:0]     fifo_data [DEPTH];
-  logic [DEPTH-1:0] read_select;
-  logic [DEPTH-1:0] second_select;
+  // The read side uses one-hot selects, one copy for each 26-bit slice of the
+  // word, so that no select flop drives more than 32 inputs.
+  localparam int SLICE  = 26;
+  localparam int COPIES = (130 + SLICE - 1) / SLICE;
+
+  logic [129:0]                  fifo_data [DEPTH];
+  logic [COPIES-1:0][DEPTH-1:0] read_select;
+  logic [COPIES-1:0][DEPTH-1:0] second_select;
   logic [2:0]       write_ptr;
   logic [2:0]       fifo_count;
   logic [2:0]       config_count;
@@ -71,16 +76,18 @@ module puc_in_port #(
   logic [1:0]       second_type;
   logic             fifo_empty;
 
-  // The read side uses a one-hot select so that no pointer flop drives the
-  // whole 130-bit read mux through a decoder tree.
-  assign second_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  always_comb begin
+    for (int copy = 0; copy < COPIES; copy++)
+      second_select[copy] = {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+  end
 
   always_comb begin
     head        = '0;
     second_type = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head        |= fifo_data[entry] & {130{read_select[entry]}};
-      second_type |= fifo_data[entry][129:128] & {2{second_select[entry]}};
+      for (int position = 0; position < 130; position++)
+        head[position] |= fifo_data[entry][position] & read_select[position / SLICE][entry];
+      second_type |= fifo_data[entry][129:128] & {2{second_select[COPIES-1][entry]}};
     end
   end
 
@@ -107,7 +114,7 @@ module puc_in_port #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      read_select  <= DEPTH'(1);
+      read_select  <= {COPIES{DEPTH'(1)}};
       write_ptr    <= '0;
       fifo_count   <= '0;
       config_count <= '0;

@@ -91,10 +91,13 @@ module puc_out_port #(
   end
 
   // bypass queue
-  // The wide queues read through one-hot selects to keep the fan-out of each
-  // select flop to one gate per bit.
-  logic [129:0]            bypass_fifo [BYPASS_DEPTH];
-  logic [BYPASS_DEPTH-1:0] bypass_select;
+  // The wide queues read through one-hot selects, one copy for each 26-bit
+  // slice of the word, so that no select flop drives more than 32 inputs.
+  localparam int SLICE  = 26;
+  localparam int COPIES = (130 + SLICE - 1) / SLICE;
+
+  logic [129:0]                         bypass_fifo [BYPASS_DEPTH];
+  logic [COPIES-1:0][BYPASS_DEPTH-1:0] bypass_select;
   logic [2:0]              bypass_write;
   logic                    bypass_pop;
   logic [129:0]            bypass_head;
@@ -102,7 +105,8 @@ module puc_out_port #(
   always_comb begin
     bypass_head = '0;
     for (int entry = 0; entry < BYPASS_DEPTH; entry++)
-      bypass_head |= bypass_fifo[entry] & {130{bypass_select[entry]}};
+      for (int position = 0; position < 130; position++)
+        bypass_head[position] |= bypass_fifo[entry][position] & bypass_select[position / SLICE][entry];
   end
 
   always_ff @(posedge clk) begin
@@ -112,14 +116,15 @@ module puc_out_port #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      bypass_select <= BYPASS_DEPTH'(1);
+      bypass_select <= {COPIES{BYPASS_DEPTH'(1)}};
       bypass_write  <= '0;
       bypass_count <= '0;
     end else begin
       if (config_pop)
         bypass_write <= (bypass_write == 3'(BYPASS_DEPTH - 1)) ? 3'd0 : bypass_write + 3'd1;
       if (bypass_pop)
-        bypass_select <= {bypass_select[BYPASS_DEPTH-2:0], bypass_select[BYPASS_DEPTH-1]};
+        for (int copy = 0; copy < COPIES; copy++)
+          bypass_select[copy] <= {bypass_select[copy][BYPASS_DEPTH-2:0], bypass_select[copy][BYPASS_DEPTH-1]};
       bypass_count <= bypass_count + 3'(config_pop) - 3'(bypass_pop);
     end
   end
@@ -128,8 +133,8 @@ module puc_out_port #(
   // Two configuration beats between data beats of an open group take two
   // cycles here, while the lanes can deliver the next data beat two advances
   // later, so the data beat has to wait.
-  logic [127:0]          pack_fifo [PACK_DEPTH];
-  logic [PACK_DEPTH-1:0] pack_select;
+  logic [127:0]                       pack_fifo [PACK_DEPTH];
+  logic [COPIES-1:0][PACK_DEPTH-1:0] pack_select;
   logic [1:0]            pack_write;
   logic [2:0]            pack_count;
   logic [127:0]          pack_head;
@@ -142,7 +147,8 @@ module puc_out_port #(
   always_comb begin
     pack_head = '0;
     for (int entry = 0; entry < PACK_DEPTH; entry++)
-      pack_head |= pack_fifo[entry] & {128{pack_select[entry]}};
+      for (int position = 0; position < 128; position++)
+        pack_head[position] |= pack_fifo[entry][position] & pack_select[position / SLICE][entry];
   end
 
   always_ff @(posedge clk) begin
@@ -152,14 +158,15 @@ module puc_out_port #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      pack_select <= PACK_DEPTH'(1);
+      pack_select <= {COPIES{PACK_DEPTH'(1)}};
       pack_write  <= '0;
       pack_count  <= '0;
     end else begin
       if (pack_push)
         pack_write <= pack_write + 2'd1;
       if (pack_pop)
-        pack_select <= {pack_select[PACK_DEPTH-2:0], pack_select[PACK_DEPTH-1]};
+        for (int copy = 0; copy < COPIES; copy++)
+          pack_select[copy] <= {pack_select[copy][PACK_DEPTH-2:0], pack_select[copy][PACK_DEPTH-1]};
       pack_count <= pack_count + 3'(pack_push) - 3'(pack_pop);
     end
   end
@@ -190,8 +197,8 @@ module puc_out_port #(
   assign bypass_pop   = move_config;
 
   // output FIFO
-  logic [129:0]         out_fifo [OUT_DEPTH];
-  logic [OUT_DEPTH-1:0] out_select;
+  logic [129:0]                      out_fifo [OUT_DEPTH];
+  logic [COPIES-1:0][OUT_DEPTH-1:0] out_select;
   logic [2:0]           out_write;
   logic [129:0]         out_head;
   logic         out_push;
@@ -211,19 +218,21 @@ module puc_out_port #(
   always_comb begin
     out_head = '0;
     for (int entry = 0; entry < OUT_DEPTH; entry++)
-      out_head |= out_fifo[entry] & {130{out_select[entry]}};
+      for (int position = 0; position < 130; position++)
+        out_head[position] |= out_fifo[entry][position] & out_select[position / SLICE][entry];
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      out_select <= OUT_DEPTH'(1);
+      out_select <= {COPIES{OUT_DEPTH'(1)}};
       out_write  <= '0;
       out_count <= '0;
     end else begin
       if (out_push)
         out_write <= out_write + 3'd1;
       if (out_pop)
-        out_select <= {out_select[OUT_DEPTH-2:0], out_select[OUT_DEPTH-1]};
+        for (int copy = 0; copy < COPIES; copy++)
+          out_select[copy] <= {out_select[copy][OUT_DEPTH-2:0], out_select[copy][OUT_DEPTH-1]};
       out_count <= out_count + 4'(out_push) - 4'(out_pop);
     end
   end
