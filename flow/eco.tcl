@@ -29,8 +29,11 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
 }
 
 set block [ord::get_db_block]
+# Setup by sizing and swaps only. Buffer removal and rebuffering estimate
+# the net from a global route that this session does not hold, and crashed
+# in GlobalRouter::getPinGridPositions.
 if {$setup_worst < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
