@@ -29,10 +29,12 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
 }
 
 set block [ord::get_db_block]
-# Setup by sizing and swaps only. Buffer removal and rebuffering estimate
-# the net from a global route that this session does not hold, and crashed
-# in GlobalRouter::getPinGridPositions.
+# Setup by sizing and swaps only
+# Without the router's incremental state, a swap crashed in the router's
+# database callback. With it, buffering moves stop on stale guides
+# (RSZ-0074), so only sizing, Vt and pin swaps are used.
 if {$setup_worst < 0} {
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
 unset_case_analysis [get_ports scan_en]
@@ -44,6 +46,9 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 check_placement -verbose
+if {$setup_worst < 0} {
+  global_route -end_incremental
+}
 
 # Route again
 # An incremental route of the touched nets (global_route -start_incremental,

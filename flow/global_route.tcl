@@ -27,6 +27,12 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup once more
+# The hold buffers took 37 ps of setup on run 006 (+6.9 to -30.6 ps at
+# global route), which left the routed block 1 ps short and sent setup
+# repair into the ECO.
+repair_timing -setup -setup_margin $setup_margin -verbose
 global_connect
 detailed_placement
 check_placement -verbose
