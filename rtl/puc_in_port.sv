@@ -65,9 +65,9 @@ module puc_in_port #(
   localparam int SLICE  = 26;
   localparam int COPIES = (130 + SLICE - 1) / SLICE;
 
-  logic [129:0]                  fifo_data [DEPTH];
-  logic [COPIES-1:0][DEPTH-1:0] read_select;
-  logic [COPIES-1:0][DEPTH-1:0] second_select;
+  logic [129:0]            fifo_data [DEPTH];
+  logic [COPIES*DEPTH-1:0] read_select;
+  logic [COPIES*DEPTH-1:0] second_select;
   logic [2:0]       write_ptr;
   logic [2:0]       fifo_count;
   logic [2:0]       config_count;
@@ -78,7 +78,8 @@ module puc_in_port #(
 
   always_comb begin
     for (int copy = 0; copy < COPIES; copy++)
-      second_select[copy] = {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+      for (int entry = 0; entry < DEPTH; entry++)
+        second_select[copy * DEPTH + entry] = read_select[copy * DEPTH + (entry + DEPTH - 1) % DEPTH];
   end
 
   always_comb begin
@@ -86,8 +87,8 @@ module puc_in_port #(
     second_type = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int position = 0; position < 130; position++)
-        head[position] |= fifo_data[entry][position] & read_select[position / SLICE][entry];
-      second_type |= fifo_data[entry][129:128] & {2{second_select[COPIES-1][entry]}};
+        head[position] |= fifo_data[entry][position] & read_select[position / SLICE * DEPTH + entry];
+      second_type |= fifo_data[entry][129:128] & {2{second_select[(COPIES - 1) * DEPTH + entry]}};
     end
   end
 

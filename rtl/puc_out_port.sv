@@ -96,8 +96,8 @@ module puc_out_port #(
   localparam int SLICE  = 26;
   localparam int COPIES = (130 + SLICE - 1) / SLICE;
 
-  logic [129:0]                         bypass_fifo [BYPASS_DEPTH];
-  logic [COPIES-1:0][BYPASS_DEPTH-1:0] bypass_select;
+  logic [129:0]                   bypass_fifo [BYPASS_DEPTH];
+  logic [COPIES*BYPASS_DEPTH-1:0] bypass_select;
   logic [2:0]              bypass_write;
   logic                    bypass_pop;
   logic [129:0]            bypass_head;
@@ -106,7 +106,7 @@ module puc_out_port #(
     bypass_head = '0;
     for (int entry = 0; entry < BYPASS_DEPTH; entry++)
       for (int position = 0; position < 130; position++)
-        bypass_head[position] |= bypass_fifo[entry][position] & bypass_select[position / SLICE][entry];
+        bypass_head[position] |= bypass_fifo[entry][position] & bypass_select[position / SLICE * BYPASS_DEPTH + entry];
   end
 
   always_ff @(posedge clk) begin
@@ -124,7 +124,8 @@ module puc_out_port #(
         bypass_write <= (bypass_write == 3'(BYPASS_DEPTH - 1)) ? 3'd0 : bypass_write + 3'd1;
       if (bypass_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          bypass_select[copy] <= {bypass_select[copy][BYPASS_DEPTH-2:0], bypass_select[copy][BYPASS_DEPTH-1]};
+          for (int entry = 0; entry < BYPASS_DEPTH; entry++)
+            bypass_select[copy * BYPASS_DEPTH + entry] <= bypass_select[copy * BYPASS_DEPTH + (entry + BYPASS_DEPTH - 1) % BYPASS_DEPTH];
       bypass_count <= bypass_count + 3'(config_pop) - 3'(bypass_pop);
     end
   end
@@ -133,8 +134,8 @@ module puc_out_port #(
   // Two configuration beats between data beats of an open group take two
   // cycles here, while the lanes can deliver the next data beat two advances
   // later, so the data beat has to wait.
-  logic [127:0]                       pack_fifo [PACK_DEPTH];
-  logic [COPIES-1:0][PACK_DEPTH-1:0] pack_select;
+  logic [127:0]                 pack_fifo [PACK_DEPTH];
+  logic [COPIES*PACK_DEPTH-1:0] pack_select;
   logic [1:0]            pack_write;
   logic [2:0]            pack_count;
   logic [127:0]          pack_head;
@@ -148,7 +149,7 @@ module puc_out_port #(
     pack_head = '0;
     for (int entry = 0; entry < PACK_DEPTH; entry++)
       for (int position = 0; position < 128; position++)
-        pack_head[position] |= pack_fifo[entry][position] & pack_select[position / SLICE][entry];
+        pack_head[position] |= pack_fifo[entry][position] & pack_select[position / SLICE * PACK_DEPTH + entry];
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +167,8 @@ module puc_out_port #(
         pack_write <= pack_write + 2'd1;
       if (pack_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          pack_select[copy] <= {pack_select[copy][PACK_DEPTH-2:0], pack_select[copy][PACK_DEPTH-1]};
+          for (int entry = 0; entry < PACK_DEPTH; entry++)
+            pack_select[copy * PACK_DEPTH + entry] <= pack_select[copy * PACK_DEPTH + (entry + PACK_DEPTH - 1) % PACK_DEPTH];
       pack_count <= pack_count + 3'(pack_push) - 3'(pack_pop);
     end
   end
@@ -197,8 +199,8 @@ module puc_out_port #(
   assign bypass_pop   = move_config;
 
   // output FIFO
-  logic [129:0]                      out_fifo [OUT_DEPTH];
-  logic [COPIES-1:0][OUT_DEPTH-1:0] out_select;
+  logic [129:0]                out_fifo [OUT_DEPTH];
+  logic [COPIES*OUT_DEPTH-1:0] out_select;
   logic [2:0]           out_write;
   logic [129:0]         out_head;
   logic         out_push;
@@ -219,7 +221,7 @@ module puc_out_port #(
     out_head = '0;
     for (int entry = 0; entry < OUT_DEPTH; entry++)
       for (int position = 0; position < 130; position++)
-        out_head[position] |= out_fifo[entry][position] & out_select[position / SLICE][entry];
+        out_head[position] |= out_fifo[entry][position] & out_select[position / SLICE * OUT_DEPTH + entry];
   end
 
   always_ff @(posedge clk) begin
@@ -232,7 +234,8 @@ module puc_out_port #(
         out_write <= out_write + 3'd1;
       if (out_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          out_select[copy] <= {out_select[copy][OUT_DEPTH-2:0], out_select[copy][OUT_DEPTH-1]};
+          for (int entry = 0; entry < OUT_DEPTH; entry++)
+            out_select[copy * OUT_DEPTH + entry] <= out_select[copy * OUT_DEPTH + (entry + OUT_DEPTH - 1) % OUT_DEPTH];
       out_count <= out_count + 4'(out_push) - 4'(out_pop);
     end
   end
