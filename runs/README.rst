@@ -3,10 +3,12 @@ Run records
 
 Each row is one run of the flow, with its record in this folder. Runs 001
 and 002 start from a clean ``build/``, and run 003 from the placement of
-run 002. Timing is at SS (setup) and FF (hold) with the derates and the
-uncertainty of the functional SDC, taken at the last stage reached. At
-placement the clocks are ideal and hold is before any repair. Once routed,
-the clocks are propagated and the parasitics extracted. Area is
+run 002. Runs 006 to 008 are ``make signoff`` on a clean clone. Runs 004,
+005, 007 and 008 give the ``signoff`` command's timing, the others the
+flow's own reports. Timing is at SS (setup) and FF (hold) with the derates
+and the uncertainty of the functional SDC, taken at the last stage reached.
+At placement the clocks are ideal and hold is before any repair. Once
+routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
 
 .. list-table::
@@ -66,3 +68,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 15,341
+   * - `006 <006-make-signoff-attempt.rst>`_
+     - 557fffa
+     - detailed route, ECO crashed
+     - -1.0
+     - -0.001
+     - -7.1
+     - 0 (global route)
+     - 0
+     - 15,379
+   * - `007 <007-make-signoff.rst>`_
+     - e7f74c2
+     - whole make signoff
+     - +33.3
+     - 0.0
+     - +3.7
+     - 0 (global route)
+     - 0
+     - 15,398
