@@ -106,7 +106,8 @@ Own checks
    * - four-state simulation
      - fail, Icarus cannot compile the RTL of this commit
    * - bad inputs
-     - pass, every check fails on its bad input
+     - 7 of 8 fail as they must; the four-state case could not compile either
 
-The target took 2 hours 10 minutes on 8 threads, while other runs shared
-the machine.
+The target ended with ``sign-off failed: signoff check-clock check-xprop
+check-bad-inputs`` after 2 hours 12 minutes on 8 threads, while other runs
+shared the machine.
