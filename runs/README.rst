@@ -10,6 +10,8 @@ and the uncertainty of the functional SDC, taken at the last stage reached.
 At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
+``signoff.csv`` holds the main figures of run 008, written by the
+``signoff`` command (``make signoff SIGNOFF_ARGS=--record``).
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +88,12 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 15,398
+   * - `008 <008-make-signoff.rst>`_
+     - 1b9a12d
+     - whole make signoff
+     - +37.3
+     - 0.0
+     - +2.9
+     - 0 (global route)
+     - 0
+     - 15,501
