@@ -95,7 +95,11 @@ Open:
 ## Own checks
 
 These cover what the `signoff` command does not measure. Each has been seen
-to fail on a bad input (`make -f scripts/checks.mk check-bad-inputs`).
+to fail on a bad input. For the scripts of `scripts/checks.mk`, its target
+`check-bad-inputs` does that in every `make signoff`. `make check-route`
+fails on `tests/cases/route/drc_marker.rpt`, and the floorplan check fails
+on the floorplan database given as the placed one (no chains). Those two
+were run by hand and are not scripted.
 
 | check | command | run 008 |
 |---|---|---|
