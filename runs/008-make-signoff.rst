@@ -46,7 +46,10 @@ Flow
 Sign-off
 --------
 
-The verdict was SIGNOFF FAIL with 26 checks passed. The rtl check passed
+The verdict was SIGNOFF FAIL with 26 checks passed. After the two misses
+below were added to ``signoff/pending`` (commit 6d6f830), a second whole
+``signoff`` run on the same build gave SIGNOFF OPEN with 27 checks passed,
+the record among them. The rtl check passed
 for the first time (every register and macro input proved), as did hold in
 both modes and every electrical item. Two checks failed on their figures::
 

@@ -48,9 +48,11 @@ records.
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 
 The block is **not signed off**. Only a whole `signoff` run that ends in
-SIGNOFF PASS signs it off, and run 008 ended in SIGNOFF FAIL on `ir` and
-`clocks`, whose rows were added to `signoff/pending` after it. The checks
-that still fail are listed there with their figures and causes.
+SIGNOFF PASS signs it off. Run 008 ended in SIGNOFF FAIL on `ir` and
+`clocks`, whose rows were then added to `signoff/pending`. A second whole
+`signoff` run on the same build, with that list (commit 6d6f830), gave
+SIGNOFF OPEN with 27 checks passed and those two open. The checks that
+still fail are listed there with their figures and causes.
 
 ## Status
 
