@@ -98,8 +98,9 @@ Beats and types
      - configuration
      - N in [15:0], R in [39:16], d in [46:40]; [127:47] unused
 
-A group is 64 pixels x 1024 bins sent bin-major: bin 0 of pixels 0 to 63,
-then bin 1, and so on, eight pixels to a beat, 8192 beats in all. The first
+A group is 48 pixels x 1024 bins sent bin-major: bin 0 of pixels 0 to 47,
+then bin 1, and so on, eight pixels to a beat, six beats to a bin and 6144
+beats in all. The first
 beat has type 1 and the last type 2. Each output data beat carries, in bin j,
 the rate of the bin that was in bin j of the matching input beat, and the
 input beat's type. Configuration beats are forwarded unchanged, all 130
@@ -132,11 +133,12 @@ Opening and closing groups
      - next position; the group closes after this beat
    * - type 3
      - pending configuration
-     - pending configuration, applied at the next group
+     - closes the open group after the data beat before it; pending configuration
 
-A group is open after reset only once a data beat arrives. After 8192 beats
-without a type 2 the position wraps to bin 0 of pixel 0, and the windows
-start again there. The group stays open at the wrap, so a pending
+A group is open after reset only once a data beat arrives. A pending
+configuration applies from the next data beat that opens a group. After 6144
+beats without a type 2 the position wraps to bin 0 of pixel 0, and the
+windows start again there. The group stays open at the wrap, so a pending
 configuration is not applied there. In every case the output beat keeps the input beat's type.
 
 Flow control
@@ -148,11 +150,14 @@ after reset.
 West link. The block pulses ``in_credit`` for one cycle for each beat that it
 can take. The readout may send a beat (``in_valid`` high for one cycle, with
 ``in_data``) only while it holds a credit, and uses one credit for each beat.
-It must start beats at least 2 cycles apart, even when it holds several
-credits, and it must answer a credit within 8 cycles if it wants the full
-rate: a credit pulse that the block registers at edge c must be followed by
-a beat sampled at edge c + 8 or earlier. The block issues at most one credit
-every 2 cycles and holds at most 5 outstanding.
+However many credits it holds, it must keep to the lanes' rate: beat j + k
+may be sampled no earlier than floor(8k/3) cycles after beat j, that is 2, 5
+and 8 cycles for k = 1, 2 and 3 (larger k follow). Every beat counts,
+configuration beats too. It must answer a credit within 8 cycles if it
+wants the full rate: a credit pulse that the block registers at edge c must
+be followed by a beat sampled at edge c + 8 or earlier, and c + 2 is the
+earliest. The block issues credits 2, 3 and 3 cycles apart at full rate,
+never faster than this rule, and keeps at most 4 outstanding.
 
 East link. The block raises ``out_valid`` for one cycle for each beat and
 sends only while it holds a credit. The peak detector pulses ``out_credit``
@@ -160,26 +165,37 @@ once for each beat that it can take. The block counts up to 15 credits held;
 the peak detector must not grant more than 15 beyond the beats it has
 received.
 
-Configuration beats should be sent between groups: after a type 2 beat and
-before the next type 1 beat. One sent inside a group is still forwarded in
-its place and applied at the next group, but it leaves the lanes without a
-bin for a beat time and counts as a pause of the link.
+Configuration beats belong between groups: after a type 2 beat and before
+the next type 1 beat. One sent inside a group is forwarded in its place, but
+it closes the group after the data beat before it, and the next data beat
+opens a new group at bin 0 with the new configuration.
 
 Latency and throughput
 ----------------------
 
-While neither link pauses, every bin's rate appears on ``out_data`` exactly
-17 cycles after the edge that sampled its beat on ``in_data``. Neither link
-pauses means: the readout sends a beat every 2 cycles inside a group, with
-configuration beats only between groups, and the peak detector always holds
-the block's next credit when the beat is ready. A pause, a gap inside a
-group, or a held-back credit delays the bins that are in flight, and the
-fixed latency holds again from the next beat that meets no queue.
+While neither link pauses, every beat appears on ``out_data`` exactly 20
+cycles after the edge that sampled it on ``in_data``: ``out_valid`` is high
+at edge t + 20 for the beat sampled at edge t. This holds for data and
+configuration beats alike.
 
-A group then takes 8192 beats at one beat per 2 cycles, so the first output
-beats of two back-to-back groups are 16,384 cycles apart. If the readout
-stops inside a group for 64 cycles, the block drains, and every bin that it
-has received leaves within 100 cycles of the last beat.
+The readout does not pause while it sends at the lanes' rate: every beat
+2 or 3 cycles after the one before and exactly 8 cycles after the one three
+before, so that the gaps repeat 2, 3, 3 in some phase. Configuration beats
+between groups take their place in that pattern like data beats. The peak
+detector does not pause while the block holds a credit at every due edge.
+
+A pause delays the beats in flight, and the block then holds back credits
+until it has caught up. Beats sampled once both links have kept to the rule
+again for 128 cycles have the fixed latency. A group takes 6144 beats at three
+beats every eight cycles, so the first output beats of two back-to-back
+groups are 16,384 cycles apart.
+
+If the readout stops inside a group, the block drains once no slot has
+been ready for 64 cycles, and every beat that it has received leaves within
+100 cycles of the last one, except a beat whose last slot straddles into the
+next beat (bin rows of 48 items do not fall on beat boundaries: the beats at
+positions 0, 1, 3 and 4 of the six in a row straddle). Such a beat leaves
+once the next beat arrives or the group is closed.
 
 Reset
 -----
@@ -226,5 +242,7 @@ Within the block two requests can meet in these places, with these outcomes.
 - A beat from the output FIFO and a beat from the packer never load the
   output port register at one edge: the FIFO goes first, and the packer's
   beat joins the FIFO.
+- Beats leave in input order whatever their due times: a beat that is due
+  waits behind one that is late.
 - A credit pulse and a beat on the same link at one edge are counted
   independently.

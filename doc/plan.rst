@@ -10,7 +10,7 @@ window on by adding r and removing the rate that left it.
 
 The block is one flat level, ``quartzite_puc``, with one clock ``clk`` at
 941 ps (1.0625 GHz) on ASAP7. Beats of eight raw bins enter on the west edge,
-four correction lanes each take one bin per cycle, and beats of eight rates
+three correction lanes each take one bin per cycle, and beats of eight rates
 leave on the east edge in the same order and framing. This document fixes the
 arithmetic bit for bit, the pipeline, flow control, reset, clocking and the
 floorplan. The port-level contract that a testbench is written from is in
@@ -116,17 +116,67 @@ argument the exponential is within 8 units of 2^-23 and the logarithm within
 Data order
 ----------
 
-A group is 64 pixels (16 per lane, four lanes). The stream within a group is
-bin-major: bin 0 of every pixel, then bin 1, up to bin 1023. A beat carries
-eight consecutive items of a bin row, so a row is 8 beats and a group 8192
-beats. Item j of a row is pixel j of the group, which belongs to lane
-j mod 4 and slot j div 4.
+A group is 48 pixels, 16 in each of the three lanes. The stream within a
+group is bin-major: bin 0 of every pixel, then bin 1, up to bin 1023. A beat
+carries eight consecutive items of a bin row, so a row is 6 beats and a
+group 6144 beats. Item j of a row is pixel j of the group, which belongs to
+lane j mod 3 and slot j div 3.
 
-Each beat is split into two halves of four items, half 0 (items 0 to 3 of the
-beat) in one cycle and half 1 in the next. Lane n takes item n of a half. The
-slot of a half is 2 * (beat position in the row) + half, so the slot runs 0
-to 15 once per row. The lane count is fixed at four by trial synthesis
-(section Size). A three-lane gearbox is not built.
+The gearbox hands the lanes one slot per advance. Slot s of a row is items
+3s, 3s + 1 and 3s + 2, for lanes 0, 1 and 2, so the slot runs 0 to 15 once
+per row. Three items a cycle against eight a beat means that a slot can
+straddle two beats. Inside the beat that holds item 3s the slot starts at
+offset o = 3s mod 8, and the pattern repeats every three beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot mod 8
+     - offset o
+     - items of the slot
+     - the slot finishes the beat
+   * - 0
+     - 0
+     - 0 to 2
+     - no
+   * - 1
+     - 3
+     - 3 to 5
+     - no
+   * - 2
+     - 6
+     - 6 and 7, then item 0 of the next beat
+     - yes
+   * - 3
+     - 1
+     - 1 to 3
+     - no
+   * - 4
+     - 4
+     - 4 to 6
+     - no
+   * - 5
+     - 7
+     - 7, then items 0 and 1 of the next beat
+     - yes
+   * - 6
+     - 2
+     - 2 to 4
+     - no
+   * - 7
+     - 5
+     - 5 to 7
+     - yes
+
+A slot with o of 6 or 7 needs two beats. Every beat is finished by a slot
+with o of 5 or more, and it leaves the FIFO head at that advance. At full
+rate the lanes use three beats every eight cycles, and a group of 16,384
+slots takes 16,384 cycles.
+
+A row can be cut short at a beat boundary (section Flow control). The
+straddling slot then takes only the items of its first beat, and the lanes
+whose items are missing take a null. A row that is cut always ends on a
+whole beat, so every input beat still gives exactly one output beat.
 
 Flow control
 ------------
@@ -134,15 +184,23 @@ Flow control
 The engine advances in lockstep. One signal, ``advance``, is the enable of
 every pipeline register between the input FIFO and the output FIFO and
 reaches them only through clock gates. It is decided by ``puc_flow`` from
-the input FIFO's fill, counting the beat in the input port register, and the
-output FIFO's free space, registered there, and registered once more in each
-lane and in each port unit. Every pipeline register sees the same value at
-the same edge. The item that enters the lanes at an edge was chosen in the
-cycle that the decision was made, and its data is delayed to match.
+the beats in the input port register and the FIFO and from the room behind
+the lanes, registered there, and registered once more in each lane and in
+each port unit. Every pipeline register sees the same value at the same
+edge. The slot that enters the lanes at an edge was chosen in the cycle that
+the decision was made, and its data is delayed to match.
 
-On every edge at which ``advance`` is high, each lane takes one item. An item
-is either a bin or a null. A null changes no S, writes no history and makes
-no output. The engine's state is one of:
+On every edge at which ``advance`` is high, each lane takes one item. An
+item is either a bin or a null. A null changes no S, writes no history and
+makes no output. The flow decides for the slot that the gearbox will present
+in the next cycle. That slot is ready when its beats are in the FIFO or the
+port register: one beat, or two for a straddling slot. A straddling slot
+also proceeds on its first beat alone when the row is cut there, which is
+when that beat has type 2 or the beat after it has type 1 or type 3. Unless
+the first beat has type 2, the flow must therefore see the beat after it
+before it decides the straddling slot.
+
+The engine's state is one of:
 
 .. list-table::
    :header-rows: 1
@@ -150,30 +208,37 @@ no output. The engine's state is one of:
    * - state
      - advances
      - leaves it when
-   * - idle (after reset, or after a drain)
+   * - idle (after reset, or after a gap)
      - never; a data beat opens a group at once
      - a data beat arrives
    * - open group
-     - on each edge for which a bin is ready; the pipeline stops otherwise
-     - a last-of-group beat is taken (to gap), or no bin for 64 cycles (to drain)
-   * - gap (after a last-of-group beat)
+     - on each edge for which a slot is ready; the pipeline stops otherwise
+     - a row is cut by a type 2 or type 3 beat (to gap), or no slot is ready for 64 cycles (to drain)
+   * - gap (after a group is closed)
      - on every edge, with nulls, for 32 cycles; a data beat opens a group at once
      - 32 nulls are done (to idle), or a data beat arrives
-   * - drain (open group, no bin for 64 cycles)
+   * - drain (open group, no slot for 64 cycles)
      - 32 nulls, then stops with the group still open
      - the 32 nulls are done (back to open group)
 
 A new group may start at any phase of the loop, because bin 0 takes S = 0.
-Inside a group bins enter on consecutive advances, and a drain adds exactly
+Inside a group slots enter on consecutive advances, and a drain adds exactly
 32 nulls, so each pixel meets its own S. A bin needs 15 advances from the
 lane bus register to the packer, so 16 nulls would empty the pipeline; the
 drain uses 32, two turns of the ring, which leaves room for repeater
 registers on the lane buses without a change of the drain (design review R9).
 
+A drain cannot move the first part of a straddling slot, because those items
+are still in the FIFO. When the readout stops inside a row, the beat whose
+last slot straddles therefore leaves only once the next beat arrives or the
+row is cut.
+
 A data beat that arrives while no group is open opens one as if it were a
 first-of-group beat. A first-of-group beat inside a group closes the old
-group and opens a new one at once. A group whose 8192nd beat is not a
-last-of-group beat wraps to bin 0, which starts its windows again.
+group and opens a new one at once, and a configuration beat inside a group
+closes it (section Configuration). In both cases the old group's row is cut
+at that beat boundary. A group whose 6144th beat is not a last-of-group beat
+wraps to bin 0, which starts its windows again.
 
 No queue behind the lanes may overflow. ``advance`` is held low while the
 pack queue, with the beats that the decided advances can still complete,
@@ -188,18 +253,27 @@ group, the pending values become the group's. Until the first configuration
 the block uses N = 1 (R = 2^24 - 1, k = 0) and d = 1. The block computes k
 from N.
 
+Configuration beats belong between groups. One that arrives while a group is
+open closes that group after the data beat before it, as if that beat had
+type 2, and the next data beat opens a new group with the new values. The
+straddling slot of a row then never has to look past a configuration beat,
+and a run of configuration beats can never hold a slot open while the bypass
+queue fills (design review S3).
+
 The group's values travel with its items, not with the clock (review R5):
 R and k ride with each item into the multiply, and each item's history read
-address and read enable are formed from d when it enters the lane. A stall of
-any length between the parser and the lanes then cannot mix two groups.
+address and read enable are formed from d when it enters the lane. A stall
+of any length between the parser and the lanes then cannot mix two groups.
 
-Configuration beats never enter the lanes. Each beat taken from the input
-FIFO pushes an order token (its type code) into a 16-entry token FIFO in the
-output port. A configuration beat is parked in a bypass queue as deep as the
-input FIFO (review R10). The packer pops tokens in order: for a data token it
-waits for the next beat from the lanes, for a configuration token it moves
-the head of the bypass queue. A configuration beat therefore leaves right
-after the data beat that preceded it, in its own place in the stream.
+Configuration beats never enter the lanes. Each beat pushes an order token
+(its type code) into a 16-entry token FIFO in the output port when it leaves
+the input FIFO: a data beat when its last slot is taken, a configuration
+beat when it reaches the FIFO head and no slot is taken in that cycle. A
+configuration beat is then parked in a bypass queue as deep as the input
+FIFO (review R10). The packer pops tokens in order: for a data token it
+waits for the beat from the lanes, for a configuration token it moves the
+head of the bypass queue. A configuration beat therefore leaves right after
+the data beat that preceded it, in its own place in the stream.
 
 Lane pipeline
 -------------
@@ -279,84 +353,155 @@ stall.
 Output port
 -----------
 
-Rates leave the lanes from loop11. The half-0 rates of a beat wait one cycle
-in ``out1`` for half 1, and the packer forms the 130-bit beat with the type
-code from the token. The output port register is loaded straight from the
-packer while nothing waits ahead of the beat and a credit is held. A beat is
-sent only while a credit is held.
+Rates leave the lanes from loop11, three per advance, with the slot of
+lane 0. The packer puts item 3s + l of a row (lane l) at position
+(3s + l) mod 8 of its beat. Items of the beat that came in earlier slots
+wait in the ``out1`` register, and a slot with offset o of 5 or more
+finishes the beat: positions below o come from ``out1`` and the rest from
+loop11. The items of a straddling slot that belong to the next beat are
+written to ``out1`` for that beat. After a cut row, the items that ``out1``
+keeps for a beat that never comes are overwritten by the next row's slot 0.
+The packer forms the 130-bit beat with the type code from the token.
+
+Due time
+~~~~~~~~
+
+A beat sampled by the input port register at edge t is due at edge t + 20.
+The output port register loads a beat at its due edge at the earliest.
+Under the readout rule a beat's last slot leaves loop11 at edge t + 18 at
+the latest while neither link pauses (section Latency ledger), so a beat
+normally waits one or two cycles in the output FIFO and leaves exactly at
+its due edge. A beat that is complete later, lacks a credit, or stands
+behind a beat that has not left yet, leaves as soon as it can.
+
+A 19-stage due line carries a one for every beat sampled at the input port
+register, configuration beats included, from the west strip to the east
+strip. The output port keeps a due count of the beats that are due and have
+not left. A beat is sent only while the due count, with the one leaving the
+due line in this cycle, is above zero and a credit is held, and each beat
+sent takes one off. Beats leave in order, so the count needs no tag.
+
+Queues
+~~~~~~
 
 Two queues sit behind the packer. Packed data beats enter a 4-beat pack
 queue, and a beat moves on from there into the 8-beat output FIFO only when
-its token is at the head of the token FIFO. Configuration beats move from the
-bypass queue into the output FIFO the same way. The pack queue is needed
-because a run of configuration beats inside a group stalls the lanes while
-they leave the input FIFO, and a later drain or run of advances can bring a
-data beat to the packer while a configuration token is still ahead of it.
-``advance`` is held low while the pack queue, with the beats that the
-decided advances can still complete, would not fit.
+its token is at the head of the token FIFO. Configuration beats move from
+the bypass queue into the output FIFO the same way. The output port register
+is loaded from the output FIFO, or straight from the packer while the FIFO
+is empty and the beat is due. ``advance`` is held low while the pack queue,
+with the beats that the decided advances can still complete, would not fit.
 
 Every wide queue (input FIFO, bypass, pack and output) is read through a
 one-hot select that rotates on each pop. A 130-bit read needs 130 gates on
-each select bit, so the select is kept in five identical copies, each serving
-a 26-bit slice of the word. No select flop then drives more than 32 inputs,
-and the copies stand in the RTL, so the netlist and the RTL name the same
-registers. Cloning them in the layout instead left the RTL comparison of
-sign-off unable to pair the clones with any RTL register.
+each select bit, so the select is kept in five identical copies, each
+serving a 26-bit slice of the word. No select flop then drives more than 32
+inputs, and the copies stand in the RTL, so the netlist and the RTL name the
+same registers. Cloning them in the layout instead left the RTL comparison
+of sign-off unable to pair the clones with any RTL register.
 
 Credits
 -------
 
 Both links use one-cycle credit pulses. The block starts with no credits and
-the readout with none. The block paces ``in_credit`` at one pulse per 2
-cycles, the lanes' beat rate, and keeps at most 5 credits outstanding. The
-input FIFO and the bypass queue each hold 6 beats. A credit is issued only
-while the FIFO, the port register and the outstanding credits leave a free
-FIFO entry, and the bypass queue, the configuration beats in the FIFO and
-the outstanding credits leave a free bypass entry.
+the readout with none.
+
+The block paces ``in_credit`` at the lanes' beat rate of three beats in
+eight cycles. A pacing count gains 3 every cycle up to 10. A credit is
+issued only while the count is at least 8, and it takes 8 off. This gives
+credits 2, 3 and 3 cycles apart at full rate and never faster than the
+readout rule below. The count starts at 0 in reset, so the first credit is
+registered at edge E8. A credit is also held back while:
+
+- the previous cycle issued one,
+- 4 credits are outstanding,
+- the input FIFO, the port register and the outstanding credits would not
+  leave a free FIFO entry, or the bypass queue, the configuration beats
+  in the FIFO and port register and the outstanding credits would not
+  leave a free bypass entry,
+- 3 or more beats are held in the port register and the FIFO.
+
+The last condition is the catch-up rule, and while it holds the pacing
+count does not gain either. At full rate a beat is held from the edge that
+samples it until the edge at which its last slot leaves the FIFO, at most
+five edges, so no more than two beats are ever held. A third one means that
+the lanes are behind the readout, after a pause of the east link for
+example. Holding the credits back then, and letting the pacing count lose
+that time, makes the readout leave a gap, the lanes catch up, and the beats
+after the gap have the fixed latency again. A model of this loop with round
+trips of 2 to 8 cycles and random stalls on both sides settled within 16
+cycles of the last stall (``model/pacing.py``).
 
 Round trip on the west: a pulse registered at edge c is seen by the readout
-at edge c + 1; a readout that registers the pulse and sends at once has its
-beat sampled by the port register at edge c + 2. The interface allows up to
-8 cycles. At one beat per 2 cycles that needs 5 credits outstanding, because
-the beat that returns a credit is sampled at the same edge at which the block
-decides its next credit.
+at edge c + 1, and a readout that registers the pulse and sends at once has
+its beat sampled by the port register at edge c + 2. The interface allows up
+to 8 cycles. In eight cycles the pacing count issues at most three credits,
+and the beat that returns a credit is sampled at the same edge at which the
+block decides its next one, so 4 outstanding credits cover the round trip.
+With at most two beats held and 4 outstanding, a 7-beat input FIFO always
+has a free entry, and the bypass queue has the same depth.
 
-Beats that meet no queue have one latency. The readout must start beats at
-least 2 cycles apart, even while it holds several credits (interface rule,
-checked by a testbench assertion at the port), and configuration beats
-belong between groups.
+The readout rule keeps beats from piling up: beat j + k may be sampled no
+earlier than floor(8k/3) cycles after beat j, which for k = 1, 2 and 3 is 2,
+5 and 8 cycles. Larger k follow from these three. The rule counts every beat,
+configuration beats too, and holds however many credits the readout has
+saved. The testbench checks it with an assertion at the west port.
+
+On the east, the output port counts the credits that the peak detector
+grants, up to 15, and sends a beat only while it holds one.
 
 Latency ledger
 --------------
 
 Edges are counted from the edge that samples a beat in the input port
-register (edge 0), with neither link pausing.
+register (edge 0), with neither link pausing. The beat's first slot is
+decided in the cycle after edge 0 at the earliest, and its last slot comes
+2 or 3 advances after its first. Because the readout's phase in the
+2, 3, 3 pattern need not match the gearbox's, the last slot can come one
+advance later than that, but never later than edge 5 on the lane bus
+(``model/pacing.py`` checks every phase).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - half 0 of the beat
+     - the beat's first slot
+     - the beat's last slot
    * - 0
-     - input port register; ``puc_flow`` counts the beat
+     - input port register; ``puc_flow`` counts the beat; the due line takes its one
+     -
    * - 1
      - input FIFO written; ``advance`` decision registered in ``puc_flow``
+     -
    * - 2
      - lane bus register loaded; ``advance`` copies registered in the units
+     -
    * - 3
      - entry0
+     - lane bus register at edge 4 or 5
    * - 4 to 6
      - entry1 to entry3 beside loop0 to loop2
+     -
    * - 7 to 15
      - loop3 to loop11
-   * - 16
-     - out1 holds half 0; half 1 is in loop11
-   * - 17
-     - output port register: ``out_data`` holds the whole beat
+     -
+   * - 17 or 18
+     -
+     - loop11, 13 edges after its lane bus edge; the packer writes the beat to the output FIFO
+   * - 20
+     -
+     - output port register, at the due edge: ``out_data`` holds the whole beat
 
-The fixed latency is therefore 17 cycles, and 3 cycles remain below the
-specification's 20 for a repeater register on the lane buses if layout needs
-one. ``latency_cycles`` is measured by the testbench as edge 17 minus edge 0.
+The worst phase, with beats 3, 2 and 3 cycles apart, has the first beat's
+straddling slot wait for the second beat, which is sampled at edge 3 and
+so reaches the lane bus at edge 5. The fixed latency is therefore set to
+20 cycles, one more than the worst phase needs. That spare cycle is what
+lets the block return to the fixed latency after a pause: a lag of one
+cycle is absorbed, and a longer one holds three beats in the FIFO and
+triggers the catch-up rule (section Credits). The specification's limit is
+20, so no repeater register can be added to the lane buses without a change
+of the pipeline. ``latency_cycles`` is measured by the testbench as the edge
+at which ``out_valid`` carries the beat minus edge 0.
 
 Reset
 -----
@@ -392,22 +537,21 @@ edge. The synchronizer's first flop ends no chain. Scan shift runs at 10 ns.
 Size
 ----
 
-The plan expected about 50,000 cells with 8,000 flops at four lanes. The
-first synthesis gave 107,011 cells and 9,213 flops (run 001), and the lane
-restaged for timing gives 118,562 cells and 10,913 flops (run 002). A lane
-alone is about 25,500 cells, most of them in its eight multipliers, so three
-lanes would give about 93,000 cells. Both counts are far above the plan.
-Three lanes would come nearer to it, but they need the three-lane gearbox
-and its due-time output port, which are not built, and they would load a
-frame at 94.7% of capacity. The block therefore has four lanes, and the size
-stays an open item of the specification's targets.
+The plan expected about 50,000 cells with 8,000 flops at four lanes, and
+accepts three or four lanes once trial synthesis gives the area. At four
+lanes the first synthesis gave 107,011 cells (run 001) and the lane
+restaged for timing 118,972 (run 008). A lane alone is about 25,500 cells,
+most of them in its eight multipliers. The lane count is set to the one
+that comes nearest the planned size, so the block has three lanes and six
+SRAMs, and a frame loads it at 94.7% of its capacity. The function is
+neither cut nor padded to reach 50,000 cells.
 
 Floorplan and power
 -------------------
 
 Data flows west to east. The input port, its FIFO and ``puc_flow`` sit in a
 12 um strip along the west edge, the output port in a 12 um strip along the
-east edge, and the four lanes are columns in between, lane 0 in the west.
+east edge, and the three lanes are columns in between, lane 0 in the west.
 Each lane's two macros (8.36 by 33.6 um) stand flush with the north core edge
 at the two sides of its column, the west one mirrored (MY) with its pins
 facing east and the east one unrotated (R0) with its pins facing west. The
