@@ -31,6 +31,7 @@ signoff_step() {
 }
 
 run tables python3 model/gen_tables.py --check
+run pacing python3 model/pacing.py --trials 100
 run rate_vectors python3 tests/gen_rate_vectors.py --check
 run rare_bins python3 tests/gen_rare_bins.py --check
 run lane make -C tests/lane
