@@ -4,7 +4,8 @@ Quartzite-PUC design review
 The plan was reviewed against the requirements before any RTL was written.
 Each finding below has the case that fails, its severity, what was changed
 and the test or run that covers it. Findings R1 to R11 come from the first
-review of the plan, S1 to S5 from a second reading of it. Bench runs are
+review of the plan, S1 to S5 from a second reading of it, and T1 to T5 from
+the review of the change to three lanes. Bench runs are
 named by their plusargs (``test=reset``).
 
 .. list-table::
@@ -19,12 +20,12 @@ named by their plusargs (``test=reset``).
    * - R1
      - Counting one edge per register, the plan's own stages give 21 cycles of latency against a limit of 20.
      - serious
-     - h x R runs beside loop0 to loop3 and joins at loop4; the advance decision counts the beat in the port register; the packer loads the output port register directly while the output FIFO is empty. The ledger gives 17.
+     - h x R runs beside loop0 to loop3 and joins at loop4; the advance decision counts the beat in the port register; the packer loads the output port register directly while the output FIFO is empty. The ledger gives 17 at four lanes and 20 at three (section Latency ledger).
      - bench ``test=workload`` (``FIGURE latency_cycles``)
    * - R2
      - A readout given one credit per FIFO entry sends a burst; beat i waits i cycles longer and latency varies.
      - serious
-     - Credits are paced at the lanes' beat rate with at most 5 outstanding, and the readout must start beats 2 cycles apart (S5).
+     - Credits are paced at the lanes' beat rate, three in eight cycles, with at most 4 outstanding, and the readout keeps to the same rate however many credits it holds (S5). A catch-up rule holds credits back while the lanes or the output are behind (T1).
      - bench ``test=pauses``, ``test=workload``
    * - R3
      - Reset mid-group with the FIFO empty: advance is 0, no gated register sees an edge, stale items leave later with no order token and ``out_valid`` goes X.
@@ -54,8 +55,8 @@ named by their plusargs (``test=reset``).
    * - R8
      - At three lanes beats span 2 or 3 cycles and the latency alternates.
      - serious
-     - The lane count is four; the three-lane gearbox and its due-time output are not built.
-     - not applicable at four lanes
+     - The output port sends each beat at its due edge, 20 cycles after the edge that sampled it, at the earliest. A 19-stage due line from the input port register sets the edge.
+     - bench ``test=workload`` and ``test=phases`` (every phase of the 2, 3, 3 pattern)
    * - R9
      - A 16-cycle drain leaves the last beat inside the pipeline.
      - minor
@@ -84,8 +85,8 @@ named by their plusargs (``test=reset``).
    * - S3
      - At three lanes, configuration beats inside a row can fill the bypass queue and deadlock the block.
      - serious
-     - Three lanes are not built. Configuration beats belong between groups (interface, section Flow control), and a configuration inside a group at four lanes only pauses the lanes.
-     - bench ``test=framing`` at four lanes
+     - A configuration beat inside a group closes the group after the data beat before it, so a straddling slot never waits behind a configuration beat and the bypass queue cannot fill while a slot is open.
+     - bench ``test=framing``
    * - S4
      - Port budgets computed from an ideal clock leave out the insertion delay of the tree.
      - serious
@@ -94,5 +95,30 @@ named by their plusargs (``test=reset``).
    * - S5
      - A readout that saved credits over an idle period sends beats on consecutive cycles, and they queue.
      - serious
-     - The readout must start beats at least 2 cycles apart even when it holds several credits.
+     - The readout keeps to the lanes' rate even when it holds several credits: beat j + k no earlier than floor(8k/3) cycles after beat j.
      - bench assertion at the west port, all runs
+   * - T1
+     - An east pause fills the output queues and stops the lanes. The peak detector then grants credits at the lanes' rate, the output drains no faster than beats arrive, and every later beat stays about 30 cycles late for good.
+     - serious
+     - The catch-up rule also holds credits back, and stops the pacing count, while a beat is overdue at the output port, unless no credit is outstanding and a straddling slot waits for its beat.
+     - ``model/pacing.py`` (CI, with its slowest peak detector; ``--without-overdue`` fails); bench ``test=pauses``
+   * - T2
+     - In the worst readout phase a packed beat passed through the pack queue before the output FIFO and left at edge 21.
+     - serious
+     - A packed beat whose token is at the head goes straight into the output FIFO at the edge after loop11; the pack queue only holds beats whose token is not at the head.
+     - bench ``test=phases``
+   * - T3
+     - A 19-stage due line fed at edge 0 releases the beat at edge 19 and leaves no spare cycle for the catch-up.
+     - serious
+     - The due line is fed from the port register's valid: its first stage takes the one at edge 1 and its last at edge 19.
+     - bench ``test=workload`` (``FIGURE latency_cycles``)
+   * - T4
+     - The pacing count reaches 8 at E5, so a credit would be registered at E6, before a partner that leaves reset last is sure to see it.
+     - minor
+     - No credit is registered before E8, as at four lanes; the pacing count is full by then, so the first two credits come at E8 and E10.
+     - bench ``test=reset``
+   * - T5
+     - The specification both closed a group on a configuration beat and said that an invalid configuration changes nothing, which gives two different outputs for one stream.
+     - minor
+     - Every configuration beat inside a group closes it, whether its values are applied or not.
+     - bench ``test=framing``

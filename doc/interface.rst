@@ -167,8 +167,8 @@ received.
 
 Configuration beats belong between groups: after a type 2 beat and before
 the next type 1 beat. One sent inside a group is forwarded in its place, but
-it closes the group after the data beat before it, and the next data beat
-opens a new group at bin 0 with the new configuration.
+it closes the group after the data beat before it, even when its values
+are not applied, and the next data beat opens a new group at bin 0.
 
 Latency and throughput
 ----------------------
@@ -186,7 +186,7 @@ detector does not pause while the block holds a credit at every due edge.
 
 A pause delays the beats in flight, and the block then holds back credits
 until it has caught up. Beats sampled once both links have kept to the rule
-again for 128 cycles have the fixed latency. A group takes 6144 beats at three
+again for 200 cycles have the fixed latency. A group takes 6144 beats at three
 beats every eight cycles, so the first output beats of two back-to-back
 groups are 16,384 cycles apart.
 

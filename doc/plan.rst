@@ -255,7 +255,7 @@ from N.
 
 Configuration beats belong between groups. One that arrives while a group is
 open closes that group after the data beat before it, as if that beat had
-type 2, and the next data beat opens a new group with the new values. The
+type 2, whether its values are applied or not, and the next data beat opens a new group with the new values. The
 straddling slot of a row then never has to look past a configuration beat,
 and a run of configuration beats can never hold a slot open while the bypass
 queue fills (design review S3).
@@ -376,7 +376,9 @@ behind a beat that has not left yet, leaves as soon as it can.
 
 A 19-stage due line carries a one for every beat sampled at the input port
 register, configuration beats included, from the west strip to the east
-strip. The output port keeps a due count of the beats that are due and have
+strip. It is fed from the port register's valid, so its first stage takes
+the one at edge 1 and its last at edge 19, and the port register loads the
+beat at edge 20. The output port keeps a due count of the beats that are due and have
 not left. A beat is sent only while the due count, with the one leaving the
 due line in this cycle, is above zero and a credit is held, and each beat
 sent takes one off. Beats leave in order, so the count needs no tag.
@@ -384,9 +386,12 @@ sent takes one off. Beats leave in order, so the count needs no tag.
 Queues
 ~~~~~~
 
-Two queues sit behind the packer. Packed data beats enter a 4-beat pack
-queue, and a beat moves on from there into the 8-beat output FIFO only when
-its token is at the head of the token FIFO. Configuration beats move from
+Two queues sit behind the packer. A packed beat whose token is at the head
+of the token FIFO goes straight into the 8-beat output FIFO at the edge
+after its last slot leaves loop11, or into the output port register if it
+is due then and the FIFO is empty. A packed beat whose token is not at the
+head yet, because configuration beats are ahead of it or the output FIFO is
+full, waits in a 4-beat pack queue. Configuration beats move from
 the bypass queue into the output FIFO the same way. The output port register
 is loaded from the output FIFO, or straight from the packer while the FIFO
 is empty and the beat is due. ``advance`` is held low while the pack queue,
@@ -410,8 +415,9 @@ The block paces ``in_credit`` at the lanes' beat rate of three beats in
 eight cycles. A pacing count gains 3 every cycle up to 10. A credit is
 issued only while the count is at least 8, and it takes 8 off. This gives
 credits 2, 3 and 3 cycles apart at full rate and never faster than the
-readout rule below. The count starts at 0 in reset, so the first credit is
-registered at edge E8. A credit is also held back while:
+readout rule below. The count starts at 0 in reset, and no credit is
+registered before edge E8 (section Reset), so the first two come at E8 and
+E10. A credit is also held back while:
 
 - the previous cycle issued one,
 - 4 credits are outstanding,
@@ -419,18 +425,34 @@ registered at edge E8. A credit is also held back while:
   leave a free FIFO entry, or the bypass queue, the configuration beats
   in the FIFO and port register and the outstanding credits would not
   leave a free bypass entry,
-- 3 or more beats are held in the port register and the FIFO.
+- 3 or more beats are held in the port register and the FIFO,
+- a beat is overdue at the output port: its due edge has passed and it has
+  not left.
 
-The last condition is the catch-up rule, and while it holds the pacing
-count does not gain either. At full rate a beat is held from the edge that
+The last two conditions are the catch-up rule, and while either holds the
+pacing count does not gain either. The overdue flag is registered in the
+output port and once more in the input port, so it acts two cycles late.
+One exception keeps the rule from starving a straddling slot: a credit may
+still be issued while none is outstanding and the next slot waits for a
+beat that has not arrived. At full rate a beat is held from the edge that
 samples it until the edge at which its last slot leaves the FIFO, at most
 five edges, so no more than two beats are ever held. A third one means that
-the lanes are behind the readout, after a pause of the east link for
-example. Holding the credits back then, and letting the pacing count lose
-that time, makes the readout leave a gap, the lanes catch up, and the beats
-after the gap have the fixed latency again. A model of this loop with round
-trips of 2 to 8 cycles and random stalls on both sides settled within 16
-cycles of the last stall (``model/pacing.py``).
+the lanes are behind the readout, after a stall of the lanes for example.
+An overdue beat means that the output is behind, after a pause of the east
+link, and it can be behind with the input FIFO nearly empty once the
+lanes run at the rate at which the peak detector grants credits. Holding
+the credits back in either case, and letting the pacing count lose that
+time, makes the readout leave a gap, the lanes and the output catch up, and
+the beats after the gap have the fixed latency again.
+
+The cycle model ``model/pacing.py`` checks this loop with round trips of 2
+to 8 cycles, a readout that keeps to the rule, and the slowest peak
+detector that the interface allows (it frees a place three times in eight
+cycles). Over 400 random mixes of lane stalls and pauses of either link of
+up to 120 cycles, every beat sampled more than 126 cycles after the last
+disturbance left exactly at its due edge. Without the overdue condition the
+output stayed behind for good after an east pause, and with a due time of
+19 a lag of one cycle was never absorbed.
 
 Round trip on the west: a pulse registered at edge c is seen by the readout
 at edge c + 1, and a readout that registers the pulse and sends at once has
@@ -487,7 +509,13 @@ advance later than that, but never later than edge 5 on the lane bus
      -
    * - 17 or 18
      -
-     - loop11, 13 edges after its lane bus edge; the packer writes the beat to the output FIFO
+     - loop11, 13 edges after its lane bus edge
+   * - 18 or 19
+     -
+     - output FIFO written with the packed beat
+   * - 19
+     - the due line's last stage holds the beat's one
+     -
    * - 20
      -
      - output port register, at the due edge: ``out_data`` holds the whole beat

@@ -10,6 +10,7 @@ bus edge of its last slot.
 
     python3 model/pacing.py              checks the figures the specification gives
     python3 model/pacing.py --due 19     the same with a due time of 19 (fails)
+    python3 model/pacing.py --without-overdue    no credit hold for overdue beats (fails)
 """
 
 import argparse
@@ -50,38 +51,78 @@ def ready_edges(arrivals, stalls=()):
     return edges
 
 
-def credit_loop(round_trip, beats, stalls=(), pauses=()):
-    """Sampling edge of each beat, and the largest number of beats held at once."""
+def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20, overdue_rule=True):
+    """Edge by edge: credits, readout, gearbox, output port and peak detector.
+
+    The peak detector has a 4-beat buffer that it empties at the lanes' rate,
+    three beats every eight cycles, except during an east pause, and it
+    grants a credit for every free place. That is the slowest detector the
+    interface allows, so the output can only catch up by the credit rule.
+    The readout keeps to the interface's rule however many credits it has
+    saved. Returns the sampling edge of each beat, the edge it was sent, and the
+    largest number of beats held in the input port at once.
+    """
     arrivals = []
     pending = []
+    slots = []
+    sent = []
     pace = 0
     credit = False
     outstanding = 0
     held_max = 0
+    overdue_seen = [False, False]
+    detector_free = 4
+    detector_held = 0
+    drain_phase = 0
     edge = 0
-    while len(arrivals) < beats:
+    while len(sent) < beats and edge < 40 * beats:
         sampled = edge in pending
         if sampled:
             arrivals.append(edge)
             pending.remove(edge)
-        slots = ready_edges(arrivals, stalls)
+
+        # output port: one beat an edge, in order, due, complete and credited
+        next_beat = len(sent)
+        if next_beat < len(arrivals) and last_slot(next_beat) < len(slots):
+            complete = slots[last_slot(next_beat)] + 14
+            if edge >= max(arrivals[next_beat] + due, complete) and detector_free > 0:
+                sent.append(edge)
+                detector_free -= 1
+                detector_held += 1
+        east_paused = any(start <= edge < end for start, end in east_pauses)
+        if not east_paused and detector_held > 0 and drain_phase in (0, 3, 6):
+            detector_held -= 1
+            detector_free += 1
+        drain_phase = (drain_phase + 1) % 8
+        overdue = any(arrivals[j] + due <= edge for j in range(len(sent), len(arrivals)))
+
+        # lanes: the slot for the next edge, if its beats are in and the output has room
+        slot = len(slots)
+        unsent = sum(1 for j in range(len(sent), len(arrivals)) if last_slot(j) < len(slots))
+        stalled = any(start <= edge + 1 < end for start, end in stalls)
+        waiting = last_beat(slot) >= len(arrivals) or arrivals[last_beat(slot)] > edge - 1
+        if not waiting and not stalled and unsent < 17:
+            slots.append(edge + 1)
+
         held = 0
         for beat in range(len(arrivals)):
-            slot = last_slot(beat)
-            if slot >= len(slots) or slots[slot] > edge:
+            if last_slot(beat) >= len(slots) or slots[last_slot(beat)] > edge:
                 held += 1
         held_max = max(held_max, held)
         if held > FIFO_DEPTH:
             raise AssertionError(f"input FIFO overflow at edge {edge}")
 
         in_flight = outstanding - sampled
-        behind = held >= CATCH_UP_HELD
+        behind = held >= CATCH_UP_HELD or (overdue_rule and overdue_seen[0])
+        starving = waiting and in_flight == 0
         issue = (edge >= FIRST_CREDIT_EDGE - 1 and pace >= PACE_COST and not credit
-                 and in_flight < OUTSTANDING and held + in_flight < FIFO_DEPTH and not behind)
+                 and in_flight < OUTSTANDING and held + in_flight < FIFO_DEPTH
+                 and (not behind or starving))
         if issue:
             pace = pace - PACE_COST + PACE_GAIN
         elif not behind:
             pace = min(pace + PACE_GAIN, PACE_MAX)
+        overdue_seen = [overdue_seen[1], overdue]
         outstanding = in_flight + issue
         credit = issue
         if issue:
@@ -89,14 +130,13 @@ def credit_loop(round_trip, beats, stalls=(), pauses=()):
             for start, end in pauses:
                 if start <= answer < end:
                     answer = end
-            while answer in pending:
-                answer += 1
+            sends = sorted(arrivals + pending)
+            for back in (1, 2, 3):
+                if len(sends) >= back:
+                    answer = max(answer, sends[-back] + (8 * back) // 3)
             pending.append(answer)
         edge += 1
-    slots = ready_edges(arrivals, stalls)
-    latency = [slots[last_slot(beat)] + 14 - arrivals[beat]
-               for beat in range(len(arrivals)) if last_slot(beat) < len(slots)]
-    return arrivals, latency, held_max
+    return arrivals, sent, held_max
 
 
 def phases(due):
@@ -119,6 +159,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--due", type=int, default=20)
     parser.add_argument("--trials", type=int, default=400)
+    parser.add_argument("--without-overdue", action="store_true")
     args = parser.parse_args()
     failures = []
 
@@ -128,32 +169,34 @@ def main():
         failures.append("a phase misses the due edge")
 
     for round_trip in range(2, 9):
-        arrivals, latency, held_max = credit_loop(round_trip, 1200)
-        spans = {arrivals[j + 3] - arrivals[j] for j in range(20, len(arrivals) - 3)}
+        arrivals, sent, held_max = credit_loop(round_trip, 1200, due=args.due)
+        spans = {arrivals[j + 3] - arrivals[j] for j in range(20, len(sent) - 3)}
+        latency = {sent[j] - arrivals[j] for j in range(len(sent))}
         print(f"round trip {round_trip}: three-beat spans {sorted(spans)}, "
-              f"held at most {held_max}, ready at most {max(latency[3:])}")
-        if spans != {8} or max(latency[3:]) > args.due:
+              f"held at most {held_max}, latency {sorted(latency)}")
+        if spans != {8} or latency != {args.due}:
             failures.append(f"round trip {round_trip} is not at full rate and on time")
 
     settle = 0
     for trial in range(args.trials):
         rng = random.Random(trial)
         round_trip = rng.randint(2, 8)
-        stalls = []
-        pauses = []
+        disturbances = ([], [], [])
         edge = 100
         for _ in range(rng.randint(1, 5)):
             edge += rng.randint(5, 150)
             length = rng.choice([1, 1, 2, 3, 5, 20, 70, 120])
-            (stalls if rng.random() < 0.5 else pauses).append((edge, edge + length))
+            rng.choice(disturbances).append((edge, edge + length))
             edge += length
-        arrivals, latency, _ = credit_loop(round_trip, 400, tuple(stalls), tuple(pauses))
-        late = [arrivals[beat] for beat, value in enumerate(latency)
-                if value > args.due and arrivals[beat] >= edge]
+        stalls, pauses, east_pauses = (tuple(kind) for kind in disturbances)
+        arrivals, sent, _ = credit_loop(round_trip, 400, stalls, pauses, east_pauses, args.due,
+                                        not args.without_overdue)
+        late = [arrivals[beat] for beat in range(len(sent))
+                if sent[beat] - arrivals[beat] != args.due and arrivals[beat] >= edge]
         if late:
             settle = max(settle, late[-1] - edge)
-    print(f"random stalls and pauses: late beats sampled up to {settle} cycles after the last one ended")
-    if settle > 64:
+    print(f"random lane stalls and pauses of both links: beats off the due edge sampled up to {settle} cycles after the last one ended")
+    if settle > 128:
         failures.append("the loop does not settle after a stall")
 
     for failure in failures:
