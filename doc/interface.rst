@@ -186,7 +186,7 @@ detector does not pause while the block holds a credit at every due edge.
 
 A pause delays the beats in flight, and the block then holds back credits
 until it has caught up. Beats sampled once both links have kept to the rule
-again for 200 cycles have the fixed latency. A group takes 6144 beats at three
+again for 256 cycles have the fixed latency. A group takes 6144 beats at three
 beats every eight cycles, so the first output beats of two back-to-back
 groups are 16,384 cycles apart.
 

@@ -449,8 +449,8 @@ The cycle model ``model/pacing.py`` checks this loop with round trips of 2
 to 8 cycles, a readout that keeps to the rule, and the slowest peak
 detector that the interface allows (it frees a place three times in eight
 cycles). Over 400 random mixes of lane stalls and pauses of either link of
-up to 120 cycles, every beat sampled more than 126 cycles after the last
-disturbance left exactly at its due edge. Without the overdue condition the
+up to 120 cycles, every beat sampled more than 192 cycles after the last
+disturbance left exactly at its due edge. The interface promises 256. Without the overdue condition the
 output stayed behind for good after an east pause, and with a due time of
 19 a lag of one cycle was never absorbed.
 

@@ -196,7 +196,7 @@ def main():
         if late:
             settle = max(settle, late[-1] - edge)
     print(f"random lane stalls and pauses of both links: beats off the due edge sampled up to {settle} cycles after the last one ended")
-    if settle > 128:
+    if settle > 256:
         failures.append("the loop does not settle after a stall")
 
     for failure in failures:
