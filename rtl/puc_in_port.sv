@@ -1,44 +1,49 @@
-// West port: beats are registered at the pin, queued in a 6-beat FIFO and fed
-// to the lanes half a beat per advance. Configuration beats are taken off the
-// FIFO head in order, update the pending values and go to the output port's
-// bypass queue, and every beat taken pushes an order token. The lane bus
-// registers load on the edge after the flow's decision, one edge ahead of the
-// lane stages, which keeps the bus at a fixed two-edge delay from the pin.
+// West port: beats are registered at the pin and queued in a 7-beat FIFO. The
+// gearbox cuts a slot of three items out of the head beat and the beat after
+// it, one slot per advance, and a beat leaves the head when the slot that
+// finishes it is taken. Configuration beats leave the head on their own edge,
+// update the pending values and go to the output port's bypass queue. Credits
+// are paced at the lanes' beat rate of three beats in eight cycles.
 module puc_in_port #(
-  parameter int LANES = 4,
-  parameter int DEPTH = 6
+  parameter int DEPTH       = 7,
+  parameter int TOKEN_DEPTH = 16
 ) (
-  input  logic                   clk,
-  input  logic                   rst_sync_n,
-  input  logic                   scan_en,
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  input  logic                  scan_en,
 
-  input  logic                   in_valid,
-  input  logic [129:0]           in_data,
-  output logic                   in_credit,
+  input  logic                  in_valid,
+  input  logic [129:0]          in_data,
+  output logic                  in_credit,
+  output logic                  beat_sampled,
 
-  input  logic                   advance,
-  input  logic                   item_valid,
-  input  logic                   item_opens,
-  input  logic [3:0]             item_slot,
-  input  logic [9:0]             item_bin,
-  output logic                   next_ready,
-  output logic [1:0]             next_type,
-  output logic                   next_half,
-  output logic                   config_pop,
+  input  logic                  advance,
+  input  logic                  item_valid,
+  input  logic [2:0]            item_lanes,
+  input  logic                  item_opens,
+  input  logic                  item_finish,
+  input  logic [3:0]            item_slot,
+  input  logic [9:0]            item_bin,
+  input  logic [2:0][7:0]       item_offset,
+  output logic                  first_present,
+  output logic [1:0]            first_type,
+  output logic                  second_present,
+  output logic [1:0]            second_type,
+  output logic                  config_pop,
 
-  input  logic [2:0]             bypass_count,
-  input  logic [4:0]             token_count,
-  output logic                   token_push,
-  output logic [1:0]             token_type,
-  output logic [129:0]           bypass_beat,
+  input  logic [2:0]            bypass_count,
+  input  logic [4:0]            token_count,
+  output logic                  token_push,
+  output logic [1:0]            token_type,
+  output logic [129:0]          bypass_beat,
 
-  output logic                   bus_valid,
-  output logic [LANES-1:0][15:0] bus_h,
-  output logic [23:0]            bus_recip,
-  output logic [3:0]             bus_k,
-  output logic [6:0]             bus_d,
-  output logic [3:0]             bus_slot,
-  output logic [9:0]             bus_bin
+  output logic [2:0]            bus_valid,
+  output logic [2:0][15:0]      bus_h,
+  output logic [23:0]           bus_recip,
+  output logic [3:0]            bus_k,
+  output logic [6:0]            bus_d,
+  output logic [3:0]            bus_slot,
+  output logic [9:0]            bus_bin
 );
 
   localparam logic [1:0] CONFIG = 2'd3;
@@ -51,108 +56,125 @@ module puc_in_port #(
   logic         port_valid;
   logic [129:0] port_data;
   logic [1:0]   port_type;
+  logic         port_config;
 
   always_ff @(posedge clk) begin
     port_valid <= in_valid && !rst_q;
     port_data  <= in_data;
   end
 
-  assign port_type = port_data[129:128];
+  assign port_type    = port_data[129:128];
+  assign port_config  = port_valid && port_type == CONFIG;
+  assign beat_sampled = port_valid;
 
   // input FIFO
-  // The read side uses one-hot selects, one copy for each 26-bit slice of the
-  // word, so that no select flop drives more than 32 inputs.
+  // The head is read through one-hot selects, one copy for each 26-bit slice
+  // of the word. The gearbox needs only items 0 and 1 of the beat after the
+  // head, which have a select of their own in two copies of 16 bits each, so
+  // that no select flop drives more than 32 inputs.
   localparam int SLICE  = 26;
   localparam int COPIES = (130 + SLICE - 1) / SLICE;
 
   logic [129:0]            fifo_data [DEPTH];
   logic [COPIES*DEPTH-1:0] read_select;
-  logic [COPIES*DEPTH-1:0] second_select;
-  logic [2:0]       write_ptr;
-  logic [2:0]       fifo_count;
-  logic [2:0]       config_count;
-  logic [129:0]     head;
-  logic [1:0]       head_type;
-  logic [1:0]       second_type;
-  logic             fifo_empty;
-
-  always_comb begin
-    for (int copy = 0; copy < COPIES; copy++)
-      for (int entry = 0; entry < DEPTH; entry++)
-        second_select[copy * DEPTH + entry] = read_select[copy * DEPTH + (entry + DEPTH - 1) % DEPTH];
-  end
+  logic [2*DEPTH-1:0]      second_select;
+  logic [2:0]              write_ptr;
+  logic [3:0]              fifo_count;
+  logic [2:0]              config_count;
+  logic [129:0]            head;
+  logic [31:0]             second_head;
+  logic                    fifo_empty;
 
   always_comb begin
     head        = '0;
-    second_type = '0;
+    second_head = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int position = 0; position < 130; position++)
         head[position] |= fifo_data[entry][position] & read_select[position / SLICE * DEPTH + entry];
-      second_type |= fifo_data[entry][129:128] & {2{second_select[(COPIES - 1) * DEPTH + entry]}};
+      for (int position = 0; position < 32; position++)
+        second_head[position] |= fifo_data[entry][position] & second_select[position / 16 * DEPTH + entry];
     end
   end
 
-  assign head_type  = head[129:128];
-  assign fifo_empty = fifo_count == 3'd0;
+  assign fifo_empty = fifo_count == 4'd0;
 
   always_ff @(posedge clk) begin
     if (port_valid)
       fifo_data[write_ptr] <= port_data;
   end
 
-  // beat parser
-  // A half leaves the head on every edge at which the flow's registered
-  // decision is a bin. A configuration beat at the head leaves on its own edge,
-  // which never coincides with a bin because the flow only decides a bin when
-  // a data half will be at the head.
+  // beat types in queue order
+  // A short shift queue of the types lets the flow see the first three beats
+  // without a read through the selects.
+  logic [1:0] queue_type [DEPTH];
+  logic [1:0] head_type;
+
+  assign head_type = queue_type[0];
+
+  // head pop
+  // A configuration beat at the head leaves on an edge at which no slot is
+  // taken. The flow decides a slot only when a data beat will be at the head,
+  // so a slot and a configuration pop never meet.
   logic take;
-  logic half;
+  logic finish_take;
   logic pop;
 
-  assign take       = advance && item_valid;
-  assign config_pop = !fifo_empty && head_type == CONFIG && !take && token_count != 5'd16;
-  assign pop        = config_pop || (take && half);
+  assign take        = item_valid;
+  assign finish_take = item_valid && item_finish;
+  assign config_pop  = !fifo_empty && head_type == CONFIG && !take && token_count != 5'(TOKEN_DEPTH);
+  assign pop         = config_pop || finish_take;
+
+  // FIFO pointers and counts
+  logic [3:0] remaining;
+
+  assign remaining = fifo_count - 4'(pop);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      read_select  <= {COPIES{DEPTH'(1)}};
-      write_ptr    <= '0;
-      fifo_count   <= '0;
-      config_count <= '0;
-      half         <= 1'b0;
+      read_select   <= {COPIES{DEPTH'(1)}};
+      second_select <= {2{DEPTH'(2)}};
+      write_ptr     <= '0;
+      fifo_count    <= '0;
+      config_count  <= '0;
     end else begin
       if (port_valid)
         write_ptr <= (write_ptr == 3'(DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
-      if (pop)
-        read_select <= second_select;
-      fifo_count   <= fifo_count + 3'(port_valid) - 3'(pop);
-      config_count <= config_count + 3'(port_valid && port_type == CONFIG) - 3'(config_pop);
-      if (take)
-        half <= !half;
+      if (pop) begin
+        for (int copy = 0; copy < COPIES; copy++)
+          read_select[copy * DEPTH +: DEPTH] <= {read_select[copy * DEPTH +: DEPTH - 1],
+                                                 read_select[copy * DEPTH + DEPTH - 1]};
+        for (int copy = 0; copy < 2; copy++)
+          second_select[copy * DEPTH +: DEPTH] <= {second_select[copy * DEPTH +: DEPTH - 1],
+                                                   second_select[copy * DEPTH + DEPTH - 1]};
+      end
+      fifo_count   <= remaining + 4'(port_valid);
+      config_count <= config_count + 3'(port_config) - 3'(config_pop);
     end
   end
 
-  // head seen by the flow
-  // The flow decides now for the half that will be at the head next cycle, so
-  // we look past the edge: the head after this cycle's pop, or the beat in the
-  // port register when the FIFO is about to run empty.
-  logic next_present;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (port_valid && remaining == 4'(entry))
+        queue_type[entry] <= port_type;
+      else if (pop && entry < DEPTH - 1)
+        queue_type[entry] <= queue_type[(entry + 1) % DEPTH];
+    end
+  end
 
+  // beats seen by the flow
+  // The flow decides now for the slot at the head next cycle, so we look past
+  // this cycle's pop and count the beat in the port register, which reaches
+  // the FIFO at the same edge.
   always_comb begin
-    next_present = 1'b1;
-    next_type    = head_type;
-    next_half    = half ^ take;
-    if (fifo_empty || (pop && fifo_count == 3'd1)) begin
-      next_present = port_valid;
-      next_type    = port_type;
-      next_half    = 1'b0;
-    end else if (pop) begin
-      next_type = second_type;
-      next_half = 1'b0;
-    end
+    first_present  = remaining != 4'd0 || port_valid;
+    second_present = remaining >= 4'd2 || (remaining == 4'd1 && port_valid);
+    first_type     = port_type;
+    second_type    = port_type;
+    if (remaining != 4'd0)
+      first_type = pop ? queue_type[1] : queue_type[0];
+    if (remaining >= 4'd2)
+      second_type = pop ? queue_type[2] : queue_type[1];
   end
-
-  assign next_ready = next_present && next_type != CONFIG;
 
   // pending and group configuration
   logic [15:0] config_n;
@@ -200,9 +222,28 @@ module puc_in_port #(
   end
 
   // order tokens and bypass
-  assign token_push  = config_pop || (take && !half);
+  assign token_push  = pop;
   assign token_type  = head_type;
   assign bypass_beat = head;
+
+  // gearbox
+  // Item o + l of the window of ten goes to lane l, for the slot's offset o.
+  // Items 8 and 9 are items 0 and 1 of the beat after the head.
+  logic [9:0][15:0] window;
+  logic [2:0][15:0] lane_h;
+
+  assign window = {second_head, head[127:0]};
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_gearbox
+    logic [7:0][15:0] terms;
+
+    for (genvar offset = 0; offset < 8; offset++) begin : g_offset
+      assign terms[offset] = item_offset[lane][offset] ? window[offset + lane] : 16'd0;
+    end
+
+    assign lane_h[lane] = terms[0] | terms[1] | terms[2] | terms[3]
+                        | terms[4] | terms[5] | terms[6] | terms[7];
+  end
 
   // lane bus registers
   logic bus_clk;
@@ -215,9 +256,8 @@ module puc_in_port #(
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_valid <= item_valid && !rst_q;
-    for (int lane = 0; lane < LANES; lane++)
-      bus_h[lane] <= half ? head[16 * (LANES + lane) +: 16] : head[16 * lane +: 16];
+    bus_valid <= rst_q ? 3'd0 : item_lanes;
+    bus_h     <= lane_h;
     bus_recip <= item_opens ? pending_recip : group_recip;
     bus_k     <= item_opens ? pending_k : group_k;
     bus_d     <= item_opens ? pending_d : group_d;
@@ -226,34 +266,46 @@ module puc_in_port #(
   end
 
   // credit pacing
-  // A beat sampled this edge is not yet in the outstanding count, so it is
-  // taken off here. The first credit is held back to edge E8 so that the
-  // readout is out of reset before it can see one.
-  // Five credits cover a readout that answers within 8 cycles at one beat
-  // per 2 cycles, counting the edge at which the returning beat is sampled.
-  localparam int CREDITS = 5;
+  // The pacing count gains 3 a cycle up to 10 and a credit takes 8 off, which
+  // gives credits 2, 3 and 3 cycles apart. A beat sampled this edge is not yet
+  // in the outstanding count, so it is taken off here. While 3 or more beats
+  // are held the lanes are behind, and neither a credit nor a gain is allowed.
+  // The count is full long before the wake count lets the first credit out at
+  // edge E8, after the readout is sure to be out of reset.
+  localparam int CREDITS = 4;
 
   logic [2:0] wake_count;
+  logic [3:0] pace;
   logic [2:0] outstanding;
   logic [2:0] in_flight;
+  logic [3:0] held;
+  logic       behind;
   logic       credit_ok;
 
   assign in_flight = outstanding - 3'(port_valid);
+  assign held      = fifo_count + 4'(port_valid);
+  assign behind    = held >= 4'd3;
   assign credit_ok = wake_count == 3'd5
+                  && pace >= 4'd8
                   && !in_credit
+                  && !behind
                   && in_flight < 3'(CREDITS)
-                  && 4'(fifo_count) + 4'(port_valid) + 4'(in_flight) < 4'(DEPTH)
-                  && 5'(bypass_count) + 5'(config_count) + 5'(port_valid && port_type == CONFIG)
-                     + 5'(in_flight) < 5'(DEPTH);
+                  && held + 4'(in_flight) < 4'(DEPTH)
+                  && 4'(bypass_count) + 4'(config_count) + 4'(port_config) + 4'(in_flight) < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wake_count  <= '0;
+      pace        <= '0;
       outstanding <= '0;
       in_credit   <= 1'b0;
     end else begin
       if (wake_count != 3'd5)
         wake_count <= wake_count + 3'd1;
+      if (credit_ok)
+        pace <= pace - 4'd5;
+      else if (!behind)
+        pace <= pace >= 4'd7 ? 4'd10 : pace + 4'd3;
       outstanding <= in_flight + 3'(credit_ok);
       in_credit   <= credit_ok;
     end

@@ -19,7 +19,7 @@ module puc_lane (
   input  logic [9:0]  bus_bin,
   output logic        loop11_valid,
   output logic [15:0] loop11_rate,
-  output logic        loop11_half
+  output logic [3:0]  loop11_slot
 );
 
   // ln(2) in units of 2^-20
@@ -591,7 +591,6 @@ module puc_lane (
   // loop11: r = min(0xFFFF, rne(Z * ln(2), 31))
   logic [17:0] rate_rounded;
   logic [15:0] rate;
-  logic [3:0]  loop11_slot;
   logic [5:0]  loop11_position;
 
   puc_round_add #(.SHIFT(31), .OUT(18)) u_rate_round (
@@ -619,8 +618,6 @@ module puc_lane (
     loop11_slot <= loop10_slot;
     loop11_position <= loop10_position;
   end
-
-  assign loop11_half = loop11_slot[0];
 
   // window history
   puc_history u_history (

@@ -1,37 +1,37 @@
-// East port: half 0 of a beat waits in out1 for half 1, and the packer joins
-// them with the type from the order token. Tokens are popped in input order,
-// so a configuration token moves the head of the bypass queue instead of
-// waiting for the lanes. Beats go straight to the port register while the
-// output FIFO is empty and a credit is held, and through the FIFO otherwise.
-// A packed beat that cannot leave at once, because configuration beats are
-// still ahead of it or the output FIFO is full, waits in the pack queue.
+// East port: the packer places item 3s + l of a row at position (3s + l) mod 8
+// of its beat. Items of a beat that is not finished wait in out1, and the slot
+// with offset 5 or more finishes the beat from out1 and loop11. Order tokens
+// are popped in input order, so a configuration token moves the head of the
+// bypass queue instead of waiting for the lanes. A beat leaves only once it is
+// due, 20 edges after the port register sampled it, and a credit is held.
 module puc_out_port #(
-  parameter int LANES        = 4,
   parameter int TOKEN_DEPTH  = 16,
-  parameter int BYPASS_DEPTH = 6,
+  parameter int BYPASS_DEPTH = 7,
   parameter int OUT_DEPTH    = 8,
-  parameter int PACK_DEPTH   = 4
+  parameter int PACK_DEPTH   = 4,
+  parameter int DUE_STAGES   = 19
 ) (
-  input  logic                   clk,
-  input  logic                   rst_sync_n,
-  input  logic                   scan_en,
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
 
-  input  logic                   advance,
-  input  logic                   loop11_valid,
-  input  logic                   loop11_half,
-  input  logic [LANES-1:0][15:0] loop11_rate,
+  input  logic             advance,
+  input  logic             loop11_valid,
+  input  logic [3:0]       loop11_slot,
+  input  logic [2:0][15:0] loop11_rate,
 
-  input  logic                   token_push,
-  input  logic [1:0]             token_type,
-  input  logic                   config_pop,
-  input  logic [129:0]           bypass_beat,
-  output logic [2:0]             bypass_count,
-  output logic [2:0]             pack_load,
-  output logic [4:0]             token_count,
+  input  logic             beat_sampled,
+  input  logic             token_push,
+  input  logic [1:0]       token_type,
+  input  logic             config_pop,
+  input  logic [129:0]     bypass_beat,
+  output logic [2:0]       bypass_count,
+  output logic [2:0]       pack_load,
+  output logic [4:0]       token_count,
 
-  input  logic                   out_credit,
-  output logic                   out_valid,
-  output logic [129:0]           out_data
+  input  logic             out_credit,
+  output logic             out_valid,
+  output logic [129:0]     out_data
 );
 
   localparam logic [1:0] CONFIG = 2'd3;
@@ -49,18 +49,59 @@ module puc_out_port #(
     fresh     <= advance_q && !rst_q;
   end
 
+  // slot shape at loop11
+  logic [2:0] phase;
+  logic [7:0] offset;
+  logic       finish;
+  logic       slot_new;
+
+  assign phase    = loop11_slot[2:0];
+  assign offset   = 8'(1) << 3'(3 * phase);
+  assign finish   = phase == 3'd2 || phase == 3'd5 || phase == 3'd7;
+  assign slot_new = fresh && loop11_valid;
+
   // out1 hold registers
-  logic                   out1_clk;
-  logic [LANES-1:0][15:0] out1_rate;
+  // Lane l writes position (o + l) mod 8. Items of a straddling slot that
+  // belong to the next beat wrap round to positions 0 and 1.
+  logic                  out1_clk;
+  logic [7:0][15:0]      out1_rate;
+  logic [7:0][15:0]      out1_next;
+
+  always_comb begin
+    out1_next = out1_rate;
+    for (int position = 0; position < 8; position++)
+      for (int lane = 0; lane < 3; lane++)
+        if (offset[(position + 8 - lane) % 8])
+          out1_next[position] = loop11_rate[lane];
+  end
 
   puc_clock_gate u_out1_gate (
     .clk         (clk),
-    .enable      (advance_q || rst_q),
+    .enable      (slot_new || rst_q),
     .test_enable (scan_en),
     .gated_clk   (out1_clk)
   );
 
-  always_ff @(posedge out1_clk) out1_rate <= loop11_rate;
+  always_ff @(posedge out1_clk) out1_rate <= out1_next;
+
+  // packed beat
+  // Positions below the offset come from out1 and the rest from loop11.
+  logic [7:0][15:0] packed_rate;
+
+  always_comb begin
+    packed_rate = out1_rate;
+    if (offset[5]) begin
+      packed_rate[5] = loop11_rate[0];
+      packed_rate[6] = loop11_rate[1];
+      packed_rate[7] = loop11_rate[2];
+    end
+    if (offset[6]) begin
+      packed_rate[6] = loop11_rate[0];
+      packed_rate[7] = loop11_rate[1];
+    end
+    if (offset[7])
+      packed_rate[7] = loop11_rate[0];
+  end
 
   // token FIFO
   logic [1:0] token_fifo [TOKEN_DEPTH];
@@ -98,9 +139,9 @@ module puc_out_port #(
 
   logic [129:0]                   bypass_fifo [BYPASS_DEPTH];
   logic [COPIES*BYPASS_DEPTH-1:0] bypass_select;
-  logic [2:0]              bypass_write;
-  logic                    bypass_pop;
-  logic [129:0]            bypass_head;
+  logic [2:0]                     bypass_write;
+  logic                           bypass_pop;
+  logic [129:0]                   bypass_head;
 
   always_comb begin
     bypass_head = '0;
@@ -118,32 +159,31 @@ module puc_out_port #(
     if (rst_q) begin
       bypass_select <= {COPIES{BYPASS_DEPTH'(1)}};
       bypass_write  <= '0;
-      bypass_count <= '0;
+      bypass_count  <= '0;
     end else begin
       if (config_pop)
         bypass_write <= (bypass_write == 3'(BYPASS_DEPTH - 1)) ? 3'd0 : bypass_write + 3'd1;
       if (bypass_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          for (int entry = 0; entry < BYPASS_DEPTH; entry++)
-            bypass_select[copy * BYPASS_DEPTH + entry] <= bypass_select[copy * BYPASS_DEPTH + (entry + BYPASS_DEPTH - 1) % BYPASS_DEPTH];
+          bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH] <= {bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH - 1],
+                                                                 bypass_select[copy * BYPASS_DEPTH + BYPASS_DEPTH - 1]};
       bypass_count <= bypass_count + 3'(config_pop) - 3'(bypass_pop);
     end
   end
 
   // pack queue
-  // Two configuration beats between data beats of an open group take two
-  // cycles here, while the lanes can deliver the next data beat two advances
-  // later, so the data beat has to wait.
+  // A packed beat waits here while configuration beats ahead of it still
+  // hold the token head, or while the output FIFO is full.
   logic [127:0]                 pack_fifo [PACK_DEPTH];
   logic [COPIES*PACK_DEPTH-1:0] pack_select;
-  logic [1:0]            pack_write;
-  logic [2:0]            pack_count;
-  logic [127:0]          pack_head;
-  logic                  pack_data;
-  logic                  pack_push;
-  logic                  pack_pop;
+  logic [1:0]                   pack_write;
+  logic [2:0]                   pack_count;
+  logic [127:0]                 pack_head;
+  logic                         pack_data;
+  logic                         pack_push;
+  logic                         pack_pop;
 
-  assign pack_data = fresh && loop11_valid && loop11_half;
+  assign pack_data = slot_new && finish;
 
   always_comb begin
     pack_head = '0;
@@ -154,7 +194,7 @@ module puc_out_port #(
 
   always_ff @(posedge clk) begin
     if (pack_push)
-      pack_fifo[pack_write] <= {loop11_rate, out1_rate};
+      pack_fifo[pack_write] <= packed_rate;
   end
 
   always_ff @(posedge clk) begin
@@ -167,13 +207,22 @@ module puc_out_port #(
         pack_write <= pack_write + 2'd1;
       if (pack_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          for (int entry = 0; entry < PACK_DEPTH; entry++)
-            pack_select[copy * PACK_DEPTH + entry] <= pack_select[copy * PACK_DEPTH + (entry + PACK_DEPTH - 1) % PACK_DEPTH];
+          pack_select[copy * PACK_DEPTH +: PACK_DEPTH] <= {pack_select[copy * PACK_DEPTH +: PACK_DEPTH - 1],
+                                                           pack_select[copy * PACK_DEPTH + PACK_DEPTH - 1]};
       pack_count <= pack_count + 3'(pack_push) - 3'(pack_pop);
     end
   end
 
   assign pack_load = pack_count + 3'(advance_q) + 3'(fresh);
+
+  // due line
+  // A one enters for every beat that the port register samples and leaves
+  // 19 edges later, so the beat is due at the edge after it leaves.
+  logic [DUE_STAGES-1:0] due_line;
+  logic [5:0]            due_count;
+  logic                  due;
+
+  assign due = due_count != 6'd0 || due_line[DUE_STAGES-1];
 
   // packer
   logic         out_space;
@@ -185,10 +234,12 @@ module puc_out_port #(
   logic [127:0] data_beat;
   logic [3:0]   out_count;
   logic [3:0]   credit_count;
+  logic         send_ok;
 
-  assign out_space    = out_count != 4'(OUT_DEPTH) || credit_count != 4'd0;
+  assign send_ok      = credit_count != 4'd0 && due;
+  assign out_space    = out_count != 4'(OUT_DEPTH) || send_ok;
   assign data_ready   = pack_count != 3'd0 || pack_data;
-  assign data_beat    = pack_count != 3'd0 ? pack_head : {loop11_rate, out1_rate};
+  assign data_beat    = pack_count != 3'd0 ? pack_head : packed_rate;
   assign move_data    = token_count != 5'd0 && token_head != CONFIG && data_ready && out_space;
   assign move_config  = token_count != 5'd0 && token_head == CONFIG && out_space;
   assign packer_valid = move_data || move_config;
@@ -201,14 +252,14 @@ module puc_out_port #(
   // output FIFO
   logic [129:0]                out_fifo [OUT_DEPTH];
   logic [COPIES*OUT_DEPTH-1:0] out_select;
-  logic [2:0]           out_write;
-  logic [129:0]         out_head;
-  logic         out_push;
-  logic         out_pop;
-  logic         send;
-  logic         out_credit_q;
+  logic [2:0]                  out_write;
+  logic [129:0]                out_head;
+  logic                        out_push;
+  logic                        out_pop;
+  logic                        send;
+  logic                        out_credit_q;
 
-  assign send     = credit_count != 4'd0 && (out_count != 4'd0 || packer_valid);
+  assign send     = send_ok && (out_count != 4'd0 || packer_valid);
   assign out_pop  = send && out_count != 4'd0;
   assign out_push = packer_valid && !(send && out_count == 4'd0);
 
@@ -228,15 +279,26 @@ module puc_out_port #(
     if (rst_q) begin
       out_select <= {COPIES{OUT_DEPTH'(1)}};
       out_write  <= '0;
-      out_count <= '0;
+      out_count  <= '0;
     end else begin
       if (out_push)
         out_write <= out_write + 3'd1;
       if (out_pop)
         for (int copy = 0; copy < COPIES; copy++)
-          for (int entry = 0; entry < OUT_DEPTH; entry++)
-            out_select[copy * OUT_DEPTH + entry] <= out_select[copy * OUT_DEPTH + (entry + OUT_DEPTH - 1) % OUT_DEPTH];
+          out_select[copy * OUT_DEPTH +: OUT_DEPTH] <= {out_select[copy * OUT_DEPTH +: OUT_DEPTH - 1],
+                                                        out_select[copy * OUT_DEPTH + OUT_DEPTH - 1]};
       out_count <= out_count + 4'(out_push) - 4'(out_pop);
+    end
+  end
+
+  // due count
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      due_line  <= '0;
+      due_count <= '0;
+    end else begin
+      due_line  <= {due_line[DUE_STAGES-2:0], beat_sampled};
+      due_count <= due_count + 6'(due_line[DUE_STAGES-1]) - 6'(send);
     end
   end
 

@@ -13,8 +13,8 @@ module puc_lane (
   input  logic [3:0]  bus_slot,
   input  logic [9:0]  bus_bin,
   output logic        loop11_valid,
-  output logic        loop11_half,
-  output logic [15:0] loop11_rate
+  output logic [15:0] loop11_rate,
+  output logic [3:0]  loop11_slot
 );
 
   import tb_ctrl_pkg::stub_rate;
@@ -22,7 +22,7 @@ module puc_lane (
   logic rst_q;
   logic advance_q;
   logic [12:0]       stage_valid;
-  logic [12:0]       stage_half;
+  logic [12:0][3:0]  stage_slot;
   logic [12:0][15:0] stage_rate;
 
   always_ff @(posedge clk) begin
@@ -35,14 +35,14 @@ module puc_lane (
       stage_valid <= '0;
     end else if (advance_q) begin
       stage_valid <= {stage_valid[11:0], bus_valid};
-      stage_half  <= {stage_half[11:0], bus_slot[0]};
+      stage_slot  <= {stage_slot[11:0], bus_slot};
       stage_rate  <= {stage_rate[11:0],
                       stub_rate(bus_h, bus_recip, bus_k, bus_d, bus_slot, bus_bin)};
     end
   end
 
   assign loop11_valid = stage_valid[12];
-  assign loop11_half  = stage_half[12];
+  assign loop11_slot  = stage_slot[12];
   assign loop11_rate  = stage_rate[12];
 
 endmodule

@@ -5,7 +5,8 @@ module tb_ctrl;
 
   import tb_ctrl_pkg::*;
 
-  localparam int LATENCY = 17;
+  localparam int LATENCY = 20;
+  localparam int GROUP_BEATS = 6144;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -38,6 +39,7 @@ module tb_ctrl;
   // run options
   bit real_lane;
   bit verbose;
+  bit trace;
 
   // error count
   int errors = 0;
@@ -114,6 +116,7 @@ module tb_ctrl;
     int           window;
     result = beat;
     if (beat_type == 2'd3) begin
+      model_open = 1'b0;
       number = int'(beat[15:0]);
       window = int'(beat[46:40]);
       if (number != 0 && window >= 1 && window <= 64) begin
@@ -131,13 +134,13 @@ module tb_ctrl;
       model_open        = 1'b1;
     end
     for (int item = 0; item < 8; item++) begin
-      logic [3:0] slot = 4'(2 * (model_index % 8) + item / 4);
-      logic [9:0] bin  = 10'(model_index / 8);
+      logic [3:0] slot = 4'((8 * (model_index % 6) + item) / 3);
+      logic [9:0] bin  = 10'(model_index / 6);
       result[16 * item +: 16] = real_lane ? 16'd0 :
         stub_rate(beat[16 * item +: 16], model_group_recip, model_group_k,
                   model_group_d, slot, bin);
     end
-    model_index = (model_index + 1) % 8192;
+    model_index = (model_index + 1) % GROUP_BEATS;
     if (beat_type == 2'd2)
       model_open = 1'b0;
     return result;
@@ -193,12 +196,35 @@ module tb_ctrl;
   int last_credit_edge = -100;
   int first_credit_edge = -1;
   int last_data_sample = 0;
+  int send_edges[$];
+  int credit_edges[$];
+  int sample_edges[$];
+
+  // lanes' rate: event j + k no earlier than floor(8k/3) cycles after event j
+  function automatic bit lanes_rate(ref int history[$], input int at);
+    bit ok = 1'b1;
+    for (int k = 1; k <= 3 && k <= history.size(); k++)
+      if (at - history[history.size() - k] < (8 * k) / 3)
+        ok = 1'b0;
+    history.push_back(at);
+    if (history.size() > 3)
+      void'(history.pop_front());
+    return ok;
+  endfunction
+
+  function automatic bit rate_allows(input int at);
+    for (int k = 1; k <= 3 && k <= send_edges.size(); k++)
+      if (at - send_edges[send_edges.size() - k] < (8 * k) / 3)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // east peak detector
   int  granted = 0;
   bit  east_paused = 1'b0;
   bit  east_hold = 1'b0;
   int  last_out_edge = 0;
+  int  group_starts[$];
 
   // fill levels reached
   int  max_fifo = 0, max_bypass = 0, max_token = 0, max_out = 0, max_pack = 0, drains = 0;
@@ -250,6 +276,9 @@ module tb_ctrl;
       in_data    <= data_beat(2'd1);
       out_credit <= 1'($urandom_range(0, 1));
       credit_ready.delete();
+      send_edges.delete();
+      credit_edges.delete();
+      sample_edges.delete();
       granted        = 0;
       credits_seen   = 0;
       beats_driven   = 0;
@@ -260,23 +289,30 @@ module tb_ctrl;
         if (last_credit_edge == edge_number - 2)
           fail("in_credit on consecutive edges");
         last_credit_edge = edge_number - 1;
+        if (!lanes_rate(credit_edges, edge_number - 1))
+          fail("in_credit faster than the lanes' rate");
         credits_seen++;
         credit_ready.push_back(edge_number + $urandom_range(readout_extra_min, readout_extra_max));
       end
-      if (credits_seen - beats_sampled > 5)
+      if (in_valid && !lanes_rate(sample_edges, edge_number - 1))
+        fail("beat sampled faster than the lanes' rate");
+      if (credits_seen - beats_sampled > 4)
         fail($sformatf("%0d credits outstanding", credits_seen - beats_sampled));
       beats_sampled = beats_driven;
 
       // west send
       in_valid <= 1'b0;
       if (credit_ready.size() != 0 && credit_ready[0] <= edge_number && stimulus.size() != 0
-          && edge_number >= last_send_edge + 2 + stimulus[0].pause) begin
+          && edge_number >= last_send_edge + 2 + stimulus[0].pause && rate_allows(edge_number)) begin
         stimulus_t next;
         next = stimulus.pop_front();
         void'(credit_ready.pop_front());
         in_valid <= 1'b1;
         in_data  <= next.beat;
         last_send_edge = edge_number;
+        send_edges.push_back(edge_number);
+        if (send_edges.size() > 3)
+          void'(send_edges.pop_front());
         beats_driven++;
         beats_in++;
         if (next.beat[129:128] != 2'd3)
@@ -286,7 +322,7 @@ module tb_ctrl;
           entry.beat          = model_beat(next.beat);
           entry.source        = next.beat;
           entry.sample_edge   = edge_number + 1;
-          entry.check_latency = latency_checked && next.beat[129:128] != 2'd3;
+          entry.check_latency = latency_checked;
           expected.push_back(entry);
         end
       end
@@ -295,6 +331,8 @@ module tb_ctrl;
       if (out_valid) begin
         beats_out++;
         last_out_edge = edge_number - 1;
+        if (out_data[129:128] == 2'd1)
+          group_starts.push_back(edge_number - 1);
         granted--;
         if (granted < 0)
           fail("out_valid without a credit");
@@ -339,6 +377,14 @@ module tb_ctrl;
       end
     end
 
+    if (trace && !in_reset)
+      $display("edge %0d: in %b/%0d fifo %0d state %0d slot %0d first %b/%0d second %b/%0d pop %b adv %b item %b/%0d lanes %b fin %b | loop11 %b/%0d fresh %b pack %0d out %0d due %0d/%b send %b",
+               edge_number, dut.u_in_port.port_valid, dut.u_in_port.port_type, dut.u_in_port.fifo_count,
+               dut.u_flow.state, dut.u_flow.slot, dut.first_present, dut.first_type, dut.second_present, dut.second_type,
+               dut.config_pop, dut.advance, dut.item_valid, dut.item_slot, dut.item_lanes, dut.item_finish,
+               dut.loop11_valid[0], dut.loop11_slot[0], dut.u_out_port.fresh, dut.u_out_port.pack_count,
+               dut.u_out_port.out_count, dut.u_out_port.due_count, dut.u_out_port.due_line[18], dut.u_out_port.send);
+
     // lane bus events: the bus loads at this edge when the flow's advance was high
     if (!in_reset && dut.advance) begin
       event_number++;
@@ -360,8 +406,8 @@ module tb_ctrl;
 
     // internal limits
     if (!in_reset) begin
-      if (dut.u_in_port.fifo_count > 6)      fail("input FIFO overflow");
-      if (dut.u_out_port.bypass_count > 6)   fail("bypass queue overflow");
+      if (dut.u_in_port.fifo_count > 7)      fail("input FIFO overflow");
+      if (dut.u_out_port.bypass_count > 7)   fail("bypass queue overflow");
       if (dut.u_out_port.token_count > 16)   fail("token FIFO overflow");
       if (dut.u_out_port.out_count > 8)      fail("output FIFO overflow");
       if (dut.u_in_port.take && (dut.u_in_port.fifo_empty || dut.u_in_port.head_type == 2'd3))
@@ -369,10 +415,12 @@ module tb_ctrl;
       if (dut.u_out_port.pack_count > 4)     fail("pack queue overflow");
       if (dut.u_out_port.move_data && !dut.u_out_port.data_ready)
         fail("data token popped with no packed beat");
-      for (int lane = 1; lane < 4; lane++)
-        if (dut.loop11_valid[lane] != dut.loop11_valid[0]
-            || (dut.loop11_valid[0] && dut.loop11_half[lane] != dut.loop11_half[0]))
+      for (int lane = 1; lane < 3; lane++)
+        if ((dut.loop11_valid[lane] && !dut.loop11_valid[0])
+            || (dut.loop11_valid[lane] && dut.loop11_slot[lane] != dut.loop11_slot[0]))
           fail("lanes out of step");
+      if (dut.u_out_port.send && dut.u_out_port.due_count == 0 && !dut.u_out_port.due_line[18])
+        fail("beat sent before it is due");
     end
   end
 
@@ -406,26 +454,37 @@ module tb_ctrl;
   // phases
   task automatic phase_stream(input int extra);
     int errors_before = errors;
+    int group_cycles;
     readout_extra_min = extra;
     readout_extra_max = extra;
     latency_checked = 1'b1;
+    latency_beats = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    group_starts.delete();
     push_beat(config_beat(5, 10));
-    push_group(8192);
+    push_group(GROUP_BEATS);
+    push_group(GROUP_BEATS);
     push_beat(config_beat(300, 64));
-    push_group(8192);
-    wait_done("stream", 40000);
+    push_group(GROUP_BEATS);
+    wait_done("stream", 60000);
     latency_checked = 1'b0;
     readout_extra_min = 0;
     readout_extra_max = 0;
-    $display("stream (credit answered in %0d cycles): %0d data beats, latency %0d to %0d, %0d errors",
-             extra + 2, latency_beats, latency_min, latency_max, errors - errors_before);
+    group_cycles = group_starts.size() >= 2 ? group_starts[1] - group_starts[0] : -1;
+    if (group_cycles != 16384)
+      fail($sformatf("back-to-back groups %0d cycles apart", group_cycles));
+    $display("stream (credit answered in %0d cycles): %0d beats, latency %0d to %0d, back-to-back groups %0d cycles apart, %0d errors",
+             extra + 2, latency_beats, latency_min, latency_max, group_cycles, errors - errors_before);
   endtask
 
+  // A readout that stops at the end of a row leaves nothing behind; one that
+  // stops inside a row leaves the beat whose last slot straddles.
   task automatic phase_drain();
     int errors_before = errors;
     int drain_cycles;
     push_beat(config_beat(1000, 33));
-    push_group(101, 1'b0);
+    push_group(102, 1'b0);
     null_runs.delete();
     null_run = 0;
     wait_done("drain start", 2000);
@@ -434,16 +493,63 @@ module tb_ctrl;
       fail($sformatf("drain took %0d cycles", drain_cycles));
     repeat (200) @(posedge clk);
     if (drain_start != 65)
-      fail($sformatf("drain began %0d cycles after the last bin", drain_start));
+      fail($sformatf("drain began %0d cycles after the last slot", drain_start));
     if (null_runs.size() != 0 || null_run != 32)
       fail($sformatf("drain added %0d nulls in %0d runs", null_run, null_runs.size() + 1));
-    push_group(99, 1'b1, 1'b0);
+    push_group(96, 1'b1, 1'b0);
     wait_done("drain end", 2000);
     repeat (200) @(posedge clk);
     if (null_runs.size() != 1 || null_run != 32)
       fail($sformatf("%0d null runs in the group, gap added %0d nulls", null_runs.size(), null_run));
+
+    push_group(101, 1'b0);
+    begin
+      int start = edge_number;
+      while (stimulus.size() != 0 || expected.size() > 1) begin
+        @(posedge clk);
+        if (edge_number - start > 2000)
+          break;
+      end
+    end
+    drain_cycles = last_out_edge - last_data_sample;
+    repeat (300) @(posedge clk);
+    if (expected.size() != 1)
+      fail($sformatf("%0d beats left after a stop inside a row, expected the straddling one", expected.size()));
+    if (drain_cycles > 100)
+      fail($sformatf("drain inside a row took %0d cycles", drain_cycles));
+    push_group(97, 1'b1, 1'b0);
+    wait_done("straddle drain end", 2000);
     $display("drain: last beat out %0d cycles after the last beat in, %0d errors",
              drain_cycles, errors - errors_before);
+  endtask
+
+  // Rows cut at a beat boundary: a first-of-group beat after a straddling
+  // beat and after a row-aligned one, a last-of-group beat that straddles,
+  // configuration beats after a straddling beat and after a row-aligned one,
+  // and a lone last-of-group beat.
+  task automatic phase_cuts();
+    int errors_before = errors;
+    latency_checked = 1'b1;
+    latency_beats = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    push_group(4, 1'b0);
+    push_group(5);
+    push_group(3, 1'b0);
+    push_group(8, 1'b0);
+    push_beat(config_beat(777, 3));
+    push_group(3, 1'b0, 1'b0);
+    push_beat(config_beat(4000, 64));
+    push_group(13, 1'b1, 1'b0);
+    push_beat(data_beat(2'd2));
+    push_group(7, 1'b0);
+    push_beat(config_beat(12, 1));
+    push_beat(config_beat(0, 5));
+    push_group(20);
+    wait_done("cuts", 4000);
+    latency_checked = 1'b0;
+    $display("cuts: %0d beats, latency %0d to %0d, %0d errors",
+             latency_beats, latency_min, latency_max, errors - errors_before);
   endtask
 
   task automatic phase_random(input int beats, input bit with_reset,
@@ -465,6 +571,9 @@ module tb_ctrl;
         beat = data_beat(2'd2);
       else
         beat = data_beat(2'd0);
+      // A group still open at the end may hold a straddling beat back.
+      if (index == beats - 1)
+        beat = data_beat(2'd2);
       push_beat(beat, pause);
       if (index == reset_at) begin
         while (stimulus.size() > beats / 4) @(posedge clk);
@@ -503,9 +612,9 @@ module tb_ctrl;
 
   task automatic phase_wrap();
     int errors_before = errors;
-    push_group(8192 + 40, 1'b0);
+    push_group(GROUP_BEATS + 40, 1'b0);
     push_beat(data_beat(2'd2));
-    wait_done("wrap", 40000);
+    wait_done("wrap", 20000);
     $display("wrap: %0d errors", errors - errors_before);
   endtask
 
@@ -513,6 +622,7 @@ module tb_ctrl;
     string test_name;
     real_lane = $test$plusargs("real_lane");
     verbose   = $test$plusargs("verbose");
+    trace     = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "all";
     model_reset();
@@ -522,6 +632,7 @@ module tb_ctrl;
     if (test_name == "all" || test_name == "stream") phase_stream(0);
     if (test_name == "all" || test_name == "drain")  phase_drain();
     if (test_name == "all" || test_name == "wrap")   phase_wrap();
+    if (test_name == "all" || test_name == "cuts")   phase_cuts();
     if (test_name == "all" || test_name == "tokens") phase_tokens();
     if (test_name == "all" || test_name == "random") phase_random(20000, 1'b1, 8, 4);
     if (test_name == "all" || test_name == "storm")  phase_random(20000, 1'b0, 400, 10);

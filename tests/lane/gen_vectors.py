@@ -222,7 +222,7 @@ def lane_model(cycles):
     advance_q = None
     pipe = [None] * LANE_DEPTH
     known = False
-    expected = [dict(check=0, valid=0, new=0, half=0, rate=0, probe=0, mantissa_e=0)]
+    expected = [dict(check=0, valid=0, new=0, slot=0, rate=0, probe=0, mantissa_e=0)]
     for cycle in cycles:
         # edge at the end of this cycle
         new = 0
@@ -238,7 +238,7 @@ def lane_model(cycles):
         # loop2_mantissa_e belongs to the bin in entry3
         joining = pipe[3]
         expected.append(dict(check=int(known), valid=int(last is not None), new=int(bool(new)),
-                             half=(last["slot"] & 1) if last else 0, rate=last["rate"] if last else 0,
+                             slot=last["slot"] if last else 0, rate=last["rate"] if last else 0,
                              probe=int(joining is not None), mantissa_e=joining["mantissa_e"] if joining else 0))
     return expected[:len(cycles)]
 
@@ -252,9 +252,9 @@ def stimulus_word(cycle):
 
 
 def expected_word(exp):
-    word = exp["check"] | exp["valid"] << 1 | exp["new"] << 2 | exp["half"] << 3 | exp["rate"] << 4
-    word |= exp["probe"] << 20 | exp["mantissa_e"] << 21
-    return f"{word:012x}"
+    word = exp["check"] | exp["valid"] << 1 | exp["new"] << 2 | exp["rate"] << 4
+    word |= exp["probe"] << 20 | exp["mantissa_e"] << 21 | exp["slot"] << 48
+    return f"{word:013x}"
 
 
 def texts():

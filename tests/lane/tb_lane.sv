@@ -16,10 +16,10 @@ module tb_lane;
   logic [9:0]  bus_bin;
   logic        loop11_valid;
   logic [15:0] loop11_rate;
-  logic        loop11_half;
+  logic [3:0]  loop11_slot;
 
   logic [71:0] stimulus [MAX_CYCLES];
-  logic [47:0] expected [MAX_CYCLES];
+  logic [51:0] expected [MAX_CYCLES];
   int          cycles;
   int          edge_count;
   int          checked;
@@ -42,7 +42,7 @@ module tb_lane;
     .bus_bin      (bus_bin),
     .loop11_valid (loop11_valid),
     .loop11_rate  (loop11_rate),
-    .loop11_half  (loop11_half)
+    .loop11_slot  (loop11_slot)
   );
 
   task automatic drive(input int index);
@@ -60,7 +60,7 @@ module tb_lane;
   endtask
 
   task automatic check(input int index);
-    logic [47:0] want;
+    logic [51:0] want;
     want = expected[index];
     if (!want[0]) begin
       return;
@@ -80,9 +80,9 @@ module tb_lane;
     if (!want[1]) begin
       return;
     end
-    if (loop11_rate !== want[19:4] || loop11_half !== want[3]) begin
+    if (loop11_rate !== want[19:4] || loop11_slot !== want[51:48]) begin
       errors++;
-      $display("edge %0d: rate %04h half %b, expected %04h half %b", index, loop11_rate, loop11_half, want[19:4], want[3]);
+      $display("edge %0d: rate %04h slot %0d, expected %04h slot %0d", index, loop11_rate, loop11_slot, want[19:4], want[51:48]);
     end
     if (want[2]) begin
       checked++;
