@@ -78,6 +78,9 @@ module tb_ctrl;
   int  east_pause_percent = 0;
   bit  latency_checked = 1'b0;
   int  latency_beats = 0;
+  int  pause_from[$];
+  int  pause_to[$];
+  int  late_beats = 0;
   int  latency_min = 1 << 30;
   int  latency_max = 0;
   int  beats_in = 0;
@@ -219,6 +222,14 @@ module tb_ctrl;
     return 1'b1;
   endfunction
 
+  // Beats sampled from shortly before a pause until 128 cycles after it may be late.
+  function automatic bit in_pause(input int sample);
+    for (int index = 0; index < pause_from.size(); index++)
+      if (sample >= pause_from[index] && (index >= pause_to.size() || sample < pause_to[index]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // east peak detector
   int  granted = 0;
   bit  east_paused = 1'b0;
@@ -227,7 +238,7 @@ module tb_ctrl;
   int  group_starts[$];
 
   // fill levels reached
-  int  max_fifo = 0, max_bypass = 0, max_token = 0, max_out = 0, max_pack = 0, drains = 0;
+  int  max_fifo = 0, max_bypass = 0, max_token = 0, max_out = 0, max_pack = 0, drains = 0, behind_cycles = 0;
 
   always @(posedge clk) begin
     if (dut.u_in_port.fifo_count > max_fifo)    max_fifo   = dut.u_in_port.fifo_count;
@@ -235,6 +246,7 @@ module tb_ctrl;
     if (dut.u_out_port.token_count > max_token) max_token  = dut.u_out_port.token_count;
     if (dut.u_out_port.out_count > max_out)     max_out    = dut.u_out_port.out_count;
     if (dut.u_out_port.pack_count > max_pack)   max_pack   = dut.u_out_port.pack_count;
+    if (dut.u_in_port.behind && !dut.u_in_port.rst_q) behind_cycles++;
     if (dut.u_flow.state_next == 2'd3 && dut.u_flow.state != 2'd3 && !dut.u_flow.rst_q)
       drains++;
   end
@@ -353,6 +365,11 @@ module tb_ctrl;
             for (int item = 0; item < 8; item++)
               if (head.source[16 * item +: 16] == 16'd0 && out_data[16 * item +: 16] != 16'd0)
                 fail("nonzero rate for an empty bin");
+          if (head.check_latency && in_pause(head.sample_edge)) begin
+            head.check_latency = 1'b0;
+            if (latency != LATENCY)
+              late_beats++;
+          end
           if (head.check_latency) begin
             latency_beats++;
             if (latency < latency_min) latency_min = latency;
@@ -552,6 +569,45 @@ module tb_ctrl;
              latency_beats, latency_min, latency_max, errors - errors_before);
   endtask
 
+  // A pause of either link inside a full-rate group makes the beats in
+  // flight late. Once both links have kept to the rule again for 128 cycles,
+  // every beat sampled must have the fixed latency again.
+  task automatic phase_recover(input int extra);
+    int errors_before = errors;
+    int resume;
+    readout_extra_min = extra;
+    readout_extra_max = extra;
+    latency_checked = 1'b1;
+    latency_beats = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    late_beats = 0;
+    push_group(300, 1'b0);
+    push_beat(data_beat(2'd0), 37);
+    push_group(1200, 1'b1, 1'b0);
+    while (stimulus.size() > 1201)
+      @(posedge clk);
+    pause_from.push_back(edge_number - 24);
+    while (stimulus.size() > 1200)
+      @(posedge clk);
+    pause_to.push_back(edge_number + 128);
+    while (stimulus.size() > 800)
+      @(posedge clk);
+    pause_from.push_back(edge_number - 24);
+    east_hold = 1'b1;
+    repeat (150) @(posedge clk);
+    east_hold = 1'b0;
+    pause_to.push_back(edge_number + 128);
+    wait_done("recover", 8000);
+    pause_from.delete();
+    pause_to.delete();
+    latency_checked = 1'b0;
+    readout_extra_min = 0;
+    readout_extra_max = 0;
+    $display("recover (credit answered in %0d cycles): %0d late beats within 128 cycles of a pause, %0d beats after it with latency %0d to %0d, %0d errors",
+             extra + 2, late_beats, latency_beats, latency_min, latency_max, errors - errors_before);
+  endtask
+
   task automatic phase_random(input int beats, input bit with_reset,
                               input int config_permille, input int east_percent);
     int errors_before = errors;
@@ -633,6 +689,10 @@ module tb_ctrl;
     if (test_name == "all" || test_name == "drain")  phase_drain();
     if (test_name == "all" || test_name == "wrap")   phase_wrap();
     if (test_name == "all" || test_name == "cuts")   phase_cuts();
+    if (test_name == "all" || test_name == "recover") begin
+      phase_recover(0);
+      phase_recover(6);
+    end
     if (test_name == "all" || test_name == "tokens") phase_tokens();
     if (test_name == "all" || test_name == "random") phase_random(20000, 1'b1, 8, 4);
     if (test_name == "all" || test_name == "storm")  phase_random(20000, 1'b0, 400, 10);
@@ -650,8 +710,8 @@ module tb_ctrl;
 
     $display("in %0d beats, out %0d beats, first credit at E%0d, %0d errors",
              beats_in, beats_out, first_credit_edge - first_high_edge, errors);
-    $display("peak fill: input FIFO %0d, bypass %0d, tokens %0d, pack %0d, output FIFO %0d; %0d drains",
-             max_fifo, max_bypass, max_token, max_pack, max_out, drains);
+    $display("peak fill: input FIFO %0d, bypass %0d, tokens %0d, pack %0d, output FIFO %0d; %0d drains, %0d catch-up cycles",
+             max_fifo, max_bypass, max_token, max_pack, max_out, drains, behind_cycles);
     if (errors != 0)
       $fatal(1, "FAIL");
     $display("PASS");
