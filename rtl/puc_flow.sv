@@ -220,15 +220,20 @@ module puc_flow #(
     end
   end
 
-  // The gearbox keeps one offset select per lane, so that no select bit
-  // drives more than the 16 bits of one item.
   always_ff @(posedge clk) begin
     if (take_bin) begin
       item_slot <= index;
       item_bin  <= row;
-      for (int lane = 0; lane < 3; lane++)
-        item_offset[lane] <= 8'(1) << offset;
     end
+  end
+
+  // The gearbox keeps one offset select per lane, so that no select bit
+  // drives more than the 16 bits of one item. Each copy loads only when its
+  // lane takes an item, which also keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 3; lane++)
+      if (take_bin && lanes[lane])
+        item_offset[lane] <= 8'(1) << offset;
   end
 
 endmodule

@@ -184,9 +184,6 @@ module puc_in_port #(
   logic [23:0] pending_recip;
   logic [3:0]  pending_k;
   logic [6:0]  pending_d;
-  logic [23:0] group_recip;
-  logic [3:0]  group_k;
-  logic [6:0]  group_d;
 
   assign config_n  = head[15:0];
   assign config_d  = head[46:40];
@@ -204,20 +201,10 @@ module puc_in_port #(
       pending_recip <= 24'hFF_FFFF;
       pending_k     <= 4'd0;
       pending_d     <= 7'd1;
-      group_recip   <= 24'hFF_FFFF;
-      group_k       <= 4'd0;
-      group_d       <= 7'd1;
-    end else begin
-      if (config_pop && config_ok) begin
-        pending_recip <= head[39:16];
-        pending_k     <= config_k;
-        pending_d     <= config_d;
-      end
-      if (take && item_opens) begin
-        group_recip <= pending_recip;
-        group_k     <= pending_k;
-        group_d     <= pending_d;
-      end
+    end else if (config_pop && config_ok) begin
+      pending_recip <= head[39:16];
+      pending_k     <= config_k;
+      pending_d     <= config_d;
     end
   end
 
@@ -258,11 +245,26 @@ module puc_in_port #(
   always_ff @(posedge bus_clk) begin
     bus_valid <= rst_q ? 3'd0 : item_lanes;
     bus_h     <= lane_h;
-    bus_recip <= item_opens ? pending_recip : group_recip;
-    bus_k     <= item_opens ? pending_k : group_k;
-    bus_d     <= item_opens ? pending_d : group_d;
     bus_slot  <= item_slot;
     bus_bin   <= item_bin;
+  end
+
+  // group configuration on the lane bus
+  // The pending values load only with the item that opens a group, so these
+  // registers hold the group's values for every later item of the group.
+  logic group_clk;
+
+  puc_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (item_opens || rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    bus_recip <= pending_recip;
+    bus_k     <= pending_k;
+    bus_d     <= pending_d;
   end
 
   // credit pacing

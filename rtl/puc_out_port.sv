@@ -17,7 +17,7 @@ module puc_out_port #(
 
   input  logic             advance,
   input  logic             loop11_valid,
-  input  logic [3:0]       loop11_slot,
+  input  logic [2:0]       loop11_phase,
   input  logic [2:0][15:0] loop11_rate,
 
   input  logic             beat_sampled,
@@ -55,7 +55,7 @@ module puc_out_port #(
   logic       finish;
   logic       slot_new;
 
-  assign phase    = loop11_slot[2:0];
+  assign phase    = loop11_phase;
   assign offset   = 8'(1) << 3'(3 * phase);
   assign finish   = phase == 3'd2 || phase == 3'd5 || phase == 3'd7;
   assign slot_new = fresh && loop11_valid;
@@ -139,7 +139,7 @@ module puc_out_port #(
 
   logic [129:0]                   bypass_fifo [BYPASS_DEPTH];
   logic [COPIES*BYPASS_DEPTH-1:0] bypass_select;
-  logic [2:0]                     bypass_write;
+  logic [BYPASS_DEPTH-1:0]        bypass_write;
   logic                           bypass_pop;
   logic [129:0]                   bypass_head;
 
@@ -151,18 +151,19 @@ module puc_out_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (config_pop)
-      bypass_fifo[bypass_write] <= bypass_beat;
+    for (int entry = 0; entry < BYPASS_DEPTH; entry++)
+      if (config_pop && bypass_write[entry])
+        bypass_fifo[entry] <= bypass_beat;
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       bypass_select <= {COPIES{BYPASS_DEPTH'(1)}};
-      bypass_write  <= '0;
+      bypass_write  <= BYPASS_DEPTH'(1);
       bypass_count  <= '0;
     end else begin
       if (config_pop)
-        bypass_write <= (bypass_write == 3'(BYPASS_DEPTH - 1)) ? 3'd0 : bypass_write + 3'd1;
+        bypass_write <= {bypass_write[BYPASS_DEPTH-2:0], bypass_write[BYPASS_DEPTH-1]};
       if (bypass_pop)
         for (int copy = 0; copy < COPIES; copy++)
           bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH] <= {bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH - 1],

@@ -140,14 +140,15 @@ module quartzite_puc (
 
   // output port
   // Lane 0 holds an item of every slot, even one cut short, so its valid and
-  // slot stand for the slot.
+  // slot stand for the slot. The packer needs only the slot's place in the
+  // three-beat pattern.
   puc_out_port u_out_port (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
     .scan_en      (scan_en),
     .advance      (advance),
     .loop11_valid (loop11_valid[0]),
-    .loop11_slot  (loop11_slot[0]),
+    .loop11_phase (loop11_slot[0][2:0]),
     .loop11_rate  (loop11_rate),
     .beat_sampled (beat_sampled),
     .token_push   (token_push),
