@@ -46,6 +46,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=phases",
       "+test=vectors",
       "+test=config",
       "+test=corners",

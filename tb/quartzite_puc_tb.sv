@@ -2,11 +2,15 @@
 
 module quartzite_puc_tb;
 
-  localparam int LATENCY = 17;
-  localparam int GROUP_BEATS = 8192;
-  localparam int ROW_BEATS = 8;
+  localparam int LANES = 3;
+  localparam int PIXELS = 16 * LANES;
+  localparam int ROW_BEATS = PIXELS / 8;
+  localparam int GROUP_BINS = 1024;
+  localparam int GROUP_BEATS = GROUP_BINS * ROW_BEATS;
+  localparam int LATENCY = 20;
+  localparam int STEADY_EDGES = 128;
   localparam int DRAIN_EDGES = 100;
-  localparam int WEST_OUTSTANDING = 5;
+  localparam int WEST_OUTSTANDING = 4;
   localparam int EAST_CREDITS = 15;
   localparam int FIRST_CREDIT_EDGE = 8;
   localparam int MAX_ERRORS = 20;
@@ -14,6 +18,7 @@ module quartzite_puc_tb;
   localparam int OUT_FIFO_BEATS = 8;
   localparam int PACK_BEATS = 4;
   localparam int RARE_WORDS = 1024;
+  localparam int BREAK_AFTER = 200;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   localparam int TYPE_DATA = 0;
@@ -104,6 +109,7 @@ module quartzite_puc_tb;
 
   // run settings
   string test_name;
+  string break_name;
   int seed;
   real period_ns;
   int high_ps;
@@ -125,30 +131,40 @@ module quartzite_puc_tb;
   bit garbage_in_reset;
   bit fall_pending;
 
-  // west link
+  // readout
   bit beat_driven;
-  longint west_credits;
-  longint west_beats;
-  longint last_credit_edge;
-  longint last_beat_edge;
-  longint last_sampled_beat_edge = -100;
-  longint last_data_edge;
-  longint first_credit_edge;
-  longint first_beat_edge;
   longint credit_ready [$];
-  bit sent_open;
+  longint readout_edges [3];
+  int readout_phase;
+  int readout_run;
   bit hoarding;
   longint hoard_since;
   int readout_extra_max;
   int readout_pause_pct;
   int readout_gap_pct;
   int readout_hoard;
+  bit break_done;
 
-  // east link
+  // west port
+  longint west_credits;
+  longint west_beats;
+  longint credit_edges [3];
+  longint beat_edges [3];
+  int west_run;
+  longint west_since;
+  bit west_open;
+  bit last_straddles;
+  longint last_beat_edge;
+  longint first_credit_edge;
+  longint first_beat_edge;
+
+  // peak detector and east port
   bit credit_driven;
   longint east_credits;
   longint east_beats;
   longint east_beats_lag;
+  longint east_credit_log [4];
+  longint east_since;
   longint detector_granted;
   longint detector_drained;
   longint stall_until;
@@ -160,8 +176,7 @@ module quartzite_puc_tb;
   int detector_drain_pct;
   int detector_grant_pct;
 
-  // latency chain
-  bit chain_ok;
+  // results
   longint timed_beats;
   longint data_beats_out;
   longint beats_out;
@@ -185,14 +200,14 @@ module quartzite_puc_tb;
   int unsigned group_recip;
   int group_k;
   int group_d;
-  int unsigned window_sum [64];
-  int unsigned history [64][64];
+  int unsigned window_sum [PIXELS];
+  int unsigned history [PIXELS][64];
 
   // histogram scene
-  int scene_peak [64];
-  real scene_width [64];
-  real scene_amplitude [64];
-  real scene_background [64];
+  int scene_peak [PIXELS];
+  real scene_width [PIXELS];
+  real scene_amplitude [PIXELS];
+  real scene_background [PIXELS];
 
   longint unsigned random_state;
 
@@ -253,7 +268,7 @@ module quartzite_puc_tb;
     group_recip = 32'(RECIP_MAX);
     group_k = 0;
     group_d = 1;
-    for (int p = 0; p < 64; p++) begin
+    for (int p = 0; p < PIXELS; p++) begin
       window_sum[p] = 0;
       for (int b = 0; b < 64; b++) history[p][b] = 0;
     end
@@ -276,6 +291,7 @@ module quartzite_puc_tb;
     return beat;
   endfunction
 
+  // A configuration inside a group closes it after the data beat before it.
   function automatic void push_config(int unsigned n, int unsigned recip, int d);
     logic [129:0] data;
     data[127:0] = random_bits();
@@ -289,6 +305,7 @@ module quartzite_puc_tb;
       pending_k = leading_one(longint'(n));
       pending_d = d;
     end
+    model_open = 0;
     send_queue.push_back(new_beat(data));
   endfunction
 
@@ -321,7 +338,7 @@ module quartzite_puc_tb;
     end
 
     bin = model_position / ROW_BEATS;
-    base = ROW_BEATS * (model_position % ROW_BEATS);
+    base = 8 * (model_position % ROW_BEATS);
     for (int j = 0; j < 8; j++) begin
       pixel = base + j;
       if (bin == 0) window_sum[pixel] = 0;
@@ -338,15 +355,21 @@ module quartzite_puc_tb;
     beat.position = model_position;
     send_queue.push_back(beat);
 
+    // the group stays open at the wrap and its windows start again
     model_position = (model_position + 1) % GROUP_BEATS;
     if (kind == TYPE_LAST) model_open = 0;
+  endfunction
+
+  // a beat at this position of its row hands its last slot on to the next beat
+  function automatic bit straddles(int position);
+    return (8 * (position % ROW_BEATS) + 8) % LANES != 0;
   endfunction
 
   // bins
 
   function automatic void new_scene(int unsigned n, bit early);
     real level;
-    for (int p = 0; p < 64; p++) begin
+    for (int p = 0; p < PIXELS; p++) begin
       level = random_unit();
       scene_peak[p] = (early && p % 8 == 0) ? random_range(2, 60) : random_range(20, 1000);
       scene_width[p] = 0.7 + 4.0 * random_unit();
@@ -396,7 +419,7 @@ module quartzite_puc_tb;
     bin = position / ROW_BEATS;
     n = next_n(kind);
     for (int j = 0; j < 8; j++) begin
-      pixel = ROW_BEATS * (position % ROW_BEATS) + j;
+      pixel = 8 * (position % ROW_BEATS) + j;
       case (policy)
         BINS_SCENE: h = scene_bin(pixel, bin);
         BINS_EDGE: h = edge_bin(n, (bin == 0) ? 0 : window_sum[pixel]);
@@ -542,7 +565,7 @@ module quartzite_puc_tb;
         readout_gap_pct = 2;
       end
       PROFILE_SLOW: readout_extra_max = 6;
-      PROFILE_HOARD: readout_hoard = 4;
+      PROFILE_HOARD: readout_hoard = WEST_OUTSTANDING;
       PROFILE_NARROW: readout_pause_pct = 10;
       default: ;
     endcase
@@ -568,69 +591,70 @@ module quartzite_puc_tb;
     endcase
   endfunction
 
-  // every beat in flight has been held up
-  function automatic void break_chain();
-    chain_ok = 0;
-    foreach (flight[i]) flight[i].timed = 0;
+  // beat j + k no earlier than floor(8k/3) edges after beat j
+  function automatic int rule_edges(int k);
+    return (8 * k) / 3;
   endfunction
 
-  function automatic int data_in_flight();
-    int count;
-    count = 0;
-    foreach (flight[i])
-      if (flight[i].expected[129:128] != 2'(TYPE_CONFIG)) count++;
-    return count;
+  // gap after the n-th beat of a run at the lanes' rate in the readout's phase
+  function automatic int phase_gap(int n);
+    return ((n + 3 - readout_phase) % 3 == 0) ? 2 : 3;
+  endfunction
+
+  function automatic longint readout_earliest(bit break_rule);
+    longint earliest;
+    earliest = readout_edges[0] + rule_edges(1);
+    for (int k = 2; k <= 3; k++)
+      if (readout_edges[k - 1] + rule_edges(k) - ((break_rule && k == 3) ? 1 : 0) > earliest)
+        earliest = readout_edges[k - 1] + rule_edges(k) - ((break_rule && k == 3) ? 1 : 0);
+    return earliest;
   endfunction
 
   function automatic void send_beat(longint edge_at);
     beat_t beat;
-    int kind;
     beat = send_queue.pop_front();
-    kind = int'(beat.data[129:128]);
     foreach (credit_ready[i])
       if (credit_ready[i] <= edge_at) begin
         credit_ready.delete(i);
         break;
       end
 
-    // A data beat meets no queue once every data beat before it has left and the block is not
-    // draining. A gap inside a group has already broken the chain in drive_readout.
-    if (kind != TYPE_CONFIG) begin
-      if (!chain_ok && data_in_flight() == 0 && (!sent_open || edge_at - last_data_edge >= 128)) chain_ok = 1;
-      beat.timed = chain_ok;
-      sent_open = (kind != TYPE_LAST);
-      last_data_edge = edge_at;
-    end else begin
-      if (sent_open) break_chain();
-      beat.timed = 0;
-    end
-
     if (beat.readout_profile != PROFILE_KEEP) set_readout(beat.readout_profile);
     if (beat.detector_profile != PROFILE_KEEP) set_detector(beat.detector_profile);
     if (beat.east_stall > 0) stall_until = edge_at + beat.east_stall;
 
+    readout_run = (edge_at - readout_edges[0] <= 3) ? readout_run + 1 : 1;
+    readout_edges[2] = readout_edges[1];
+    readout_edges[1] = readout_edges[0];
+    readout_edges[0] = edge_at;
+
     beat.sent_edge = edge_at;
     flight.push_back(beat);
-    last_beat_edge = edge_at;
-    if (first_beat_edge == NEVER) first_beat_edge = edge_at;
     in_valid = 1'b1;
     in_data = beat.data;
     beat_driven = 1;
   endfunction
 
-  // readout: a beat for edge_at if a credit and the spacing allow it
+  // Readout: the next beat at the earliest edge that a credit and the pacing rule allow. With a
+  // phase set it keeps gaps 2, 3, 3 in that phase once a run has started.
   function automatic void drive_readout(longint edge_at);
     bit ready;
+    bit break_rule;
+    bit running;
     int usable;
     usable = 0;
     foreach (credit_ready[i])
       if (credit_ready[i] <= edge_at) usable++;
 
-    ready = send_queue.size() > 0 && usable > 0 && edge_at - last_beat_edge >= 2;
-    if (ready && edge_at - last_beat_edge < send_queue[0].spacing) ready = 0;
+    break_rule = !break_done && west_beats >= BREAK_AFTER;
+    if (break_rule && break_name == "credit" && usable == 0) usable = -1;
+    ready = send_queue.size() > 0 && usable != 0 && edge_at >= readout_earliest(break_rule && break_name == "pacing");
+    running = edge_at - readout_edges[0] <= 3;
+    if (ready && readout_phase >= 0 && running && edge_at != readout_edges[0] + phase_gap(readout_run - 1)) ready = 0;
+    if (ready && edge_at - readout_edges[0] < send_queue[0].spacing) ready = 0;
     if (ready && chance(readout_pause_pct)) ready = 0;
     if (ready && readout_gap_pct > 0 && chance(readout_gap_pct)) begin
-      send_queue[0].spacing = int'(edge_at - last_beat_edge) + random_range(8, 150);
+      send_queue[0].spacing = int'(edge_at - readout_edges[0]) + random_range(8, 150);
       ready = 0;
     end
     if (readout_hoard > 0) begin
@@ -641,15 +665,25 @@ module quartzite_puc_tb;
       if (hoarding && (usable >= readout_hoard || edge_at - hoard_since > 40)) hoarding = 0;
       if (hoarding) ready = 0;
     end
+    if (!ready) return;
 
-    if (ready) send_beat(edge_at);
-    else if (sent_open && edge_at >= last_beat_edge + 2) break_chain();
+    if (break_name == "credit" && usable < 0) break_done = 1;
+    if (break_name == "pacing" && edge_at - readout_edges[2] < rule_edges(3)) break_done = 1;
+    send_beat(edge_at);
   endfunction
 
   // peak detector: frees buffered beats and grants one credit per free entry
   function automatic void drive_detector(longint edge_at);
     if (detector_drained < east_beats_lag && chance(detector_drain_pct)) detector_drained++;
     if (edge_at < detector_first_edge || edge_at < stall_until) return;
+
+    // a detector that clears its credit state alone, while the block keeps its credits
+    if (break_name == "east" && !break_done && west_beats >= BREAK_AFTER) begin
+      break_done = 1;
+      detector_granted = detector_drained;
+      east_credits = east_beats;
+    end
+
     if (detector_granted - detector_drained >= detector_capacity) return;
     if (!chance(detector_grant_pct)) return;
     out_credit = 1'b1;
@@ -658,6 +692,11 @@ module quartzite_puc_tb;
   endfunction
 
   // checks at the ports
+
+  // every beat in flight has been held up
+  function automatic void break_chain();
+    foreach (flight[i]) flight[i].timed = 0;
+  endfunction
 
   function automatic void compare_beat(longint edge_at);
     beat_t beat;
@@ -680,71 +719,100 @@ module quartzite_puc_tb;
         bin = beat.position / ROW_BEATS;
         for (int j = 0; j < 8; j++)
           if (out_data[16*j +: 16] !== beat.expected[16*j +: 16])
-            detail = {detail, $sformatf(" pixel %0d bin %0d h %0d: got %h want %h;", ROW_BEATS * (beat.position % ROW_BEATS) + j,
+            detail = {detail, $sformatf(" pixel %0d bin %0d h %0d: got %h want %h;", 8 * (beat.position % ROW_BEATS) + j,
                                         bin, beat.data[16*j +: 16], out_data[16*j +: 16], beat.expected[16*j +: 16])};
       end
       fail($sformatf("beat %0d (type %0d, group %0d, position %0d, in at edge %0d) differs: got %h want %h%s",
                      beat.index, kind, beat.group, beat.position, beat.sent_edge, out_data, beat.expected, detail));
     end
 
-    if (kind == TYPE_CONFIG) return;
-    data_beats_out++;
     latency = int'(edge_at - beat.sent_edge);
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
+    if (latency < LATENCY)
+      fail($sformatf("beat %0d (type %0d, group %0d, position %0d, in at edge %0d) left %0d edges after it came, before its due edge",
+                     beat.index, kind, beat.group, beat.position, beat.sent_edge, latency));
     if (beat.timed) begin
       timed_beats++;
       if (latency != LATENCY)
-        fail($sformatf("beat %0d (type %0d, group %0d, position %0d) took %0d edges with neither link pausing, not %0d",
-                       beat.index, kind, beat.group, beat.position, latency, LATENCY));
+        fail($sformatf("beat %0d (type %0d, group %0d, position %0d, in at edge %0d) took %0d edges with neither link pausing, not %0d",
+                       beat.index, kind, beat.group, beat.position, beat.sent_edge, latency, LATENCY));
     end
-    if (beat.position == 0 && beat.group < 16) group_first_out[beat.group] = edge_at;
+
+    if (kind == TYPE_CONFIG) return;
+    data_beats_out++;
+    if (beat.position == 0 && beat.group < 16 && group_first_out[beat.group] == 0) group_first_out[beat.group] = edge_at;
   endfunction
 
-  function automatic void observe(longint edge_at);
-    bit after_fall;
+  // West port assertions: a beat only on a held credit and within the pacing rule. Beats
+  // sampled once both links have kept to the rule for 128 edges must have the fixed latency.
+  function automatic void west_beat(longint edge_at);
+    int kind;
+    bit fresh;
+    for (int k = 1; k <= 3; k++)
+      if (edge_at - beat_edges[k - 1] < rule_edges(k))
+        fail($sformatf("readout broke the pacing rule: a beat %0d edges after the one %0d before it, not %0d",
+                       edge_at - beat_edges[k - 1], k, rule_edges(k)));
+    if (west_credits - west_beats < 1) fail("in_valid without a credit held");
+    west_beats++;
+    beats_in++;
 
-    if (trace)
-      $display("edge %0d: in_valid %b type %0d in_credit %b out_valid %b type %0d out_credit %b west %0d east %0d flight %0d",
-               edge_at, beat_driven, in_data[129:128], in_credit, out_valid, out_data[129:128], credit_driven,
-               west_credits - west_beats, east_credits - east_beats, flight.size());
+    // a run at the lanes' rate has gaps of 2 or 3 edges and 8 edges over three beats
+    if (west_run > 0 && edge_at - beat_edges[0] <= 3 && (west_run < 3 || edge_at - beat_edges[2] == rule_edges(3))) begin
+      west_run++;
+    end else begin
+      // a run that starts on an empty block with no group open has nothing to catch up
+      fresh = west_run == 0 && !west_open && flight.size() == 1;
+      west_run = 1;
+      west_since = fresh ? edge_at - STEADY_EDGES : edge_at;
+    end
+    beat_edges[2] = beat_edges[1];
+    beat_edges[1] = beat_edges[0];
+    beat_edges[0] = edge_at;
 
-    // inputs sampled at this edge
-    if (beat_driven) begin
-      beats_in++;
-      // readout spacing rule: a beat on consecutive edges would queue and lose the fixed latency
-      if (edge_at - last_sampled_beat_edge < 2) fail("in_valid on consecutive edges");
-      last_sampled_beat_edge = edge_at;
-      if (west_credits - west_beats < 1) fail("in_valid without a credit held");
-      west_beats++;
+    kind = int'(flight[flight.size() - 1].data[129:128]);
+    west_open = kind == TYPE_DATA || kind == TYPE_FIRST;
+    last_straddles = west_open && straddles(flight[flight.size() - 1].position);
+    last_beat_edge = edge_at;
+    if (first_beat_edge == NEVER) first_beat_edge = edge_at;
+    flight[flight.size() - 1].timed = edge_at - west_since >= STEADY_EDGES && edge_at - east_since >= STEADY_EDGES;
+  endfunction
+
+  // The readout has paused once a beat of its run is overdue. Inside a group that holds up
+  // every beat in flight, because a straddling slot waits for the next beat.
+  function automatic void west_idle(longint edge_at);
+    if (west_run == 0) return;
+    if (edge_at < ((west_run >= 3) ? beat_edges[2] + rule_edges(3) : beat_edges[0] + 3)) return;
+    west_run = 0;
+    if (west_open) break_chain();
+  endfunction
+
+  function automatic void west_credit(longint edge_at);
+    if (edge_at < release_edge + FIRST_CREDIT_EDGE)
+      fail($sformatf("in_credit registered at E%0d, before E%0d", edge_at - release_edge, FIRST_CREDIT_EDGE));
+    for (int k = 1; k <= 3; k++)
+      if (edge_at - credit_edges[k - 1] < rule_edges(k))
+        fail($sformatf("in_credit %0d edges after the one %0d before it, faster than the readout may send",
+                       edge_at - credit_edges[k - 1], k));
+    credit_edges[2] = credit_edges[1];
+    credit_edges[1] = credit_edges[0];
+    credit_edges[0] = edge_at;
+    if (first_credit_edge == NEVER) first_credit_edge = edge_at;
+    west_credits++;
+    if (west_credits - west_beats > WEST_OUTSTANDING)
+      fail($sformatf("%0d west credits outstanding", west_credits - west_beats));
+    if (edge_at + 1 >= readout_release)
+      credit_ready.push_back(edge_at + 2 + random_range(0, readout_extra_max));
+  endfunction
+
+  // East port assertions: a beat only on a held credit, never more than 15 granted.
+  function automatic void east_port(longint edge_at);
+    // a beat due with no credit granted three edges back means that the detector paused
+    if (flight.size() > 0 && flight[0].sent_edge + LATENCY <= edge_at && east_credit_log[(edge_at + 1) % 4] - east_beats < 1) begin
+      east_since = edge_at;
+      break_chain();
     end
 
-    after_fall = armed && edge_at >= fall_edge + 2;
-    if (after_fall && $isunknown({in_credit, out_valid})) fail("in_credit or out_valid unknown after reset");
-    if (after_fall && (reset_low || edge_at < release_edge)) begin
-      if (in_credit) fail("in_credit during reset");
-      if (out_valid) fail("out_valid during reset");
-    end
-    if (!armed || reset_low || edge_at < release_edge) begin
-      east_beats_lag = 0;
-      return;
-    end
-
-    // west credit
-    if (in_credit) begin
-      if (edge_at < release_edge + FIRST_CREDIT_EDGE)
-        fail($sformatf("in_credit registered at E%0d, before E%0d", edge_at - release_edge, FIRST_CREDIT_EDGE));
-      if (edge_at - last_credit_edge < 2) fail("in_credit pulses less than 2 cycles apart");
-      last_credit_edge = edge_at;
-      if (first_credit_edge == NEVER) first_credit_edge = edge_at;
-      west_credits++;
-      if (west_credits - west_beats > WEST_OUTSTANDING)
-        fail($sformatf("%0d west credits outstanding", west_credits - west_beats));
-      if (edge_at + 1 >= readout_release)
-        credit_ready.push_back(edge_at + 2 + random_range(0, readout_extra_max));
-    end
-
-    // east beat, then the credit sampled at this edge
     east_beats_lag = east_beats;
     if (out_valid) begin
       if ($isunknown(out_data)) fail("out_data unknown with out_valid");
@@ -757,19 +825,46 @@ module quartzite_puc_tb;
     end
     if (credit_driven) east_credits++;
     if (east_credits - east_beats > EAST_CREDITS) fail("bench granted more than 15 east credits");
+    east_credit_log[edge_at % 4] = east_credits;
 
-    if (east_credits - east_beats == 0) begin
-      last_east_zero = edge_at;
-      if (flight.size() > 0) break_chain();
+    if (east_credits - east_beats == 0) last_east_zero = edge_at;
+  endfunction
+
+  function automatic void observe(longint edge_at);
+    bit after_fall;
+
+    if (trace)
+      $display("edge %0d: in_valid %b type %0d in_credit %b out_valid %b type %0d out_credit %b west %0d east %0d flight %0d run %0d",
+               edge_at, beat_driven, in_data[129:128], in_credit, out_valid, out_data[129:128], credit_driven,
+               west_credits - west_beats, east_credits - east_beats, flight.size(), west_run);
+
+    after_fall = armed && edge_at >= fall_edge + 2;
+    if (after_fall && $isunknown({in_credit, out_valid})) fail("in_credit or out_valid unknown after reset");
+    if (after_fall && (reset_low || edge_at < release_edge)) begin
+      if (in_credit) fail("in_credit during reset");
+      if (out_valid) fail("out_valid during reset");
+    end
+    if (!armed || reset_low || edge_at < release_edge) begin
+      if (beat_driven) fail("bench readout sent a beat in reset");
+      east_beats_lag = 0;
+      return;
     end
 
-    // every bin leaves within 100 cycles of the last beat while the east link flows
-    if (flight.size() > 0 && edge_at - last_beat_edge > DRAIN_EDGES && last_east_zero < last_beat_edge - 16
-        && !drain_reported) begin
+    // west port
+    if (beat_driven) west_beat(edge_at);
+    else west_idle(edge_at);
+    if (in_credit) west_credit(edge_at);
+
+    east_port(edge_at);
+
+    // every beat leaves within 100 edges of the last one while the east link flows, except a
+    // last beat whose last slot waits for the next beat
+    if (flight.size() > (last_straddles ? 1 : 0) && edge_at - last_beat_edge > DRAIN_EDGES
+        && last_east_zero < last_beat_edge - 16 && !drain_reported) begin
       fail($sformatf("%0d beats still inside %0d edges after the last beat", flight.size(), DRAIN_EDGES));
       drain_reported = 1;
     end
-    if (flight.size() == 0 && last_output_edge >= last_beat_edge && last_east_zero < last_beat_edge - 16
+    if (flight.size() <= (last_straddles ? 1 : 0) && last_output_edge >= last_beat_edge && last_east_zero < last_beat_edge - 16
         && last_output_edge - last_beat_edge > worst_drain && last_beat_edge > release_edge)
       worst_drain = int'(last_output_edge - last_beat_edge);
 
@@ -844,19 +939,28 @@ module quartzite_puc_tb;
     credit_ready.delete();
     beat_driven = 0;
     credit_driven = 0;
-    west_credits = 0;
-    west_beats = 0;
-    last_credit_edge = -NEVER;
-    last_beat_edge = -NEVER;
-    last_data_edge = -NEVER;
-    first_credit_edge = NEVER;
-    first_beat_edge = NEVER;
-    sent_open = 0;
+    for (int k = 0; k < 3; k++) begin
+      readout_edges[k] = -NEVER;
+      credit_edges[k] = -NEVER;
+      beat_edges[k] = -NEVER;
+    end
+    readout_run = 0;
     hoarding = 0;
     hoard_since = 0;
+    west_credits = 0;
+    west_beats = 0;
+    west_run = 0;
+    west_since = -NEVER;
+    west_open = 0;
+    last_straddles = 0;
+    last_beat_edge = -NEVER;
+    first_credit_edge = NEVER;
+    first_beat_edge = NEVER;
     east_credits = 0;
     east_beats = 0;
     east_beats_lag = 0;
+    for (int i = 0; i < 4; i++) east_credit_log[i] = 0;
+    east_since = -NEVER;
     detector_granted = 0;
     detector_drained = 0;
     stall_until = 0;
@@ -864,7 +968,6 @@ module quartzite_puc_tb;
     last_output_edge = -NEVER;
     burst = 0;
     longest_burst = 0;
-    chain_ok = 1;
     drain_reported = 0;
     model_reset();
   endfunction
@@ -914,6 +1017,15 @@ module quartzite_puc_tb;
 
   // tests
 
+  // every beat sent since the marks must have met the fixed latency with neither link pausing
+  function automatic void check_all_timed(string what, longint timed_mark, longint out_mark);
+    $display("%s: %0d of %0d beats at the fixed latency", what, timed_beats - timed_mark, beats_out - out_mark);
+    if (beats_out == out_mark) fail($sformatf("%s: no beat came out", what));
+    if (timed_beats - timed_mark != beats_out - out_mark)
+      fail($sformatf("%s: only %0d of %0d beats met a stream with neither link pausing", what,
+                     timed_beats - timed_mark, beats_out - out_mark));
+  endfunction
+
   task automatic test_vectors();
     logic [87:0] vectors [0:8191];
     int count;
@@ -943,7 +1055,7 @@ module quartzite_puc_tb;
   endtask
 
   // Both groups run back to back with no configuration beat between them, because that beat
-  // would take a 2-cycle slot of its own and move the second group by 2 cycles.
+  // would take a place in the pattern and move the second group by up to 3 cycles.
   task automatic test_workload();
     hold_bus = 1;
     plan_config(2000, 24);
@@ -952,40 +1064,74 @@ module quartzite_puc_tb;
     plan_scene(2000);
     plan_group(GROUP_BEATS, BINS_SCENE);
     run_until_idle();
-    if (timed_beats != 2 * GROUP_BEATS)
-      fail($sformatf("only %0d of %0d data beats met no pause", timed_beats, 2 * GROUP_BEATS));
+    check_all_timed("workload", 0, 0);
+    if (data_beats_out != 2 * GROUP_BEATS) fail($sformatf("%0d data beats out, not %0d", data_beats_out, 2 * GROUP_BEATS));
     if (latency_min != latency_max) fail($sformatf("latency varies from %0d to %0d", latency_min, latency_max));
     $display("FIGURE group_cycles %0d", group_first_out[2] - group_first_out[1]);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // The readout at the lanes' rate in each phase of the 3-beat pattern, starting on an idle
+  // block with the credits that it saved. Group boundaries, configurations between groups and a
+  // first-of-group beat mid-row all come in the one stream.
+  task automatic test_phases();
+    longint timed_mark;
+    longint out_mark;
+    for (int phase = 0; phase < 3; phase++) begin
+      run_edges(60);
+      if (west_credits - west_beats != WEST_OUTSTANDING)
+        fail($sformatf("readout holds %0d credits after an idle stretch, not %0d", west_credits - west_beats,
+                       WEST_OUTSTANDING));
+      timed_mark = timed_beats;
+      out_mark = beats_out;
+      readout_phase = phase;
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(ROW_BEATS * 20 + 2 * phase + 1, BINS_RANDOM);
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(ROW_BEATS * 12 + phase, BINS_EDGE);
+      plan_group(ROW_BEATS * 3 + 4, BINS_RANDOM);
+      plan_group(7 + phase, BINS_RANDOM, 0);
+      plan_group(ROW_BEATS * 4, BINS_SPARSE);
+      run_until_idle();
+      check_all_timed($sformatf("phase %0d", phase), timed_mark, out_mark);
+    end
+    readout_phase = -1;
+  endtask
+
+  // Stretches with random pauses on either link alternate with steady ones. Beats sampled once
+  // both links have kept to the rule for 128 edges must have the fixed latency.
   task automatic test_pauses();
     int profile;
     int beats;
+    int expected;
     int unsigned n;
-    for (int g = 0; g < 36; g++) begin
-      profile = random_range(0, 4);
-      if (g % 4 == 0) profile = PROFILE_STEADY;
+    expected = 0;
+    for (int g = 0; g < 30; g++) begin
+      profile = (g % 3 == 2) ? PROFILE_STEADY : random_range(1, 4);
       n = random_range(1, 65535);
       if (random_range(0, 2) == 0) n = random_range(1, 64);
 
-      // a steady group waits until the block is empty, so its beats must keep the fixed latency
       if (profile == PROFILE_STEADY) begin
         plan_config(n, random_range(1, 64));
-        plan_spacing(140);
         plan_profiles(PROFILE_STEADY, PROFILE_STEADY);
-      end else if (chance(60)) begin
-        plan_config(n, random_range(1, 64));
+        beats = random_range(150, 400);
+        plan_group(beats, chance(50) ? BINS_RANDOM : BINS_SPARSE);
+        expected += beats - 100;
+        continue;
       end
 
+      if (chance(60)) plan_config(n, random_range(1, 64));
       beats = random_range(1, 6) == 1 ? random_range(70, 300) : random_range(1, 60);
-      if (profile != PROFILE_STEADY && chance(20)) plan_group(beats, BINS_RANDOM, 1, TYPE_DATA);
-      else if (profile != PROFILE_STEADY && chance(15)) plan_group(beats, BINS_EDGE, 0);
+      if (chance(20)) plan_group(beats, BINS_RANDOM, 1, TYPE_DATA);
+      else if (chance(15)) plan_group(beats, BINS_EDGE, 0);
       else plan_group(beats, chance(50) ? BINS_RANDOM : BINS_SPARSE);
-      if (profile != PROFILE_STEADY) plan_profiles(profile, random_range(0, 4));
+      plan_profiles(profile, random_range(0, 4));
     end
     run_until_idle();
-    if (timed_beats == 0) fail("no beat met a stretch without pauses");
+    $display("beats with neither link pausing %0d, at least %0d expected from the steady stretches", timed_beats, expected);
+    if (timed_beats < expected)
+      fail($sformatf("only %0d beats met a stretch with neither link pausing, at least %0d expected", timed_beats, expected));
   endtask
 
   task automatic test_config();
@@ -1017,9 +1163,9 @@ module quartzite_puc_tb;
     // d = 64 and d = 1 over more than 64 bins
     plan_config(20000, 64);
     plan_scene(20000, 1);
-    plan_group(8 * 72, BINS_SCENE);
+    plan_group(ROW_BEATS * 72, BINS_SCENE);
     plan_config(9000, 1);
-    plan_group(8 * 70, BINS_SCENE);
+    plan_group(ROW_BEATS * 70, BINS_SCENE);
     run_until_idle();
 
     // invalid configurations are forwarded and change nothing
@@ -1033,7 +1179,7 @@ module quartzite_puc_tb;
     plan_raw_config(0, host_recip(77), 7);
     plan_group(24, BINS_RANDOM);
 
-    // one inside a group waits for the next group
+    // one inside a group closes it, and the next data beat opens a group with the new values
     plan_config(100, 3);
     plan_group(16, BINS_RANDOM, 0);
     plan_config(50000, 40);
@@ -1049,13 +1195,13 @@ module quartzite_puc_tb;
 
     // x close to one, h >= N, and saturation from a full window
     plan_config(65535, 64);
-    plan_group(8 * 70, BINS_SATURATE);
+    plan_group(ROW_BEATS * 70, BINS_SATURATE);
     plan_config(997, 64);
-    plan_group(8 * 68, BINS_SATURATE);
+    plan_group(ROW_BEATS * 68, BINS_SATURATE);
     plan_config(32768, 7);
-    plan_group(8 * 12, BINS_EDGE);
+    plan_group(ROW_BEATS * 12, BINS_EDGE);
     plan_config(2, 2);
-    plan_group(8 * 6, BINS_EDGE);
+    plan_group(ROW_BEATS * 6, BINS_EDGE);
 
     // reciprocals the host would not send: the left-shift path and x = 0
     plan_raw_config(65535, 1, 4);
@@ -1067,49 +1213,75 @@ module quartzite_puc_tb;
     run_until_idle();
   endtask
 
+  // Positions in a row of six beats: those at 0, 1, 3 and 4 hand their last slot on to the next
+  // beat, so a cut after them takes a slot with items of one beat only.
   task automatic test_framing();
-    longint first;
+    longint timed_mark;
+    longint out_mark;
+
+    // framing events in one stream at the lanes' rate
+    timed_mark = timed_beats;
+    out_mark = beats_out;
     plan_config(4000, 6);
 
-    // a type 0 beat opens a group, a type 1 inside it opens another
+    // a type 0 beat opens a group, a type 1 mid-row after a straddling beat opens another
     plan_group(13, BINS_RANDOM, 0, TYPE_DATA);
-    plan_group(21, BINS_RANDOM);
+    plan_group(22, BINS_RANDOM);
 
-    // a lone type 2 is a group of one beat, then type 0 opens again
+    // that group ended with a type 2 on a straddling beat; a lone type 2 is a group of one beat
     plan_group(1, BINS_RANDOM, 1, TYPE_LAST);
+
+    // a configuration inside a group closes it after a straddling beat
     plan_group(10, BINS_RANDOM, 0, TYPE_DATA);
+    plan_config(300, 9);
+    plan_group(ROW_BEATS * 5 + 4, BINS_RANDOM, 0, TYPE_DATA);
+    plan_config(301, 64);
+
+    // configurations between groups, one and two back to back, and groups back to back
+    plan_group(40, BINS_RANDOM);
+    plan_config(800, 16);
+    plan_group(40, BINS_RANDOM);
+    plan_config(801, 17);
+    plan_config(802, 18);
+    plan_group(41, BINS_RANDOM);
+    plan_group(43, BINS_EDGE);
+    run_until_idle();
+    check_all_timed("framing in a continuous stream", timed_mark, out_mark);
 
     // more configuration beats inside a group than the bypass queue holds
+    plan_group(10, BINS_RANDOM, 0);
     for (int i = 0; i < 9; i++)
       plan_raw_config(i == 4 ? 0 : 100 + 7 * i, host_recip(100 + 7 * i), 1 + 7 * i);
     plan_group(12, BINS_RANDOM, 1, TYPE_DATA);
     plan_group(16, BINS_RANDOM);
     run_until_idle();
 
-    // configuration between groups in a continuous stream keeps the latency
-    first = timed_beats;
-    plan_config(800, 16);
-    plan_group(40, BINS_RANDOM);
-    plan_config(801, 17);
-    plan_group(40, BINS_RANDOM);
-    plan_config(802, 18);
-    plan_group(40, BINS_RANDOM);
-    run_until_idle();
-    if (timed_beats - first != 120)
-      fail($sformatf("only %0d of 120 beats across configuration beats met no pause", timed_beats - first));
-
-    // a gap inside a group drains the pipeline, and the group goes on
+    // A gap inside a group drains the pipeline and the group goes on. The beats before a
+    // straddling beat leave, which itself waits for the next beat or a configuration.
     plan_group(30, BINS_RANDOM, 0);
-    plan_group(30, BINS_RANDOM, 0, TYPE_DATA);
-    plan_spacing(90);
     plan_group(20, BINS_RANDOM, 0, TYPE_DATA);
+    plan_spacing(200);
+    plan_group(9, BINS_RANDOM, 0, TYPE_DATA);
     plan_spacing(300);
+    plan_config(900, 5);
+    plan_spacing(250);
 
     // the stream ends without a type 2
+    plan_group(6, BINS_RANDOM, 0, TYPE_DATA);
     run_until_idle();
     $display("drain edges after the last beat %0d", worst_drain);
     if (worst_drain > DRAIN_EDGES) fail($sformatf("last bins left %0d edges after the last beat", worst_drain));
   endtask
+
+  // the first credit at E8 and, for a readout that answers at once, the first beat at E10
+  function automatic void check_restart();
+    $display("after reset: first in_credit at E%0d, first beat at E%0d", first_credit_edge - release_edge,
+             first_beat_edge - release_edge);
+    if (first_credit_edge - release_edge != FIRST_CREDIT_EDGE)
+      fail($sformatf("first in_credit at E%0d, not E%0d", first_credit_edge - release_edge, FIRST_CREDIT_EDGE));
+    if (readout_extra_max == 0 && readout_pause_pct == 0 && first_beat_edge - release_edge != FIRST_CREDIT_EDGE + 2)
+      fail($sformatf("first beat at E%0d, not E%0d", first_beat_edge - release_edge, FIRST_CREDIT_EDGE + 2));
+  endfunction
 
   task automatic test_reset();
     int readout_after;
@@ -1122,9 +1294,11 @@ module quartzite_puc_tb;
       plan_group(random_range(20, 120), BINS_EDGE, chance(50));
       if (round == 4) begin
         run_until_idle();
+        check_restart();
         break;
       end
       run_edges(random_range(30, 300));
+      check_restart();
 
       // partners leave reset first and last in turn
       garbage_in_reset = (round == 1);
@@ -1138,8 +1312,6 @@ module quartzite_puc_tb;
       release_reset(2, readout_after, detector_after, FIRST_CREDIT_EDGE);
       run_edges(1);
     end
-    $display("after the last reset: first in_credit at E%0d, first beat at E%0d",
-             first_credit_edge - release_edge, first_beat_edge - release_edge);
   endtask
 
   // pixel histories from tests/gen_rare_bins.py, each ending on a bin that meets a rare rounding case
@@ -1185,8 +1357,9 @@ module quartzite_puc_tb;
   task automatic test_wrap();
     plan_config(5000, 64);
     plan_scene(5000);
-    plan_group(GROUP_BEATS + 8 * 70, BINS_SCENE);
+    plan_group(GROUP_BEATS + ROW_BEATS * 70, BINS_SCENE);
     run_until_idle();
+    check_all_timed("wrap", 0, 0);
   endtask
 
   // main
@@ -1203,6 +1376,8 @@ module quartzite_puc_tb;
     edge_no = 0;
     hold_bus = 0;
     stop_now = 0;
+    readout_phase = -1;
+    break_done = 0;
     reset_low = 0;
     armed = 0;
     fall_edge = 0;
@@ -1221,7 +1396,7 @@ module quartzite_puc_tb;
     latency_max = 0;
     worst_drain = 0;
     for (int g = 0; g < 16; g++) group_first_out[g] = 0;
-    for (int p = 0; p < 64; p++) begin
+    for (int p = 0; p < PIXELS; p++) begin
       scene_peak[p] = 0;
       scene_width[p] = 1.0;
       scene_amplitude[p] = 0.0;
@@ -1231,6 +1406,7 @@ module quartzite_puc_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("break=%s", break_name)) break_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     random_state = 64'(seed) * 64'hD1B5_4A32_D192_ED03 + 64'h1234_5678;
     high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
@@ -1264,6 +1440,7 @@ module quartzite_puc_tb;
 
     case (test_name)
       "workload": test_workload();
+      "phases": test_phases();
       "pauses": test_pauses();
       "config": test_config();
       "corners": test_corners();
@@ -1277,6 +1454,7 @@ module quartzite_puc_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (break_name != "" && !break_done) fail($sformatf("+break=%s never took effect", break_name));
     finish_run();
   end
 
