@@ -648,9 +648,11 @@ module quartzite_puc_tb;
 
     break_rule = !break_done && west_beats >= BREAK_AFTER;
     if (break_rule && break_name == "credit" && usable == 0) usable = -1;
-    ready = send_queue.size() > 0 && usable != 0 && edge_at >= readout_earliest(break_rule && break_name == "pacing");
+    break_rule = break_rule && break_name == "pacing";
+    ready = send_queue.size() > 0 && usable != 0 && edge_at >= readout_earliest(break_rule);
     running = edge_at - readout_edges[0] <= 3;
-    if (ready && readout_phase >= 0 && running && edge_at != readout_edges[0] + phase_gap(readout_run - 1)) ready = 0;
+    if (ready && readout_phase >= 0 && running && !break_rule && edge_at != readout_edges[0] + phase_gap(readout_run - 1))
+      ready = 0;
     if (ready && edge_at - readout_edges[0] < send_queue[0].spacing) ready = 0;
     if (ready && chance(readout_pause_pct)) ready = 0;
     if (ready && readout_gap_pct > 0 && chance(readout_gap_pct)) begin
@@ -677,11 +679,14 @@ module quartzite_puc_tb;
     if (detector_drained < east_beats_lag && chance(detector_drain_pct)) detector_drained++;
     if (edge_at < detector_first_edge || edge_at < stall_until) return;
 
-    // a detector that clears its credit state alone, while the block keeps its credits
+    // a detector that is reset alone: it clears its credit state while the block keeps its
+    // credits, and grants nothing for a while
     if (break_name == "east" && !break_done && west_beats >= BREAK_AFTER) begin
       break_done = 1;
       detector_granted = detector_drained;
       east_credits = east_beats;
+      stall_until = edge_at + 2 * LATENCY;
+      return;
     end
 
     if (detector_granted - detector_drained >= detector_capacity) return;
@@ -753,7 +758,8 @@ module quartzite_puc_tb;
       if (edge_at - beat_edges[k - 1] < rule_edges(k))
         fail($sformatf("readout broke the pacing rule: a beat %0d edges after the one %0d before it, not %0d",
                        edge_at - beat_edges[k - 1], k, rule_edges(k)));
-    if (west_credits - west_beats < 1) fail("in_valid without a credit held");
+    // a credit registered at edge c can return a beat at edge c + 2 at the earliest
+    if (west_credits - (credit_edges[0] == edge_at - 1 ? 1 : 0) - west_beats < 1) fail("in_valid without a credit held");
     west_beats++;
     beats_in++;
 
@@ -1291,7 +1297,9 @@ module quartzite_puc_tb;
       set_detector(round == 3 ? PROFILE_JITTER : PROFILE_STEADY);
       if (round != 1) plan_config(random_range(1, 65535), random_range(1, 64));
       plan_group(random_range(20, 120), BINS_RANDOM);
-      plan_group(random_range(20, 120), BINS_EDGE, chance(50));
+
+      // an open group ends on a beat that does not straddle, or its last beat would wait
+      plan_group(ROW_BEATS * random_range(3, 20) + 3 * random_range(0, 1) + 2, BINS_EDGE, chance(50));
       if (round == 4) begin
         run_until_idle();
         check_restart();
