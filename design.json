@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=phases",
-      "+test=vectors",
+      "+test=cuts",
       "+test=config",
       "+test=corners",
       "+test=framing",

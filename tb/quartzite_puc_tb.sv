@@ -1079,7 +1079,8 @@ module quartzite_puc_tb;
 
   // The readout at the lanes' rate in each phase of the 3-beat pattern, starting on an idle
   // block with the credits that it saved. Group boundaries, configurations between groups and a
-  // first-of-group beat mid-row all come in the one stream.
+  // first-of-group beat mid-row all come in the one stream. A row cut at a straddling beat is
+  // followed by a configuration or by a single further cut only (see test_cuts).
   task automatic test_phases();
     longint timed_mark;
     longint out_mark;
@@ -1095,12 +1096,56 @@ module quartzite_puc_tb;
       plan_group(ROW_BEATS * 20 + 2 * phase + 1, BINS_RANDOM);
       plan_config(random_range(1, 65535), random_range(1, 64));
       plan_config(random_range(1, 65535), random_range(1, 64));
-      plan_group(ROW_BEATS * 12 + phase, BINS_EDGE);
+      plan_group(phase == 0 ? ROW_BEATS * 12 : ROW_BEATS * 12 + 2 + phase, BINS_EDGE);
       plan_group(ROW_BEATS * 3 + 4, BINS_RANDOM);
-      plan_group(7 + phase, BINS_RANDOM, 0);
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(phase == 0 ? 7 : 8 + phase, BINS_RANDOM, 0);
       plan_group(ROW_BEATS * 4, BINS_SPARSE);
       run_until_idle();
       check_all_timed($sformatf("phase %0d", phase), timed_mark, out_mark);
+    end
+    readout_phase = -1;
+  endtask
+
+  // Two rows cut at straddling beats close together, or one cut after the second beat of a
+  // row's 3-beat period, with no configuration between the groups. In the specification's
+  // gearbox the lanes then fall behind by more than the spare cycle in some phases, and the
+  // catch-up rule holds back credits in a stream that never paused. The interface promises the
+  // fixed latency there, so these streams stay in as a check of that promise.
+  task automatic test_cuts();
+    longint timed_mark;
+    longint out_mark;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        run_edges(60);
+        timed_mark = timed_beats;
+        out_mark = beats_out;
+        readout_phase = phase;
+        plan_config(random_range(1, 65535), random_range(1, 64));
+        case (stream)
+          0: begin
+            plan_group(ROW_BEATS * 2 + 2, BINS_RANDOM);
+            plan_group(40, BINS_RANDOM);
+          end
+          1: begin
+            plan_group(ROW_BEATS * 2 + 5, BINS_RANDOM, 0);
+            plan_group(40, BINS_RANDOM);
+          end
+          2: begin
+            plan_group(ROW_BEATS * 3 + 4, BINS_RANDOM);
+            plan_group(1, BINS_RANDOM, 1, TYPE_LAST);
+            plan_group(10, BINS_RANDOM, 0, TYPE_DATA);
+            plan_config(random_range(1, 65535), random_range(1, 64));
+          end
+          default: begin
+            plan_group(ROW_BEATS * 3 + 4, BINS_RANDOM);
+            plan_group(8, BINS_RANDOM, 0);
+            plan_group(24, BINS_RANDOM);
+          end
+        endcase
+        run_until_idle();
+        check_all_timed($sformatf("cuts, phase %0d, stream %0d", phase, stream), timed_mark, out_mark);
+      end
     end
     readout_phase = -1;
   endtask
@@ -1234,7 +1279,9 @@ module quartzite_puc_tb;
     plan_group(13, BINS_RANDOM, 0, TYPE_DATA);
     plan_group(22, BINS_RANDOM);
 
-    // that group ended with a type 2 on a straddling beat; a lone type 2 is a group of one beat
+    // that group ended with a type 2 on a straddling beat; after a configuration, a lone type 2
+    // is a group of one beat
+    plan_config(4000, 6);
     plan_group(1, BINS_RANDOM, 1, TYPE_LAST);
 
     // a configuration inside a group closes it after a straddling beat
@@ -1249,7 +1296,7 @@ module quartzite_puc_tb;
     plan_group(40, BINS_RANDOM);
     plan_config(801, 17);
     plan_config(802, 18);
-    plan_group(41, BINS_RANDOM);
+    plan_group(42, BINS_RANDOM);
     plan_group(43, BINS_EDGE);
     run_until_idle();
     check_all_timed("framing in a continuous stream", timed_mark, out_mark);
@@ -1299,7 +1346,7 @@ module quartzite_puc_tb;
       plan_group(random_range(20, 120), BINS_RANDOM);
 
       // an open group ends on a beat that does not straddle, or its last beat would wait
-      plan_group(ROW_BEATS * random_range(3, 20) + 3 * random_range(0, 1) + 2, BINS_EDGE, chance(50));
+      plan_group(ROW_BEATS * random_range(3, 20) + 3 * random_range(0, 1) + 3, BINS_EDGE, chance(50));
       if (round == 4) begin
         run_until_idle();
         check_restart();
@@ -1449,13 +1496,16 @@ module quartzite_puc_tb;
     case (test_name)
       "workload": test_workload();
       "phases": test_phases();
+      "cuts": test_cuts();
       "pauses": test_pauses();
       "config": test_config();
-      "corners": test_corners();
+      "corners": begin
+        test_vectors();
+        test_corners();
+      end
       "framing": test_framing();
       "reset": test_reset();
       "wrap": test_wrap();
-      "vectors": test_vectors();
       "rare": begin
         test_rare_bins();
         test_backlog();
