@@ -46,7 +46,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=phases",
+      "+test=cuts",
       "+test=config",
       "+test=corners",
       "+test=framing",
