@@ -200,6 +200,8 @@ module tb_ctrl;
   int first_credit_edge = -1;
   int last_data_sample = 0;
   int send_edges[$];
+  int readout_phase = -1;
+  int readout_run = 0;
   int credit_edges[$];
   int sample_edges[$];
 
@@ -228,6 +230,14 @@ module tb_ctrl;
       if (sample >= pause_from[index] && (index >= pause_to.size() || sample < pause_to[index]))
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // With a phase set, a run of beats keeps the gaps 2, 3, 3 in that phase.
+  function automatic bit in_phase(input int at);
+    int gap = at - last_send_edge;
+    if (readout_phase < 0 || gap > 3)
+      return 1'b1;
+    return gap == ((((readout_run - 1) + 3 - readout_phase) % 3 == 0) ? 2 : 3);
   endfunction
 
   // east peak detector
@@ -315,12 +325,14 @@ module tb_ctrl;
       // west send
       in_valid <= 1'b0;
       if (credit_ready.size() != 0 && credit_ready[0] <= edge_number && stimulus.size() != 0
-          && edge_number >= last_send_edge + 2 + stimulus[0].pause && rate_allows(edge_number)) begin
+          && edge_number >= last_send_edge + 2 + stimulus[0].pause && rate_allows(edge_number)
+          && in_phase(edge_number)) begin
         stimulus_t next;
         next = stimulus.pop_front();
         void'(credit_ready.pop_front());
         in_valid <= 1'b1;
         in_data  <= next.beat;
+        readout_run = (edge_number - last_send_edge <= 3) ? readout_run + 1 : 1;
         last_send_edge = edge_number;
         send_edges.push_back(edge_number);
         if (send_edges.size() > 3)
@@ -608,6 +620,39 @@ module tb_ctrl;
              extra + 2, late_beats, latency_beats, latency_min, latency_max, errors - errors_before);
   endtask
 
+  // Rows cut at a straddling beat by a first-of-group beat, with no
+  // configuration between the groups, in each phase of the readout's
+  // pattern. The cut slot costs the lanes a slot of nulls, and in some phases
+  // the lag passes the spare cycle of the ledger while too few beats are held
+  // for the catch-up rule. A known miss of the specification's gearbox.
+  task automatic phase_cut_phases();
+    int errors_before = errors;
+    latency_checked = 1'b1;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        int late_before = errors;
+        repeat (80) @(posedge clk);
+        latency_beats = 0;
+        latency_min = 1 << 30;
+        latency_max = 0;
+        readout_phase = phase;
+        push_beat(config_beat(100 + phase, 20));
+        if (stream == 0) begin
+          push_group(14);
+        end else begin
+          push_group(22);
+          push_group(8, 1'b0);
+        end
+        push_group(40);
+        wait_done("cut phases", 4000);
+        $display("cut phases: phase %0d, stream %0d: %0d beats, latency %0d to %0d, %0d errors",
+                 phase, stream, latency_beats, latency_min, latency_max, errors - late_before);
+      end
+    end
+    readout_phase = -1;
+    latency_checked = 1'b0;
+  endtask
+
   task automatic phase_random(input int beats, input bit with_reset,
                               input int config_permille, input int east_percent);
     int errors_before = errors;
@@ -689,6 +734,7 @@ module tb_ctrl;
     if (test_name == "all" || test_name == "drain")  phase_drain();
     if (test_name == "all" || test_name == "wrap")   phase_wrap();
     if (test_name == "all" || test_name == "cuts")   phase_cuts();
+    if (test_name == "cut_phases") phase_cut_phases();
     if (test_name == "all" || test_name == "recover") begin
       phase_recover(0);
       phase_recover(6);
