@@ -73,7 +73,7 @@
   },
   "goal": {
     "figure": "latency_cycles",
-    "claimed": 17
+    "claimed": 20
   },
   "lineage": {
     "kind": "own",
