@@ -99,7 +99,7 @@ module puc_flow #(
                         || (second_present && (second_type == FIRST || second_type == CONFIG)));
   assign ready        = first_data && (!straddle || first_type == LAST || second_present);
   assign closes       = finish && (first_type == LAST || (second_present && second_type == CONFIG));
-  assign nulls_done = take_null && null_count == 5'd31;
+  assign nulls_done   = take_null && null_count == 5'd31;
 
   // Lanes whose items lie in the beat after a cut take a null.
   assign lanes = {!cut, !(cut && phase == 3'd5), 1'b1};

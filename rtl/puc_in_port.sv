@@ -293,7 +293,7 @@ module puc_in_port #(
                   && !behind
                   && in_flight < 3'(CREDITS)
                   && held + 4'(in_flight) < 4'(DEPTH)
-                  && 4'(bypass_count) + 4'(config_count) + 4'(port_config) + 4'(in_flight) < 4'(DEPTH);
+                  && 5'(bypass_count) + 5'(config_count) + 5'(port_config) + 5'(in_flight) < 5'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
