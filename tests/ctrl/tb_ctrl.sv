@@ -245,6 +245,8 @@ module tb_ctrl;
   bit  east_paused = 1'b0;
   bit  east_hold = 1'b0;
   int  last_out_edge = 0;
+  int  items_entered = 0;
+  int  data_beats_out = 0;
   int  group_starts[$];
 
   // fill levels reached
@@ -357,6 +359,8 @@ module tb_ctrl;
         last_out_edge = edge_number - 1;
         if (out_data[129:128] == 2'd1)
           group_starts.push_back(edge_number - 1);
+        if (out_data[129:128] != 2'd3)
+          data_beats_out++;
         granted--;
         if (granted < 0)
           fail("out_valid without a credit");
@@ -415,8 +419,13 @@ module tb_ctrl;
                dut.u_out_port.out_count, dut.u_out_port.due_count, dut.u_out_port.due_line[18], dut.u_out_port.send);
 
     // lane bus events: the bus loads at this edge when the flow's advance was high
+    if (in_reset) begin
+      items_entered  = 0;
+      data_beats_out = 0;
+    end
     if (!in_reset && dut.advance) begin
       event_number++;
+      items_entered += $countones(dut.item_lanes);
       if (!dut.item_valid && null_run == 0)
         drain_start = edge_number - last_bin_edge;
       if (dut.item_valid) begin
@@ -478,6 +487,10 @@ module tb_ctrl;
       end
     end
     repeat (40) @(posedge clk);
+    // Lanes whose items lie beyond a cut take nulls, so every data beat
+    // puts exactly eight items into the lanes.
+    if (items_entered != 8 * data_beats_out)
+      fail($sformatf("%s: %0d items entered the lanes for %0d data beats", phase, items_entered, data_beats_out));
   endtask
 
   // phases
