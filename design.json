@@ -46,7 +46,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=phases",
+      "+test=cuts",
       "+test=config",
       "+test=corners",
       "+test=framing",
@@ -72,7 +73,7 @@
   },
   "goal": {
     "figure": "latency_cycles",
-    "claimed": 17
+    "claimed": 20
   },
   "lineage": {
     "kind": "own",
