@@ -635,7 +635,7 @@ module quartzite_puc_tb;
     beat_driven = 1;
   endfunction
 
-  // Readout: the next beat at the earliest edge that a credit and the pacing rule allow. With a
+  // The readout sends at the earliest edge that a credit and the pacing rule allow. With a
   // phase set it keeps gaps 2, 3, 3 in that phase once a run has started.
   function automatic void drive_readout(longint edge_at);
     bit ready;
@@ -749,8 +749,8 @@ module quartzite_puc_tb;
     if (beat.position == 0 && beat.group < 16 && group_first_out[beat.group] == 0) group_first_out[beat.group] = edge_at;
   endfunction
 
-  // West port assertions: a beat only on a held credit and within the pacing rule. Beats
-  // sampled once both links have kept to the rule for 128 edges must have the fixed latency.
+  // West port assertions. A beat comes only on a held credit and within the pacing rule, and
+  // beats sampled once both links have kept to the rule for 128 edges get the fixed latency.
   function automatic void west_beat(longint edge_at);
     int kind;
     bit fresh;
@@ -811,7 +811,8 @@ module quartzite_puc_tb;
       credit_ready.push_back(edge_at + 2 + random_range(0, readout_extra_max));
   endfunction
 
-  // East port assertions: a beat only on a held credit, never more than 15 granted.
+  // East port assertions. A beat leaves only on a held credit, and the detector never grants
+  // more than 15.
   function automatic void east_port(longint edge_at);
     // a beat due with no credit granted three edges back means that the detector paused
     if (flight.size() > 0 && flight[0].sent_edge + LATENCY <= edge_at && east_credit_log[(edge_at + 1) % 4] - east_beats < 1) begin
@@ -1107,11 +1108,11 @@ module quartzite_puc_tb;
     readout_phase = -1;
   endtask
 
-  // Two rows cut at straddling beats close together, or one cut after the second beat of a
-  // row's 3-beat period, with no configuration between the groups. In the specification's
-  // gearbox the lanes then fall behind by more than the spare cycle in some phases, and the
-  // catch-up rule holds back credits in a stream that never paused. The interface promises the
-  // fixed latency there, so these streams stay in as a check of that promise.
+  // A row cut after the beat at position 1 or 4 and followed at once by a new group, or two
+  // cuts at straddling beats close together, with no configuration between the groups. In the
+  // specification's gearbox the lanes then hold three beats in some phases, and the catch-up
+  // rule holds back credits in a stream that never paused. The interface promises the fixed
+  // latency there, so these streams stay in as a check of that promise.
   task automatic test_cuts();
     longint timed_mark;
     longint out_mark;
@@ -1279,8 +1280,8 @@ module quartzite_puc_tb;
     plan_group(13, BINS_RANDOM, 0, TYPE_DATA);
     plan_group(22, BINS_RANDOM);
 
-    // that group ended with a type 2 on a straddling beat; after a configuration, a lone type 2
-    // is a group of one beat
+    // that group ended with a type 2 on a straddling beat, and after a configuration a lone
+    // type 2 is a group of one beat
     plan_config(4000, 6);
     plan_group(1, BINS_RANDOM, 1, TYPE_LAST);
 
@@ -1339,20 +1340,32 @@ module quartzite_puc_tb;
   task automatic test_reset();
     int readout_after;
     int detector_after;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 7; round++) begin
       set_readout(round == 2 ? PROFILE_JITTER : PROFILE_STEADY);
       set_detector(round == 3 ? PROFILE_JITTER : PROFILE_STEADY);
       if (round != 1) plan_config(random_range(1, 65535), random_range(1, 64));
       plan_group(random_range(20, 120), BINS_RANDOM);
 
       // an open group ends on a beat that does not straddle, or its last beat would wait
-      plan_group(ROW_BEATS * random_range(3, 20) + 3 * random_range(0, 1) + 3, BINS_EDGE, chance(50));
-      if (round == 4) begin
+      plan_group(ROW_BEATS * random_range(3, 20) + 3 * random_range(0, 1) + 3, BINS_EDGE, round != 4 && chance(50));
+      if (round == 5) plan_stall(random_range(5, 15), 300);
+      if (round == 6) begin
         run_until_idle();
         check_restart();
         break;
       end
-      run_edges(random_range(30, 300));
+
+      // Round 4 stops the readout inside a group and resets before the drain, so the lanes hold
+      // items that no advance moves. Round 5 resets during an east stall.
+      if (round == 4) begin
+        while (plans.size() > 0 || send_queue.size() > 0) run_edges(1);
+        run_edges(random_range(10, 40));
+      end else if (round == 5) begin
+        while (stall_until <= edge_no) run_edges(1);
+        run_edges(random_range(20, 100));
+      end else begin
+        run_edges(random_range(30, 300));
+      end
       check_restart();
 
       // partners leave reset first and last in turn
@@ -1407,6 +1420,15 @@ module quartzite_puc_tb;
     if (longest_burst < OUT_FIFO_BEATS + PACK_BEATS)
       fail($sformatf("after the east stall only %0d beats left back to back, not %0d", longest_burst,
                      OUT_FIFO_BEATS + PACK_BEATS));
+
+    // the same stall with a configuration before every short group, so that order tokens of
+    // both kinds fill the token FIFO
+    for (int i = 0; i < 16; i++) begin
+      plan_config(1000 + 7 * i, 1 + i);
+      plan_group(2 + i % 3, BINS_RANDOM);
+      if (i == 0) plan_stall(1, 300);
+    end
+    run_until_idle();
   endtask
 
   task automatic test_wrap();
