@@ -30,6 +30,7 @@ module puc_in_port #(
   output logic                  second_present,
   output logic [1:0]            second_type,
   output logic                  config_pop,
+  input  logic                  overdue,
 
   input  logic [2:0]            bypass_count,
   input  logic [4:0]            token_count,
@@ -270,8 +271,8 @@ module puc_in_port #(
   // credit pacing
   // The pacing count gains 3 a cycle up to 10 and a credit takes 8 off, which
   // gives credits 2, 3 and 3 cycles apart. A beat sampled this edge is not yet
-  // in the outstanding count, so it is taken off here. While 3 or more beats
-  // are held the lanes are behind, and neither a credit nor a gain is allowed.
+  // in the outstanding count, so it is taken off here. While the lanes or the
+  // east link are behind, neither a credit nor a gain is allowed.
   // The count is full long before the wake count lets the first credit out at
   // edge E8, after the readout is sure to be out of reset.
   localparam int CREDITS = 4;
@@ -281,12 +282,31 @@ module puc_in_port #(
   logic [2:0] outstanding;
   logic [2:0] in_flight;
   logic [3:0] held;
+  logic [4:0] recent;
+  logic [3:0] young;
+  logic       overdue_q;
   logic       behind;
   logic       credit_ok;
 
+  // beats sampled in the last five edges
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      recent    <= '0;
+      overdue_q <= 1'b0;
+    end else begin
+      recent    <= {recent[3:0], port_valid};
+      overdue_q <= overdue;
+    end
+  end
+
+  // A held beat sampled six or more edges ago leaves its last slot too late
+  // for its due edge, which is what behind means for the lanes. With one
+  // beat held it is only waiting for the next, and credits must go on.
+  assign young     = 4'(port_valid) + 4'(recent[0]) + 4'(recent[1]) + 4'(recent[2]) + 4'(recent[3])
+                   + 4'(recent[4]);
   assign in_flight = outstanding - 3'(port_valid);
   assign held      = fifo_count + 4'(port_valid);
-  assign behind    = held >= 4'd3;
+  assign behind    = (held > young && held >= 4'd2) || overdue_q;
   assign credit_ok = wake_count == 3'd5
                   && pace >= 4'd8
                   && !in_credit

@@ -28,6 +28,7 @@ module puc_out_port #(
   output logic [2:0]       bypass_count,
   output logic [2:0]       pack_load,
   output logic [4:0]       token_count,
+  output logic             overdue,
 
   input  logic             out_credit,
   output logic             out_valid,
@@ -293,13 +294,20 @@ module puc_out_port #(
   end
 
   // due count
+  // A due beat still waiting in the output FIFO means that the east link is
+  // behind, and the input port holds its credits back until it has caught
+  // up. A due beat that is not complete yet waits for the lanes, and counts
+  // for nothing here, because holding credits back then would only starve
+  // its straddling slot.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       due_line  <= '0;
       due_count <= '0;
+      overdue   <= 1'b0;
     end else begin
       due_line  <= {due_line[DUE_STAGES-2:0], beat_sampled};
       due_count <= due_count + 6'(due_line[DUE_STAGES-1]) - 6'(send);
+      overdue   <= due_count != 6'd0 && out_count != 4'd0;
     end
   end
 

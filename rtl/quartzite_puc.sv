@@ -70,6 +70,7 @@ module quartzite_puc (
 
   // input port
   logic                   beat_sampled;
+  logic                   overdue;
   logic [1:0]             token_type;
   logic [129:0]           bypass_beat;
   logic [2:0]             bypass_count;
@@ -102,6 +103,7 @@ module quartzite_puc (
     .second_present (second_present),
     .second_type    (second_type),
     .config_pop     (config_pop),
+    .overdue        (overdue),
     .bypass_count   (bypass_count),
     .token_count    (token_count),
     .token_push     (token_push),
@@ -158,6 +160,7 @@ module quartzite_puc (
     .bypass_count (bypass_count),
     .pack_load    (pack_load),
     .token_count  (token_count),
+    .overdue      (overdue),
     .out_credit   (out_credit),
     .out_valid    (out_valid),
     .out_data     (out_data)
