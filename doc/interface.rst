@@ -184,15 +184,24 @@ before, so that the gaps repeat 2, 3, 3 in some phase. Configuration beats
 between groups take their place in that pattern like data beats. The peak
 detector does not pause while the block holds a credit at every due edge.
 
-A pause delays the beats in flight, and the block then holds back credits
-until it has caught up. Beats sampled once both links have kept to the rule
-again for 256 cycles have the fixed latency. A group takes 6144 beats at three
+The guarantee is for groups of whole bin rows, six beats to a row, as every
+group of 6144 beats is. A group that ends inside a row (a type 2 beat that is
+not the last of a row, or a type 1 or type 3 beat that arrives inside a
+row) cuts the row. The cut row costs the lanes a slot of nulls, and the
+next group's first straddling slot can then wait for its beat. While the
+lanes wait, every bin in flight waits with them, so beats in flight around a
+cut row can leave one or two cycles after their due edge.
+
+A pause or a cut row delays the beats in flight, and the block then holds
+back credits until it has caught up. Beats sampled once both links have kept
+to the rule, with no row cut, for 256 cycles have the fixed latency again. A group takes 6144 beats at three
 beats every eight cycles, so the first output beats of two back-to-back
 groups are 16,384 cycles apart.
 
 If the readout stops inside a group, the block drains once no slot has
 been ready for 64 cycles, and every beat that it has received leaves within
-100 cycles of the last one, except a beat whose last slot straddles into the
+130 cycles of the last one (a beat that arrived while an earlier drain was
+running waits for its 32 nulls first), except a beat whose last slot straddles into the
 next beat (bin rows of 48 items do not fall on beat boundaries: the beats at
 positions 0, 1, 3 and 4 of the six in a row straddle). Such a beat leaves
 once the next beat arrives or the group is closed.

@@ -176,7 +176,12 @@ slots takes 16,384 cycles.
 A row can be cut short at a beat boundary (section Flow control). The
 straddling slot then takes only the items of its first beat, and the lanes
 whose items are missing take a null. A row that is cut always ends on a
-whole beat, so every input beat still gives exactly one output beat.
+whole beat, so every input beat still gives exactly one output beat. The
+cut costs the lanes part of a slot, so a stream with cut rows needs more
+advances than beats at the lanes' rate can give, and the first straddling
+slot of the next group may have to wait. Every item in flight waits with
+it, so the fixed latency is promised only for groups of whole rows; the
+catch-up rule (section Credits) restores it after a cut.
 
 Flow control
 ------------
@@ -425,34 +430,46 @@ E10. A credit is also held back while:
   leave a free FIFO entry, or the bypass queue, the configuration beats
   in the FIFO and port register and the outstanding credits would not
   leave a free bypass entry,
-- 3 or more beats are held in the port register and the FIFO,
-- a beat is overdue at the output port: its due edge has passed and it has
-  not left.
+- the lanes are behind: a beat that the port register or the FIFO still
+  holds was sampled 6 or more edges ago, and at least 2 beats are held,
+- the east link is behind: a beat that is due waits in the output FIFO.
 
 The last two conditions are the catch-up rule, and while either holds the
-pacing count does not gain either. The overdue flag is registered in the
-output port and once more in the input port, so it acts two cycles late.
-One exception keeps the rule from starving a straddling slot: a credit may
-still be issued while none is outstanding and the next slot waits for a
-beat that has not arrived. At full rate a beat is held from the edge that
-samples it until the edge at which its last slot leaves the FIFO, at most
-five edges, so no more than two beats are ever held. A third one means that
-the lanes are behind the readout, after a stall of the lanes for example.
-An overdue beat means that the output is behind, after a pause of the east
-link, and it can be behind with the input FIFO nearly empty once the
-lanes run at the rate at which the peak detector grants credits. Holding
-the credits back in either case, and letting the pacing count lose that
-time, makes the readout leave a gap, the lanes and the output catch up, and
-the beats after the gap have the fixed latency again.
+pacing count does not gain either.
+
+At full rate a beat is held from the edge that samples it until the edge at
+which its last slot leaves the FIFO, at most five edges later (section
+Latency ledger). A beat still held at its sixth edge will miss its due
+edge, because the lanes are behind the readout, after a stall of the lanes
+or a row that was cut short. With only that beat held, it is waiting for
+the next one to complete a straddling slot, and credits must go on. The
+input port keeps the sampled valid of the last five edges to count the
+young beats, so the test is a comparison of two small counts.
+
+A due beat that waits in the output FIFO means that the east link is
+behind, after a pause of the peak detector. Once the lanes run at the rate
+at which the peak detector grants credits, the output can stay behind with
+the input FIFO nearly empty, so the first condition alone would never see
+it. A due beat that is not complete yet does not count, because it waits
+for the lanes, and holding credits back then would only starve its
+straddling slot. The flag is registered in the output port and once more in
+the input port, so it acts two cycles late.
+
+Holding the credits back in either case, and letting the pacing count lose
+that time, makes the readout leave a gap, the lanes and the output catch
+up, and the beats after the gap have the fixed latency again.
 
 The cycle model ``model/pacing.py`` checks this loop with round trips of 2
 to 8 cycles, a readout that keeps to the rule, and the slowest peak
 detector that the interface allows (it frees a place three times in eight
-cycles). Over 400 random mixes of lane stalls and pauses of either link of
-up to 120 cycles, every beat sampled more than 192 cycles after the last
-disturbance left exactly at its due edge. The interface promises 256. Without the overdue condition the
-output stayed behind for good after an east pause, and with a due time of
-19 a lag of one cycle was never absorbed.
+cycles). Over 400 random mixes of lane stalls and pauses of either
+link of up to 120 cycles, every beat sampled more than 137 cycles after the
+last disturbance left exactly at its due edge, and after runs of short groups
+with cut rows every beat from 19 cycles into the following whole rows did.
+The interface promises 256. The model also shows why each part is there:
+without the overdue condition the output stayed behind for good after an
+east pause, and with a due time of 19 a lag of one cycle was never absorbed
+(``--without-overdue`` and ``--due 19`` fail).
 
 Round trip on the west: a pulse registered at edge c is seen by the readout
 at edge c + 1, and a readout that registers the pulse and sends at once has

@@ -23,7 +23,7 @@ PACE_COST = 8
 PACE_MAX = 10
 OUTSTANDING = 4
 FIFO_DEPTH = 7
-CATCH_UP_HELD = 3
+LATE_AGE = 6
 FIRST_CREDIT_EDGE = 8
 
 
@@ -33,6 +33,38 @@ def last_slot(beat):
 
 def last_beat(slot):
     return (3 * slot + 2) // 8
+
+
+def slot_plan(groups, beats):
+    """For each slot, the beat it waits for; for each beat, the slot that finishes it.
+
+    groups is a list of (beats, closed): a group of that many beats whose last
+    beat has type 2 when closed, or is followed by a type 1 beat otherwise.
+    A group's last row is cut when it is short. A straddling slot waits for
+    the beat after its first, to see whether the row goes on, unless its
+    first beat has type 2.
+    """
+    waits = []
+    finish = []
+    start = 0
+    while len(finish) < beats:
+        for length, closed in groups:
+            for row_start in range(start, start + length, 6):
+                row_beats = min(6, start + length - row_start)
+                for slot in range(16):
+                    first_item = 3 * slot
+                    if first_item >= 8 * row_beats:
+                        break
+                    first = row_start + first_item // 8
+                    last_item = min(first_item + 2, 8 * row_beats - 1)
+                    waits_next = (first_item + 2) // 8 != first_item // 8
+                    if waits_next and closed and first == start + length - 1:
+                        waits_next = False
+                    waits.append(first + 1 if waits_next else first)
+                    if any(item % 8 == 7 for item in range(first_item, last_item + 1)):
+                        finish.append(len(waits) - 1)
+            start += length
+    return waits, finish
 
 
 def ready_edges(arrivals, stalls=()):
@@ -51,7 +83,8 @@ def ready_edges(arrivals, stalls=()):
     return edges
 
 
-def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20, overdue_rule=True):
+def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20, overdue_rule=True,
+                groups=((6144, True),)):
     """Edge by edge: credits, readout, gearbox, output port and peak detector.
 
     The peak detector has a 4-beat buffer that it empties at the lanes' rate,
@@ -62,6 +95,7 @@ def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20,
     saved. Returns the sampling edge of each beat, the edge it was sent, and the
     largest number of beats held in the input port at once.
     """
+    waits, finish = slot_plan(groups, beats + 8)
     arrivals = []
     pending = []
     slots = []
@@ -83,8 +117,8 @@ def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20,
 
         # output port: one beat an edge, in order, due, complete and credited
         next_beat = len(sent)
-        if next_beat < len(arrivals) and last_slot(next_beat) < len(slots):
-            complete = slots[last_slot(next_beat)] + 14
+        if next_beat < len(arrivals) and finish[next_beat] < len(slots):
+            complete = slots[finish[next_beat]] + 14
             if edge >= max(arrivals[next_beat] + due, complete) and detector_free > 0:
                 sent.append(edge)
                 detector_free -= 1
@@ -94,30 +128,32 @@ def credit_loop(round_trip, beats, stalls=(), pauses=(), east_pauses=(), due=20,
             detector_held -= 1
             detector_free += 1
         drain_phase = (drain_phase + 1) % 8
-        overdue = any(arrivals[j] + due <= edge for j in range(len(sent), len(arrivals)))
+        oldest = len(sent)
+        overdue = (oldest < len(arrivals) and finish[oldest] < len(slots)
+                   and slots[finish[oldest]] + 14 <= edge and arrivals[oldest] + due <= edge)
 
         # lanes: the slot for the next edge, if its beats are in and the output has room
         slot = len(slots)
-        unsent = sum(1 for j in range(len(sent), len(arrivals)) if last_slot(j) < len(slots))
+        unsent = sum(1 for j in range(len(sent), len(arrivals)) if finish[j] < len(slots))
         stalled = any(start <= edge + 1 < end for start, end in stalls)
-        waiting = last_beat(slot) >= len(arrivals) or arrivals[last_beat(slot)] > edge - 1
+        waiting = waits[slot] >= len(arrivals) or arrivals[waits[slot]] > edge - 1
         if not waiting and not stalled and unsent < 17:
             slots.append(edge + 1)
 
         held = 0
         for beat in range(len(arrivals)):
-            if last_slot(beat) >= len(slots) or slots[last_slot(beat)] > edge:
+            if finish[beat] >= len(slots) or slots[finish[beat]] > edge:
                 held += 1
         held_max = max(held_max, held)
         if held > FIFO_DEPTH:
             raise AssertionError(f"input FIFO overflow at edge {edge}")
 
         in_flight = outstanding - sampled
-        behind = held >= CATCH_UP_HELD or (overdue_rule and overdue_seen[0])
-        starving = waiting and in_flight == 0
+        young = sum(1 for t in arrivals if t > edge - LATE_AGE)
+        behind = (held > young and held >= 2) or (overdue_rule and overdue_seen[0])
         issue = (edge >= FIRST_CREDIT_EDGE - 1 and pace >= PACE_COST and not credit
                  and in_flight < OUTSTANDING and held + in_flight < FIFO_DEPTH
-                 and (not behind or starving))
+                 and not behind)
         if issue:
             pace = pace - PACE_COST + PACE_GAIN
         elif not behind:
@@ -177,6 +213,20 @@ def main():
         if spans != {8} or latency != {args.due}:
             failures.append(f"round trip {round_trip} is not at full rate and on time")
 
+    cut_settle = 0
+    for trial in range(args.trials // 4):
+        rng = random.Random(1000 + trial)
+        groups = tuple((rng.randint(1, 14), rng.random() < 0.5) for _ in range(12)) + ((6144, True),)
+        arrivals, sent, _ = credit_loop(rng.randint(2, 8), 300, due=args.due, groups=groups)
+        whole_rows = sum(length for length, _ in groups[:-1])
+        late = [arrivals[j] for j in range(len(sent)) if sent[j] != arrivals[j] + args.due]
+        if late and late[-1] >= arrivals[whole_rows]:
+            cut_settle = max(cut_settle, late[-1] - arrivals[whole_rows])
+    print(f"short groups with cut rows, then whole rows at full rate: beats off the due edge "
+          f"up to {cut_settle} cycles into the whole rows")
+    if cut_settle > 256:
+        failures.append("the loop does not settle after cut rows")
+
     settle = 0
     for trial in range(args.trials):
         rng = random.Random(trial)
@@ -189,8 +239,9 @@ def main():
             rng.choice(disturbances).append((edge, edge + length))
             edge += length
         stalls, pauses, east_pauses = (tuple(kind) for kind in disturbances)
+        groups = tuple((rng.choice([6144, rng.randint(1, 40)]), rng.random() < 0.5) for _ in range(10))
         arrivals, sent, _ = credit_loop(round_trip, 400, stalls, pauses, east_pauses, args.due,
-                                        not args.without_overdue)
+                                        not args.without_overdue, groups)
         late = [arrivals[beat] for beat in range(len(sent))
                 if sent[beat] - arrivals[beat] != args.due and arrivals[beat] >= edge]
         if late:
