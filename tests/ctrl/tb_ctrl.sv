@@ -635,9 +635,8 @@ module tb_ctrl;
 
   // Rows cut at a straddling beat by a first-of-group beat, with no
   // configuration between the groups, in each phase of the readout's
-  // pattern. The cut slot costs the lanes a slot of nulls, and in some phases
-  // the lag passes the spare cycle of the ledger while too few beats are held
-  // for the catch-up rule. A known miss of the specification's gearbox.
+  // pattern. The cut slot costs the lanes a slot of nulls, and the lag must
+  // stay within the spare cycle of the ledger.
   task automatic phase_cut_phases();
     int errors_before = errors;
     latency_checked = 1'b1;
@@ -747,7 +746,7 @@ module tb_ctrl;
     if (test_name == "all" || test_name == "drain")  phase_drain();
     if (test_name == "all" || test_name == "wrap")   phase_wrap();
     if (test_name == "all" || test_name == "cuts")   phase_cuts();
-    if (test_name == "cut_phases") phase_cut_phases();
+    if (test_name == "all" || test_name == "cut_phases") phase_cut_phases();
     if (test_name == "all" || test_name == "recover") begin
       phase_recover(0);
       phase_recover(6);
