@@ -54,7 +54,7 @@ define step
 	  echo "$(1)/$(2).log: SDC objects that match nothing"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final handoff ci-flow check-floorplan check-route \
+.PHONY: all synth size floorplan place cts route eco final handoff ci-flow check-floorplan check-route \
   signoff-early signoff clean clean-backend FORCE
 all: place
 synth: $(SYNTH)
@@ -84,6 +84,20 @@ $(SYNTH): $(BUILD)/synth/inputs.sha
 	@rm -f $(@D)/time.txt
 	$(call step,$(@D),synth,OUT_DIR=$(@D) RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl)
 	@cat $(@D)/summary.txt
+
+# Cells of each unit synthesized alone, for the size table
+SIZE_UNITS := puc_lane puc_in_port puc_out_port puc_flow
+size: $(SYNTH)
+	@for unit in $(SIZE_UNITS); do \
+	  mkdir -p $(BUILD)/size/$$unit; \
+	  OUT_DIR=$(BUILD)/size/$$unit RTL_FILES="$(RTL)" SYNTH_TOP=$$unit $(YOSYS) -c flow/synth.tcl \
+	    > $(BUILD)/size/$$unit/synth.log 2>&1 || { tail -20 $(BUILD)/size/$$unit/synth.log; exit 1; }; \
+	done
+	@for top in quartzite_puc $(SIZE_UNITS); do \
+	  summary=$(BUILD)/size/$$top/summary.txt; \
+	  [ $$top = quartzite_puc ] && summary=$(BUILD)/synth/summary.txt; \
+	  awk -v top=$$top '/^cells/ {cells = $$2} /^flops/ {flops = $$2} END {printf "%-14s %7d cells %6d flops\n", top, cells, flops}' $$summary; \
+	done | tee $(BUILD)/size/units.txt
 
 # Floorplan: netlist, scan swap, outline, macros, pins, taps and grid
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha

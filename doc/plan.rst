@@ -585,11 +585,48 @@ Size
 The plan expected about 50,000 cells with 8,000 flops at four lanes, and
 accepts three or four lanes once trial synthesis gives the area. At four
 lanes the first synthesis gave 107,011 cells (run 001) and the lane
-restaged for timing 118,972 (run 008). A lane alone is about 25,500 cells,
-most of them in its eight multipliers. The lane count is set to the one
-that comes nearest the planned size, so the block has three lanes and six
-SRAMs, and a frame loads it at 94.7% of its capacity. The function is
-neither cut nor padded to reach 50,000 cells.
+restaged for timing 118,972 (run 008), well above the plan either way. The
+lane count is set to the one that comes nearest the planned size, so the
+block has three lanes and six SRAMs, and a frame loads it at 94.7% of its
+capacity. The function is neither cut nor padded to reach a count.
+
+Synthesis of the three-lane RTL gives the counts below (``make size``, which
+also synthesizes each unit alone with the same script; run 011).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ``quartzite_puc``, flat
+     - 96,924
+     - 9,602
+   * - ``puc_lane``, each of three
+     - 25,535
+     - 1,785
+   * - ``puc_in_port``
+     - 6,110
+     - 1,267
+   * - ``puc_out_port``
+     - 14,301
+     - 2,917
+   * - ``puc_flow``
+     - 447
+     - 73
+
+The flat count is 539 below the sum of the units, because flat synthesis
+merges the units' equal registers, such as their reset registers.
+
+The plan's 50,000 cells cannot hold this function. A lane is 25,500 cells
+whatever the lane count, because its recursion needs eight multipliers and
+two table interpolations in carry-save form to close in 16 stages at
+941 ps, and three lanes alone are 76,600 cells. The ports hold about 20,900
+more, most of them in the 130-bit queues: the input FIFO and the bypass
+queue of 7 beats each, the 4-beat pack queue and the 8-beat output FIFO,
+26 beats or 3,380 flops with their read multiplexers. The planned size is
+therefore corrected to 97,000 cells at three lanes, within the
+specification's ceiling of 100,000.
 
 Floorplan and power
 -------------------

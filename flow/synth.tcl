@@ -5,6 +5,11 @@ source flow/config.tcl
 set out_dir $::env(OUT_DIR)
 set rtl $::env(RTL_FILES)
 
+# One unit alone, for the size table of the specification
+if {[info exists ::env(SYNTH_TOP)]} {
+  set design $::env(SYNTH_TOP)
+}
+
 # Cell and macro views
 foreach lib [concat $synth_libs [list $macro_lib]] {
   read_liberty -lib $lib
