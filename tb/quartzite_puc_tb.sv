@@ -33,6 +33,7 @@ module quartzite_puc_tb;
   localparam int BINS_EDGE = 2;
   localparam int BINS_SATURATE = 3;
   localparam int BINS_SPARSE = 4;
+  localparam int BINS_FULL = 5;
 
   localparam int PLAN_CONFIG = 0;
   localparam int PLAN_GROUP = 1;
@@ -444,6 +445,7 @@ module quartzite_puc_tb;
           else h = edge_bin(n, (bin == 0) ? 0 : window_sum[pixel]);
         end
         BINS_SPARSE: h = chance(70) ? 0 : random_range(0, (n > 16) ? int'(n / 16) : 1);
+        BINS_FULL: h = chance(60) ? n : random_range(0, int'(n));
         default: begin
           case (random_range(0, 9))
             0: h = 0;
@@ -1438,6 +1440,14 @@ module quartzite_puc_tb;
     plan_config(900, 5);
     plan_spacing(250);
 
+    // configurations that arrive while a drain is running
+    plan_group(20, BINS_RANDOM, 0, TYPE_DATA);
+    plan_config(901, 6);
+    plan_spacing(80);
+    plan_group(17, BINS_RANDOM, 0);
+    plan_config(902, 7);
+    plan_spacing(90);
+
     // the stream ends without a type 2
     plan_group(6, BINS_RANDOM, 0, TYPE_DATA);
     run_until_idle();
@@ -1538,6 +1548,19 @@ module quartzite_puc_tb;
     if (longest_burst < OUT_FIFO_BEATS + PACK_BEATS)
       fail($sformatf("after the east stall only %0d beats left back to back, not %0d", longest_burst,
                      OUT_FIFO_BEATS + PACK_BEATS));
+
+    // Most rates saturate, so every bit of a beat that passes through the pack queue is seen at
+    // one. A slow detector after the stall keeps the queue draining while the lanes finish beats.
+    plan_config(40, 20);
+    plan_group(ROW_BEATS * 40, BINS_FULL);
+    plan_stall(10, 200);
+    plan_group(ROW_BEATS * 30, BINS_FULL);
+    plan_profiles(PROFILE_KEEP, PROFILE_SLOW);
+    plan_group(ROW_BEATS * 30, BINS_FULL);
+    plan_profiles(PROFILE_KEEP, PROFILE_NARROW);
+    plan_stall(20, 150);
+    run_until_idle();
+    set_detector(PROFILE_STEADY);
 
     // the same stall with a configuration before every short group, so that order tokens of
     // both kinds fill the token FIFO
