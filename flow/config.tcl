@@ -59,7 +59,7 @@ set core_margin_x 4.32
 set core_margin_y 2.16
 set outline_grid 2.16
 set port_strip 12.0
-set lanes 4
+set lanes 3
 set macro_halo 2.0
 set sync_pattern {*sync_stage*}
 set tap_master TAPCELL_ASAP7_75t_L

@@ -11,8 +11,9 @@ import odb
 from openroad import Design, Tech
 
 MACRO = "fakeregfile_128x64"
-MACROS = 8
-LANES = 4
+# three correction lanes, two history SRAMs each
+LANES = 3
+MACROS = 2 * LANES
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.0
@@ -64,6 +65,7 @@ check(setting("max_routing_layer") == TOP_SIGNAL_LAYER,
       f"signals route up to {TOP_SIGNAL_LAYER} (max_routing_layer {setting('max_routing_layer')})")
 check(int(setting("scan_chains")) == CHAINS, f"flow stitches {CHAINS} chains (scan_chains {setting('scan_chains')})")
 check(setting("sync_pattern") == SYNC_PATTERN, f"synchronizer flops are found by {SYNC_PATTERN}")
+check(int(setting("lanes")) == LANES, f"flow places {LANES} lane columns (lanes {setting('lanes')})")
 
 # Starting utilization, over the scan-swapped netlist with taps and macros
 core = floorplan.getCoreArea()
