@@ -17,16 +17,19 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid
-# M1 and M2 rails, M5 and M6 straps, an M7 stitch, and M8 and M9 straps
-# with the block's power pins on M9
+# M1 and M2 rails, then M5 to M9 straps with the block's power pins on M9.
+# M7 carries almost no signal wire and M8 and M9 none, so their straps come
+# at half the pitch of the four-lane grid, and an SRAM's current no longer
+# runs sideways along M6 to a far M7 strap. M5 at 2.7 um keeps the thin
+# rails short at clock gates and buffers.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,12 +40,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
-# The SRAM's supply is a set of M4 rails. Own M5 straps across each macro
-# pick them up and join the core grid's M6. At a 2.16 um pitch the ground
-# drop at the macros was 2.06%, over the 2% bound; halving the pitch took
-# the worst drop of a placement-stage analysis from 6.83% to 5.78%.
-define_pdn_grid -name sram -macro -cells $macro_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+# M5 straps across each macro pick up the SRAM's M4 rails and join the core
+# grid's M6. The grid keeps no halo, because with the placement halo the
+# core M5 strap beside a macro could be dropped on one net.
+define_pdn_grid -name sram -macro -cells $macro_master -halo {0 0 0 0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
