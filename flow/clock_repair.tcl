@@ -12,8 +12,9 @@ source flow/rc.tcl
 estimate_parasitics -placement
 
 # Register clock pins hung far from their driver
-# The tree builder leaves the odd register on an upper tree net, tens of
-# um from its buffer. Such a pin gets its own buffer beside the driver.
+# Such a pin gets a buffer of its own beside it, so the long wire from the
+# driver ends on one small input pin. A buffer beside the driver would still
+# drive the long wire to the far pin.
 set slow_clock_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -24,14 +25,14 @@ foreach pin [get_pins -hierarchical */CLK] {
 set index 0
 foreach pin $slow_clock_pins {
   set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
   puts [format "clock pin %s at %.1f ps, buffered" [get_full_name $pin] [get_property $pin slew_max_rise]]
   insert_buffer -buffer_cell $clock_sink_buffer -net [get_full_name $net] -load_pins [list $pin] \
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
     -buffer_name clock_sink_buffer_$index -net_name clock_sink_net_$index
   incr index
 }
+puts "[llength $slow_clock_pins] register clock pins over $clock_sink_slew ps at SS"
 estimate_parasitics -placement
 
 # scan_en buffer tree
