@@ -4,8 +4,8 @@
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Clusters of 10 flops within 30 um gave 87 ps of skew at SS on the placed
-# block, against 103 ps with the tool's own clustering.
+# The sinks of the tree are the local clock drivers, clustered 10 within
+# 30 um.
 set clock_cluster_size 10
 set clock_cluster_diameter 30
 
@@ -16,13 +16,9 @@ set clock_sink_buffer BUFx4_ASAP7_75t_L
 
 # SRAM clock branch
 # The pins lead the lane's registers by this much at FF, which covers the
-# SRAM's own hold time. The branch delay is what a BUFx4 into both clock
-# pins and its wire added at FF on the first tree (about 70 ps, nearly
-# independent of distance). The distance weight keeps the branch short.
+# SRAM's own hold time.
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 50.0
-set macro_clock_buffer_delay 70.0
-set macro_clock_ps_per_um 0.3
 
 # Repair after the tree (ps)
 # The hold margin covers the few ps by which routed and extracted hold came
