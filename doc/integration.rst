@@ -29,13 +29,16 @@ rising edges of ``clk``.
 Links
 -----
 
-- The readout sends a beat only with a credit, starts beats at least two
-  cycles apart, and sends configuration beats between groups.
+- The readout sends a beat only with a credit and keeps to the lanes' rate
+  however many credits it holds: beat j + k no earlier than floor(8k/3)
+  cycles after beat j. It sends groups of whole bin rows (six beats to a
+  row) and configuration beats between groups.
 - The peak detector grants credits with ``out_credit`` pulses and may hold
   back credits at any time. It must not grant more than 15 beyond the beats
   it has received.
 - With a credit round trip of up to 8 cycles the west link runs at the
-  lanes' full rate of one beat every 2 cycles.
+  lanes' full rate of three beats every 8 cycles, and every beat leaves 20
+  cycles after it entered.
 
 Test
 ----

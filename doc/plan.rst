@@ -569,11 +569,23 @@ Clock and test
 
 One tree from the ``clk`` pin at the middle of the south edge. Each lane has
 clock gates for its stage groups, and the ports have their own; every gate is
-a ``puc_clock_gate`` (one ICG cell) with its test enable on ``scan_en``. The
-history macros' clock pins are hung on a branch about 50 ps earlier than the
-lane's registers at the fast corner, so their 50 ps hold is met by skew. Our
+a ``puc_clock_gate`` (one ICG cell) with its test enable on ``scan_en``. Our
 own targets are 30 ps of skew among registers and 300 ps of insertion at the
 slow corner.
+
+A gate's registers spread over its whole lane, while the gate itself is one
+cell. A tree built below each gate, and balanced against the ungated
+registers by mean arrival alone, left 94 ps of skew on the four-lane block
+(run 010). The clock-tree stage therefore clones every gate once for each
+compact group of its registers (at most 12 within 30 um) and gives each
+group of ungated registers a buffer, each placed at its group's centroid.
+The tree is then built to these local drivers alone, so every register sits
+exactly one driver below a leaf of a single tree. The clones share the
+gate's enable and test enable, so the gating is unchanged.
+
+The history macros' clock pins hang on a branch through a tap buffer beside
+its source, about 50 ps earlier than the lane's registers at the fast
+corner, so their 50 ps hold is met by skew.
 
 All flops except the two synchronizer flops are scan flops in 8 balanced
 chains stitched by placement, with ``scan_in`` and ``scan_out`` on the south
