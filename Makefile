@@ -54,7 +54,7 @@ define step
 	  echo "$(1)/$(2).log: SDC objects that match nothing"; exit 1; fi
 endef
 
-.PHONY: all synth size floorplan place cts route eco final handoff ci-flow check-floorplan check-route \
+.PHONY: all synth size floorplan signoff-checks place cts route eco final handoff ci-flow check-floorplan check-route \
   signoff-early signoff clean clean-backend FORCE
 all: place
 synth: $(SYNTH)
@@ -208,6 +208,10 @@ CHECK_VARS := CHECK_FINAL_DB=$(BUILD)/final/$(DESIGN).odb CHECK_CTS_DB=$(BUILD)/
 signoff:
 	$(MAKE) clean clean-backend
 	$(MAKE) handoff
+	$(MAKE) signoff-checks
+
+# The sign-off command and the project checks on the built block
+signoff-checks:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
 	tail -1 $(BUILD)/signoff.log | grep -q 'SIGNOFF PASS' || failed="$$failed signoff"; \
