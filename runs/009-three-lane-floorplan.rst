@@ -320,7 +320,8 @@ Not run or not met
 - The lanes are not guided: the output port runs across lane 2's column and
   lane 1 over lane 2's west SRAM. The placer has no soft region, and the
   output port needs about 2.6 times its strip.
-- The SRAMs' own M5 pick-up (1.08 um) was not changed, and the grid has not
-  been through the DRC deck (the run above left out ``drc``), in particular
-  the M7 and M8 straps and V7 and V8 arrays at the new pitches.
+- The SRAMs' own M5 pick-up (1.08 um) was not changed.
+- The grid's new pitches went through the DRC deck only in part: a separate
+  ``signoff run ... --only drc`` passed, but its deck ran on 58 of the die's
+  288 windows.
 - The scan, four-state, fan-out and VT checks were not run on this build.
