@@ -654,19 +654,25 @@ macros stand back to back, and placement blockages keep cells out of the
 narrow gaps between them.
 
 The core is sized at 52% starting utilization over the scan-swapped
-netlist, the tap cells and the macros (review R7). The plan figures are
-6,700 um2 of cells, 580 um2 more for scan flops, 110 um2 of taps and
-2,247 um2 of macros, 9,640 um2 in all, so the core is about 18,500 um2, or
-192 by 96 um at 2:1. The flow sets the outline from the real scan-swapped
-netlist at the first floorplan, and the outline is frozen with the RTL.
+netlist, the tap cells and the macros (review R7). On the three-lane netlist
+(run 011) that is 11,754.0 um2 of cells after the scan swap, 71.4 um2 of
+taps and 1,685.4 um2 for the six macros, so the core is 227.016 by
+114.480 um (25,988.8 um2, 1.98:1, its height a whole number of 2.16 um
+steps) inside a die of 235.656 by 118.800 um. Each lane column is about
+67.7 um wide between the two 12 um port strips. The outline is frozen with
+the RTL.
 
 The 132 west pins and 132 east pins lie on M4 and M6 in bit order over the
 middle of their edges. The 19 south pins (clock, reset, scan enable, eight
 scan inputs and eight scan outputs) lie on M5 and M7, clock in the middle.
 Signals route on M1 to M7; M8 and M9 carry power. The grid has M1 and M2
-rails, M5 and M6 straps, an M7 stitch and M8 and M9 straps with the block's
-power pins on M9. Each macro's M4 rails join M5 straps in a macro grid.
-Static drop stays within 2% per rail with each macro taken at 1.5 mW.
+rails, M5 straps at 2.7 um, M6 and M7 straps at 5.4 um, and M8 and M9
+straps at 10.8 um with the block's power pins on M9. Each macro's M4 rails
+join M5 straps at 1.08 um in a macro grid. The pitches come from the drop
+map of a placement-stage analysis (run 009), where the four-lane grid read
+3.7% on VSS and 6.5% on VDD on the three-lane placement and this one 1.3%
+on each. Static drop stays within 2% per rail with each macro taken at
+1.5 mW.
 
 Timing budget
 -------------

@@ -2,8 +2,11 @@ Run records
 ===========
 
 Each row is one run of the flow, with its record in this folder. Runs 001
-and 002 start from a clean ``build/``, and run 003 from the placement of
-run 002. Runs 006 to 008 are ``make signoff`` on a clean clone. Runs 004,
+to 008 are of the four-lane block, from run 009 on it has three lanes.
+Runs 001 and 002 start from a clean ``build/``, and run 003 from the
+placement of run 002. Runs 006 to 008 and 011 are ``make signoff`` on a
+clean clone. Run 009 is a stand-in netlist through the whole flow, and run
+010 the clock-tree stage alone on the placement of run 008. Runs 004,
 005, 007 and 008 give the ``signoff`` command's timing, the others the
 flow's own reports. Timing is at SS (setup) and FF (hold) with the derates
 and the uncertainty of the functional SDC, taken at the last stage reached.
@@ -97,3 +100,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 15,501
+   * - `009 <009-three-lane-floorplan.rst>`_
+     - 01eb3de with three lanes (stand-in)
+     - sign-off of the routed block, layout and timing
+     - +38.5
+     - 0.0
+     - -3.2
+     - 0 (global route)
+     - 0
+     - 12,188.8
+   * - `010 <010-clock-tree.rst>`_
+     - 1b9a12d (placement of run 008)
+     - clock tree and repair
+     - +10.1
+     - 0.0
+     - +8.6
+     - not routed
+     - not routed
+     - not recorded
