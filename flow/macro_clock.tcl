@@ -118,7 +118,8 @@ foreach inst [$block getInsts] {
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_masters end]] sram_clock_tap_${lane}_$bank]
   $tap setLocation $source_x $source_y
   $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block sram_clock_tap_${lane}_$bank]
+  # A net named like a cell stops Yosys from reading the netlist.
+  set tap_net [odb::dbNet_create $block sram_clock_tap_net_${lane}_$bank]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect [$source getNet]
   [$tap findITerm Y] connect $tap_net
