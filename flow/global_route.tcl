@@ -38,18 +38,23 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-# Setup on the routes of the repaired nets
+# Setup and slew on the routes of the repaired nets
 # Rerouting the repaired nets changed their estimate: on the first
 # three-lane block the output FIFO's write enables went from +5.3 ps at the
 # end of repair to -46.5 ps here, on a BUFx24 with 88 loads whose wire had
-# grown. Up to two more rounds repair on the new routes.
+# grown. Up to two more rounds repair on the new routes. They keep every
+# buffer, because removing them is how that BUFx24 came to 88 loads, and a
+# round of repair_design takes the slew of such a net back under the limit
+# (414 ps against 320 at sign-off).
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  puts [format "setup WNS %.1f ps at SS after rerouting the repaired nets" $worst]
-  if {$worst >= 0} break
+  set slews [sta::max_slew_violation_count]
+  puts [format "setup WNS %.1f ps at SS and %d slew violations after rerouting the repaired nets" $worst $slews]
+  if {$worst >= 0 && $slews == 0} break
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   global_connect
   detailed_placement
   check_placement -verbose
