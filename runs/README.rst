@@ -118,3 +118,12 @@ standard-cell area at that stage, taps, fill and macros aside.
      - not routed
      - not routed
      - not recorded
+   * - `011 <011-first-three-lane-signoff.rst>`_
+     - 623f7af
+     - whole make signoff, route stage rerun once
+     - +14.4
+     - 0.0
+     - +2.7
+     - 0 (global route)
+     - 0
+     - 12,710.7
