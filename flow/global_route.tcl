@@ -19,7 +19,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/congesti
 # scan_en is freed for hold repair only, as after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
@@ -53,7 +53,7 @@ for {set round 0} {$round < 2} {incr round} {
   puts [format "setup WNS %.1f ps at SS and %d slew violations after rerouting the repaired nets" $worst $slews]
   if {$worst >= 0 && $slews == 0} break
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   global_connect
   detailed_placement
