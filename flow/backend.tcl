@@ -20,11 +20,6 @@ set clock_sink_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 50.0
 
-# Slew repair keeps this far under the limit (%). Repair judges the slow
-# corner, while sign-off read up to 5% more at the fast corner on one
-# repair buffer's long net (331 against 316 ps in run 012).
-set slew_margin 10
-
 # Repair after the tree (ps)
 # The hold margin covers the few ps by which routed and extracted hold came
 # out worse than the placement estimate on this kit.

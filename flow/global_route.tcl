@@ -16,7 +16,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair on global-route parasitics
-# scan_en is freed for hold repair only, as after the tree.
+# scan_en is freed for hold repair only, as after the tree. Slew repair keeps
+# 10% under the limit, because repair judges the slow corner, while sign-off
+# read up to 5% more at the fast corner on one repair buffer's long net
+# (331 against 316 ps in run 012).
+set slew_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
