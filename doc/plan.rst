@@ -602,8 +602,9 @@ lane count is set to the one that comes nearest the planned size, so the
 block has three lanes and six SRAMs, and a frame loads it at 94.7% of its
 capacity. The function is neither cut nor padded to reach a count.
 
-Synthesis of the three-lane RTL gives the counts below (``make size``, which
-also synthesizes each unit alone with the same script; run 011).
+Synthesis of the frozen three-lane RTL (623f7af) gives the counts below.
+``make size`` synthesizes each unit alone with the same script; the flat
+count is also that of runs 011 to 013.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +656,7 @@ narrow gaps between them.
 
 The core is sized at 52% starting utilization over the scan-swapped
 netlist, the tap cells and the macros (review R7). On the three-lane netlist
-(run 011) that is 11,754.0 um2 of cells after the scan swap, 71.4 um2 of
+(runs 012 and 013) that is 11,754.0 um2 of cells after the scan swap, 71.4 um2 of
 taps and 1,685.4 um2 for the six macros, so the core is 227.016 by
 114.480 um (25,988.8 um2, 1.98:1, its height a whole number of 2.16 um
 steps) inside a die of 235.656 by 118.800 um. Each lane column is about

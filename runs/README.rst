@@ -4,17 +4,19 @@ Run records
 Each row is one run of the flow, with its record in this folder. Runs 001
 to 008 are of the four-lane block, from run 009 on it has three lanes.
 Runs 001 and 002 start from a clean ``build/``, and run 003 from the
-placement of run 002. Runs 006 to 008 and 011 are ``make signoff`` on a
-clean clone. Run 009 is a stand-in netlist through the whole flow, and run
-010 the clock-tree stage alone on the placement of run 008. Runs 004,
-005, 007 and 008 give the ``signoff`` command's timing, the others the
-flow's own reports. Timing is at SS (setup) and FF (hold) with the derates
-and the uncertainty of the functional SDC, taken at the last stage reached.
+placement of run 002. Runs 006 to 008, 011 and 012 are ``make signoff`` on
+a clean clone, and run 013 rebuilds run 012 from its route stage on. Run
+009 is a stand-in netlist through the whole flow, and run 010 the
+clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
+to 009 and 011 to 013 give the ``signoff`` command's timing, the others
+the flow's own reports. Timing is at SS (setup) and FF (hold) with the
+derates and the uncertainty of the functional SDC, taken at the last stage
+reached.
 At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
-``signoff.csv`` holds the main figures of run 008, written by the
-``signoff`` command (``make signoff SIGNOFF_ARGS=--record``).
+``signoff.csv`` holds the main figures of run 013, written by the
+``signoff`` command (``make signoff-checks SIGNOFF_ARGS=--record``).
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +129,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 12,710.7
+   * - `012 <012-make-signoff.rst>`_
+     - 623f7af
+     - whole make signoff
+     - +13.4
+     - 0.0
+     - +1.8
+     - 0 (global route)
+     - 0
+     - 12,711.5
+   * - `013 <013-signoff-with-slew-margin.rst>`_
+     - 623f7af
+     - run 012 from the route stage on, and sign-off
+     - +10.8
+     - 0.0
+     - +1.6
+     - 0 (global route)
+     - 0
+     - 12,716.3

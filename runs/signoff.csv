@@ -1,16 +1,16 @@
 name,figure,value
 quartzite_puc,bench_group_cycles,16384
-quartzite_puc,bench_latency_cycles,17
-quartzite_puc,cell_area_um2,15500.9
-quartzite_puc,core_area_um2,31958.9
-quartzite_puc,die_area_um2,34180.7
+quartzite_puc,bench_latency_cycles,20
+quartzite_puc,cell_area_um2,12716.3
+quartzite_puc,core_area_um2,25988.8
+quartzite_puc,die_area_um2,27995.9
 quartzite_puc,excepted_endpoints,8
 quartzite_puc,exceptions,6
-quartzite_puc,hold_slack_ns,0.002912
+quartzite_puc,hold_slack_ns,0.001625
 quartzite_puc,max_delays_ns,0.47
 quartzite_puc,period_ns,0.941
-quartzite_puc,power_mw,122.199
-quartzite_puc,setup_slack_ns,0.037306
-quartzite_puc,synth_cells,118964
-quartzite_puc,timed_endpoints,47122
-quartzite_puc,wire_length_um,466364
+quartzite_puc,power_mw,94.1229
+quartzite_puc,setup_slack_ns,0.010772
+quartzite_puc,synth_cells,96918
+quartzite_puc,timed_endpoints,42060
+quartzite_puc,wire_length_um,394519
