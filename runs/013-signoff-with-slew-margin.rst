@@ -53,8 +53,12 @@ The slew that failed run 012 at FF (331 ps) is now 281 ps at worst. The
 rtl rows went to ``signoff/pending`` (e73a664) with the cause found in run
 012: registers that the comparison cannot pair, among them the due line's
 first five stages and the input port's equal record of the last five
-sampled beats. A second ``signoff`` run on the same build with that list
-is recorded below.
+sampled beats. A second whole ``signoff`` run on the same build with that
+list (commit e73a664, into ``build/signoff_open``) gave::
+
+   OPEN  rtl          4 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN quartzite_puc (not signed off): 27 passed; open: rtl
 
 .. list-table::
    :header-rows: 1

@@ -52,9 +52,13 @@ the project's own checks. The RTL is the one frozen at 623f7af.
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 
 The block is **not signed off**. Only a whole `signoff` run that ends in
-SIGNOFF PASS signs it off. Run 013 ended in SIGNOFF FAIL with 26 checks passed and one failed, `rtl`, whose two rows were then added to `signoff/pending`. The checks that
-fail are listed in `signoff/pending` with their figures and causes, and
-the runs' records are in `runs/`.
+SIGNOFF PASS signs it off. Run 013 ended in SIGNOFF FAIL with 26 checks
+passed and one failed, `rtl`, whose two rows were then added to
+`signoff/pending` (e73a664). A second whole `signoff` run on the same build
+with that list gave SIGNOFF OPEN with 27 checks passed and `rtl` open. The
+checks that fail are listed in `signoff/pending` with their figures and
+causes, and the runs' records are in `runs/`. CI passed on a clean clone
+of 455dc75 with an empty HOME (`ci: 10 passed, 0 failed`).
 
 ## Status
 
