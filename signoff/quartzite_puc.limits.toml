@@ -66,3 +66,9 @@ max = 16384
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: die 235.656 x 118.800 um, 2:1, from 52%
+# starting utilization on the scan-swapped netlist with taps and macros
+[[goal]]
+figure = "die_area_um2"
+max = 27996
