@@ -383,7 +383,10 @@ A 19-stage due line carries a one for every beat sampled at the input port
 register, configuration beats included, from the west strip to the east
 strip. It is fed from the port register's valid, so its first stage takes
 the one at edge 1 and its last at edge 19, and the port register loads the
-beat at edge 20. The output port keeps a due count of the beats that are due and have
+beat at edge 20. Its first five stages are the input port's record of the
+beats sampled in the last five edges (the catch-up rule's count of young
+beats), and the other 14 sit in the output port, so that no two registers
+hold the same value. The output port keeps a due count of the beats that are due and have
 not left. A beat is sent only while the due count, with the one leaving the
 due line in this cycle, is above zero and a credit is held, and each beat
 sent takes one off. Beats leave in order, so the count needs no tag.

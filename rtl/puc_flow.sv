@@ -63,16 +63,16 @@ module puc_flow #(
 
   // slot shape
   // The slot counter is back at 0 whenever no group is open, so its low
-  // three bits give the offset of the next slot in every state.
-  logic [2:0] phase;
+  // three bits give the offset of the next slot in every state. They are
+  // read from slot itself, with no wire of their own, so that the register
+  // keeps one name in every netlist.
   logic       straddle;
   logic       finish;
   logic [2:0] offset;
 
-  assign phase    = slot[2:0];
-  assign straddle = phase == 3'd2 || phase == 3'd5;
-  assign finish   = straddle || phase == 3'd7;
-  assign offset   = 3'(3 * phase);
+  assign straddle = slot[2:0] == 3'd2 || slot[2:0] == 3'd5;
+  assign finish   = straddle || slot[2:0] == 3'd7;
+  assign offset   = 3'(3 * slot[2:0]);
 
   // decision
   logic group_open;
@@ -92,7 +92,7 @@ module puc_flow #(
   // already in, and otherwise as soon as it is the next beat, so that the
   // pipeline runs gap nulls rather than stopping with a group open.
   assign group_open   = state == OPEN || state == DRAIN;
-  assign opens        = !group_open || (phase == 3'd0 && first_type == FIRST);
+  assign opens        = !group_open || (slot[2:0] == 3'd0 && first_type == FIRST);
   assign first_data   = first_present && first_type != CONFIG;
   assign first_config = first_present && first_type == CONFIG;
   assign cut          = straddle && (first_type == LAST
@@ -102,7 +102,7 @@ module puc_flow #(
   assign nulls_done   = take_null && null_count == 5'd31;
 
   // Lanes whose items lie in the beat after a cut take a null.
-  assign lanes = {!cut, !(cut && phase == 3'd5), 1'b1};
+  assign lanes = {!cut, !(cut && slot[2:0] == 3'd5), 1'b1};
 
   always_comb begin
     take_bin  = 1'b0;

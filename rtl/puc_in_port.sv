@@ -15,7 +15,7 @@ module puc_in_port #(
   input  logic                  in_valid,
   input  logic [129:0]          in_data,
   output logic                  in_credit,
-  output logic                  beat_sampled,
+  output logic                  beat_five_ago,
 
   input  logic                  advance,
   input  logic                  item_valid,
@@ -66,7 +66,6 @@ module puc_in_port #(
 
   assign port_type    = port_data[129:128];
   assign port_config  = port_valid && port_type == CONFIG;
-  assign beat_sampled = port_valid;
 
   // input FIFO
   // The head is read through one-hot selects, one copy for each 26-bit slice
@@ -107,7 +106,7 @@ module puc_in_port #(
   // beat types in queue order
   // A short shift queue of the types lets the flow see the first three beats
   // without a read through the selects.
-  logic [1:0] queue_type [DEPTH];
+  logic [DEPTH-1:0][1:0] queue_type;
   logic [1:0] head_type;
 
   assign head_type = queue_type[0];
@@ -289,6 +288,10 @@ module puc_in_port #(
   logic       credit_ok;
 
   // beats sampled in the last five edges
+  // The oldest of them also feeds the output port's due line, which needs
+  // the same five stages first.
+  assign beat_five_ago = recent[4];
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       recent    <= '0;

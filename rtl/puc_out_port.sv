@@ -9,7 +9,7 @@ module puc_out_port #(
   parameter int BYPASS_DEPTH = 7,
   parameter int OUT_DEPTH    = 8,
   parameter int PACK_DEPTH   = 4,
-  parameter int DUE_STAGES   = 19
+  parameter int DUE_STAGES   = 14
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -20,7 +20,7 @@ module puc_out_port #(
   input  logic [2:0]       loop11_phase,
   input  logic [2:0][15:0] loop11_rate,
 
-  input  logic             beat_sampled,
+  input  logic             beat_five_ago,
   input  logic             token_push,
   input  logic [1:0]       token_type,
   input  logic             config_pop,
@@ -219,7 +219,9 @@ module puc_out_port #(
 
   // due line
   // A one enters for every beat that the port register samples and leaves
-  // 19 edges later, so the beat is due at the edge after it leaves.
+  // 19 edges later, so the beat is due at the edge after it leaves. The
+  // first five stages are the input port's record of recent beats, and the
+  // last 14 are here.
   logic [DUE_STAGES-1:0] due_line;
   logic [5:0]            due_count;
   logic                  due;
@@ -305,7 +307,7 @@ module puc_out_port #(
       due_count <= '0;
       overdue   <= 1'b0;
     end else begin
-      due_line  <= {due_line[DUE_STAGES-2:0], beat_sampled};
+      due_line  <= {due_line[DUE_STAGES-2:0], beat_five_ago};
       due_count <= due_count + 6'(due_line[DUE_STAGES-1]) - 6'(send);
       overdue   <= due_count != 6'd0 && out_count != 4'd0;
     end

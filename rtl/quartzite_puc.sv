@@ -69,7 +69,7 @@ module quartzite_puc (
   );
 
   // input port
-  logic                   beat_sampled;
+  logic                   beat_five_ago;
   logic                   overdue;
   logic [1:0]             token_type;
   logic [129:0]           bypass_beat;
@@ -89,7 +89,7 @@ module quartzite_puc (
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_credit      (in_credit),
-    .beat_sampled   (beat_sampled),
+    .beat_five_ago  (beat_five_ago),
     .advance        (advance),
     .item_valid     (item_valid),
     .item_lanes     (item_lanes),
@@ -152,7 +152,7 @@ module quartzite_puc (
     .loop11_valid (loop11_valid[0]),
     .loop11_phase (loop11_slot[0][2:0]),
     .loop11_rate  (loop11_rate),
-    .beat_sampled (beat_sampled),
+    .beat_five_ago (beat_five_ago),
     .token_push   (token_push),
     .token_type   (token_type),
     .config_pop   (config_pop),

@@ -416,7 +416,7 @@ module tb_ctrl;
                dut.u_flow.state, dut.u_flow.slot, dut.first_present, dut.first_type, dut.second_present, dut.second_type,
                dut.config_pop, dut.advance, dut.item_valid, dut.item_slot, dut.item_lanes, dut.item_finish,
                dut.loop11_valid[0], dut.loop11_slot[0], dut.u_out_port.fresh, dut.u_out_port.pack_count,
-               dut.u_out_port.out_count, dut.u_out_port.due_count, dut.u_out_port.due_line[18], dut.u_out_port.send);
+               dut.u_out_port.out_count, dut.u_out_port.due_count, dut.u_out_port.due_line[dut.u_out_port.DUE_STAGES-1], dut.u_out_port.send);
 
     // lane bus events: the bus loads at this edge when the flow's advance was high
     if (in_reset) begin
@@ -457,7 +457,7 @@ module tb_ctrl;
         if ((dut.loop11_valid[lane] && !dut.loop11_valid[0])
             || (dut.loop11_valid[lane] && dut.loop11_slot[lane] != dut.loop11_slot[0]))
           fail("lanes out of step");
-      if (dut.u_out_port.send && dut.u_out_port.due_count == 0 && !dut.u_out_port.due_line[18])
+      if (dut.u_out_port.send && dut.u_out_port.due_count == 0 && !dut.u_out_port.due_line[dut.u_out_port.DUE_STAGES-1])
         fail("beat sent before it is due");
     end
   end
