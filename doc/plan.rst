@@ -657,14 +657,16 @@ history logic sits between them and the loop below. Neighbouring lanes'
 macros stand back to back, and placement blockages keep cells out of the
 narrow gaps between them.
 
-The core is sized at 52% starting utilization over the scan-swapped
+The core was sized at 52% starting utilization over the scan-swapped
 netlist, the tap cells and the macros (review R7). On the three-lane netlist
 (runs 012 and 013) that is 11,754.0 um2 of cells after the scan swap, 71.4 um2 of
 taps and 1,685.4 um2 for the six macros, so the core is 227.016 by
 114.480 um (25,988.8 um2, 1.98:1, its height a whole number of 2.16 um
 steps) inside a die of 235.656 by 118.800 um. Each lane column is about
-67.7 um wide between the two 12 um port strips. The outline is frozen with
-the RTL.
+67.7 um wide between the two 12 um port strips. The outline was frozen
+with that RTL and is one of the specification's goals (die area at most
+27,996 um2), so later netlists keep it. The netlist of the second freeze
+(1636aed, 95,880 cells) starts at 51.6% in it.
 
 The 132 west pins and 132 east pins lie on M4 and M6 in bit order over the
 middle of their edges. The 19 south pins (clock, reset, scan enable, eight
@@ -703,3 +705,21 @@ Timing budget
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay of the tree is inside the budget and not on top of it.
+
+Register fan-out
+~~~~~~~~~~~~~~~~
+
+No register may drive more than 32 cell inputs, directly or through buffers
+and inverters. The queue selects are copied in the RTL (section Queues). The
+rest is left to the placement stage, which clones by query of the globally
+placed database. Every scan register whose output reaches more than 31
+inputs is picked (one input stays free for the next flop's scan input), and
+its loads are split by recursive bisection across the wider spread of their
+positions into groups of at most 31. The group nearest the register keeps
+it, and each other group gets a copy with the same data, clock and scan
+enable, placed at the group's centroid. Loads behind an odd number of
+inverters share one new inverter at the copy, and buffers left without loads
+are removed. Registers are picked by fan-out, not by slack, because a load
+count over the limit is what the rule forbids, and the repair after
+placement then sizes what the clones leave slow. The largest fan-out before
+and after cloning and the number of clones are in the run records.

@@ -1,4 +1,4 @@
-# Core outline from the scan-swapped netlist, rows and tracks
+# Core outline, rows and tracks
 source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/2_scan.odb
@@ -19,24 +19,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline was sized from the netlist of the first three-lane freeze
+# (52% starting utilization, height on the 2.16 um grid of rows and M4
+# tracks) and is kept for every later netlist, because it is one of the
+# specification's goals.
+set width 227.016
+set height 114.480
+
 # Taps come as two end caps a row and one tap every two tap distances,
 # staggered between rows.
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set row_height [expr {[[$tap getSite] getHeight] / double($dbu)}]
-set area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set width [expr {sqrt($area / $core_aspect)}]
-  set rows [expr {$width * $core_aspect / $row_height}]
-  set taps [expr {$rows * (2 + $width / (2.0 * $tap_distance))}]
-  set area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-}
+set rows [expr {$height / $row_height}]
+set taps [expr {$rows * (2 + $width / (2.0 * $tap_distance))}]
 
-# Height on the 2.16 um grid keeps the north edge on both the row grid and
-# the M4 track grid of the macro pins; the width then takes up the rounding.
-set height [expr {$outline_grid * round(sqrt($area * $core_aspect) / $outline_grid)}]
-set width_grid [expr {4 * 0.054}]
-set width [expr {$width_grid * round($area / $height / $width_grid)}]
 # The west and east margins are twice the north and south ones, so the die
 # keeps the core's 2:1.
 set die_width [expr {$width + 2 * $core_margin_x}]
