@@ -27,91 +27,83 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 
 # Local clock drivers
-# Each clock gate's flops are spread over its whole lane, and the tree
-# builder gives every gated net a tree of its own under its gate, balanced
-# against the free flops by mean arrival only. Instead, every gate is
-# cloned once per compact group of its flops, and the free flops get a
-# buffer per group, all placed at their group's centroid. The tree is then
-# built to these drivers alone, so that every flop sits one driver below a
-# leaf of one tree. BUFx5 matches the delay of ICGx4 within 2 ps at SS and
-# FF over the loads of a group. Groups of 16 flops gave up to 69 ps of clock
-# slew at SS, so a group has at most 12.
+# Each clock gate's flops spread over its whole lane. Every gate is cloned
+# once per compact group of its flops, and the free flops get a buffer per
+# group, each placed at its group's centroid, so that every flop sits one
+# driver below a leaf of one tree. A branch is cut into groups of equal
+# count, about 8 flops each. Merging small groups into their neighbours
+# left far flops 7 ps behind their driver.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set free_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
-set group_fanout 12
+set group_size 8
 set group_span [expr {30 * $dbu}]
-set group_minimum 4
+set group_minimum 1
 
-proc split_group {sinks} {
-  global group_fanout group_span
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $group_fanout && $width + $height <= $group_span)} {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] \
-    [split_group [lrange $sorted $half end]]]
-}
-
-# A driver with one to three flops is 10 to 17 ps faster than one with
-# sixteen, and a weaker driver does not slow it down enough. Such groups
-# join their nearest neighbour of the same branch, within twice the span.
-proc span_of {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc centroid {sinks} {
-  set count [llength $sinks]
-  return [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double($count)}] \
-    [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double($count)}]]
+proc centroid {items} {
+  set count [llength $items]
+  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count)}] \
+    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double($count)}]]
 }
 
-proc merge_small_groups {groups} {
-  global group_fanout group_span group_minimum
-  set skipped {}
-  while 1 {
-    set small -1
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {[llength [lindex $groups $index]] < $group_minimum && $index ni $skipped} {
-        set small $index
-        break
-      }
-    }
-    if {$small < 0} {
-      return $groups
-    }
-    set group [lindex $groups $small]
-    lassign [centroid $group] x y
-    set nearest -1
-    set nearest_distance 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {$index == $small} continue
-      set other [lindex $groups $index]
-      if {[llength $other] + [llength $group] > $group_fanout} continue
-      if {[span_of [concat $group $other]] > 2 * $group_span} continue
-      lassign [centroid $other] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest < 0 || $distance < $nearest_distance} {
-        set nearest $index
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest < 0} {
-      lappend skipped $small
-      continue
-    }
-    set merged [concat [lindex $groups $nearest] $group]
-    set groups [lreplace $groups $nearest $nearest $merged]
-    set groups [lreplace $groups $small $small]
-    set skipped {}
+# Equal-count cut along the longer side, one half at a time
+proc partition {items count {index ""}} {
+  set count [expr {min($count, [llength $items])}]
+  if {$count <= 1} {
+    return [list $items]
   }
+  if {$index eq ""} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+  }
+  set sorted [lsort -real -index $index $items]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $items] * double($first) / $count)}]
+  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [partition [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Four quadrants about the centroid, so that the children of a node of
+# fanout 4 stand about equally far from it
+proc quarter {items} {
+  set parts [partition $items 2]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 1}]
+  return [concat [partition [lindex $parts 0] 2 $across] [partition [lindex $parts 1] 2 $across]]
+}
+
+# A group still over the span is halved, down to single flops. A few
+# entry flops stand alone, and a group of four spanned 100 um.
+proc narrow {group} {
+  global group_span group_minimum
+  if {[span_of $group] <= $group_span || [llength $group] < 2 * $group_minimum} {
+    return [list $group]
+  }
+  set groups {}
+  foreach part [partition $group 2] {
+    lappend groups {*}[narrow $part]
+  }
+  return $groups
+}
+
+proc branch_groups {sinks} {
+  global group_size
+  set groups {}
+  foreach group [partition $sinks [expr {max(1, round([llength $sinks] / double($group_size)))}]] {
+    lappend groups {*}[narrow $group]
+  }
+  return $groups
 }
 
 proc clock_sinks {net} {
@@ -129,12 +121,18 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc place_at_centroid {inst group} {
-  set count [llength $group]
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($count))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]
-  $inst setLocation $x $y
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
+}
+
+proc move_sinks {group net} {
+  foreach sink $group {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $net
+  }
 }
 
 set gates {}
@@ -143,19 +141,26 @@ foreach term [$clock_net getITerms] {
     lappend gates [$term getInst]
   }
 }
+set drivers {}
 set report [open $out_dir/clock_drivers.txt w]
-puts $report [format "%-40s %6s %7s %8s %8s" branch flops drivers "mean" "largest"]
-set driver_count 0
+puts $report [format "%-40s %6s %7s %8s %8s %8s" branch flops drivers smallest largest "span(um)"]
+proc report_branch {name groups} {
+  global report dbu
+  set sizes [lmap group $groups {llength $group}]
+  set spans [lmap group $groups {span_of $group}]
+  puts $report [format "%-40s %6d %7d %8d %8d %8.1f" $name [tcl::mathop::+ {*}$sizes] [llength $groups] \
+    [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] [expr {[tcl::mathfunc::max {*}$spans] / double($dbu)}]]
+}
+
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set groups [merge_small_groups [split_group [clock_sinks $gated_net]]]
+  set groups [branch_groups [clock_sinks $gated_net]]
   set gate_name [$gate getName]
   $gate swapMaster $gate_master
   set index 0
   foreach group $groups {
     if {$index == 0} {
       set driver $gate
-      set net $gated_net
     } else {
       set driver [odb::dbInst_create $block $gate_master ${gate_name}_clone_$index]
       set net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
@@ -164,22 +169,16 @@ foreach gate $gates {
         [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$driver findITerm GCLK] connect $net
-      foreach sink $group {
-        set term [lindex $sink 0]
-        $term disconnect
-        $term connect $net
-      }
+      move_sinks $group $net
     }
-    place_at_centroid $driver $group
+    place_at $driver {*}[centroid $group]
+    lappend drivers $driver
     incr index
   }
-  set sizes [lmap group $groups {llength $group}]
-  puts $report [format "%-40s %6d %7d %8.1f %8d" $gate_name [tcl::mathop::+ {*}$sizes] [llength $groups] \
-    [expr {[tcl::mathop::+ {*}$sizes] / double([llength $groups])}] [tcl::mathfunc::max {*}$sizes]]
-  incr driver_count [llength $groups]
+  report_branch $gate_name $groups
 }
 
-set groups [merge_small_groups [split_group [clock_sinks $clock_net]]]
+set groups [branch_groups [clock_sinks $clock_net]]
 set index 0
 foreach group $groups {
   set driver [odb::dbInst_create $block $free_master clock_free_buffer_$index]
@@ -187,39 +186,69 @@ foreach group $groups {
   $net setSigType CLOCK
   [$driver findITerm A] connect $clock_net
   [$driver findITerm Y] connect $net
-  foreach sink $group {
-    set term [lindex $sink 0]
-    $term disconnect
-    $term connect $net
-  }
-  place_at_centroid $driver $group
+  move_sinks $group $net
+  place_at $driver {*}[centroid $group]
+  lappend drivers $driver
   incr index
 }
-set sizes [lmap group $groups {llength $group}]
-puts $report [format "%-40s %6d %7d %8.1f %8d" free [tcl::mathop::+ {*}$sizes] [llength $groups] \
-  [expr {[tcl::mathop::+ {*}$sizes] / double([llength $groups])}] [tcl::mathfunc::max {*}$sizes]]
-incr driver_count [llength $groups]
-puts $report "drivers on clk: $driver_count"
-close $report
-puts [exec cat $out_dir/clock_drivers.txt]
+report_branch free $groups
+puts $report "drivers on clk: [llength $drivers]"
 global_connect
 detailed_placement
 
 # Tree to the local drivers
-# Only clk is built, so the nets below the drivers keep one driver each.
-# The leaves drive ten gate clones of 2.1 fF each, where a BUFx8 took 54 ps
-# with 53 ps of slew at SS, so they are BUFx12 too. Root nets keep the
-# default rule, because the tree's NDR stops repair_timing later with
-# ODB-0445.
-clock_tree_synthesis -clk_nets clk -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_root_buffer \
-  -apply_ndr none
+# The drivers' legalized positions are read back and cut into 4, 16 and
+# 128 regions of equal count. Each region gets a buffer at its children's
+# centroid, so every driver is exactly four buffers below the root and
+# every leaf drives 9 or 10 drivers.
+set tree_fanouts {4 4 8}
+set tree_masters {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc build_branch {sinks fanouts level} {
+  global block tree_masters branch_count
+  set index [expr {[dict exists $branch_count $level] ? [dict get $branch_count $level] : 0}]
+  dict set branch_count $level [expr {$index + 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_masters $level]] \
+    clock_branch_${level}_$index]
+  set net [odb::dbNet_create $block clock_branch_net_${level}_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  if {[llength $fanouts]} {
+    set fanout [lindex $fanouts 0]
+    set parts [expr {$fanout == 4 ? [quarter $sinks] : [partition $sinks $fanout]}]
+    set children [lmap part $parts {
+      build_branch $part [lrange $fanouts 1 end] [expr {$level + 1}]
+    }]
+  } else {
+    set children $sinks
+  }
+  move_sinks $children $net
+  lassign [centroid $children] x y
+  place_at $buffer $x $y
+  return [list [$buffer findITerm A] $x $y]
+}
+
+set sinks {}
+foreach driver $drivers {
+  set term [clock_input $driver]
+  lassign [$term getAvgXY] found x y
+  lappend sinks [list $term $x $y]
+}
+set branch_count {}
+set root [lindex [build_branch $sinks $tree_fanouts 0] 0]
+$root connect $clock_net
+dict for {level count} $branch_count {
+  puts $report "tree level $level: $count [lindex $tree_masters $level]"
+}
+close $report
 
 # Buffer at the clk pin
-# It is added after the tree, because the tree builder would take its output
-# for a gated net. Without it the port's BUFx2 drives the wire to the root
-# buffer with 83 ps of slew at SS.
+# Without it the port's BUFx2 drives the wire to the root buffer with 83 ps
+# of slew at SS.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [ord::dbu_to_microns [expr {max([$port_box yMax], [[$block getCoreArea] yMin])}]]
@@ -230,9 +259,117 @@ foreach term [[sta::sta_to_db_inst $port_buffer] getITerms] {
     [$term getNet] setSigType CLOCK
   }
 }
+global_connect
 detailed_placement
 
+# Leaves and drivers sized to their arrival
+# The equal-count regions leave the leaves' inputs apart by their wires,
+# and a group of few or near flops is early behind its driver. Every leaf,
+# and then every driver, takes the size of its ladder that lands its latest
+# load nearest the latest one at SS, with clock pins under 50 ps of slew.
+# Each size of a ladder is timed for all cells at once, because a timer
+# update per swap took minutes. A swap drops the parasitics of the cell's
+# nets, which then time as ideal wires, so they are estimated again after
+# every round of swaps. Every ICG size has the same clock pin capacitance,
+# so a gate's size leaves its leaf's load unchanged.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set size_slew 50.0
+
+proc load_pins {term} {
+  set pins {}
+  foreach load [[$term getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc latest {pins} {
+  set time 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set time [expr {max($time, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  return [list $time $slew]
+}
+
+proc size_to_arrival {items} {
+  global size_slew
+  set ranks [llength [lindex $items 0 1]]
+  set times {}
+  for {set rank 0} {$rank < $ranks} {incr rank} {
+    foreach item $items {
+      [lindex $item 0] swapMaster [[ord::get_db] findMaster [lindex $item 1 $rank]]
+    }
+    estimate_parasitics -placement
+    foreach item $items {
+      dict lappend times [lindex $item 0] [latest [lindex $item 2]]
+    }
+  }
+  set target 0.0
+  foreach item $items {
+    set target [expr {max($target, [lindex [dict get $times [lindex $item 0]] end 0])}]
+  }
+  set chosen {}
+  foreach item $items {
+    lassign $item inst ladder
+    set best [expr {$ranks - 1}]
+    set best_error 1e9
+    for {set rank 0} {$rank < $ranks} {incr rank} {
+      lassign [lindex [dict get $times $inst] $rank] time slew
+      if {$slew > $size_slew} continue
+      if {abs($time - $target) < $best_error} {
+        set best $rank
+        set best_error [expr {abs($time - $target)}]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $best]]
+    dict incr chosen [lindex $ladder $best]
+  }
+  estimate_parasitics -placement
+  return [list $target $chosen]
+}
+
+# A leaf is timed at its flops, because a weak leaf also slows its drivers
+# by its slew.
+set leaf_ladder {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clock_branch_3_* [$inst getName]]} {
+    set pins {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        set driver [$term getInst]
+        lappend pins {*}[load_pins [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]]
+      }
+    }
+    lappend leaves [list $inst $leaf_ladder $pins]
+  }
+}
+set gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set free_ladder {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set sized {}
+foreach driver $drivers {
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    lappend sized [list $driver $gate_ladder [load_pins [$driver findITerm GCLK]]]
+  } else {
+    lappend sized [list $driver $free_ladder [load_pins [$driver findITerm Y]]]
+  }
+}
+
+set report [open $out_dir/clock_drivers.txt a]
+# The second round corrects the leaves for the drivers' new input loads.
+foreach {name items} [list leaves $leaves drivers $sized leaves $leaves drivers $sized] {
+  lassign [size_to_arrival $items] target chosen
+  puts $report [format "%s sized to %.1f ps at SS: %s" $name $target $chosen]
+}
+close $report
+puts [exec cat $out_dir/clock_drivers.txt]
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
