@@ -41,7 +41,8 @@ INPUTS_route := $(CTS) $(BACKEND) flow/global_route.tcl flow/detail_route.tcl
 INPUTS_eco := $(ROUTE) $(BACKEND) flow/eco.tcl
 INPUTS_final := $(ECO) $(BACKEND) flow/final.tcl flow/final_timing.tcl flow/gds.py flow/route_image.py \
   constraints/shift.sdc
-INPUTS_handoff := $(FINAL) $(BACKEND) flow/handoff.tcl constraints/shift.sdc
+INPUTS_handoff := $(FINAL) $(BACKEND) flow/handoff.tcl flow/handoff_ports.tcl flow/handoff_model.tcl \
+  constraints/shift.sdc
 
 # One OpenROAD or Yosys step: log, wall time, and no SDC name that matches
 # nothing (OpenSTA only warns about those, with STA-0xxx)
@@ -54,7 +55,7 @@ define step
 	  echo "$(1)/$(2).log: SDC objects that match nothing"; exit 1; fi
 endef
 
-.PHONY: all synth size floorplan signoff-checks place cts route eco final handoff ci-flow check-floorplan check-route \
+.PHONY: all synth size floorplan signoff-checks place cts route eco final handoff model-check ci-flow check-floorplan check-route \
   signoff-early signoff clean clean-backend FORCE
 all: place
 synth: $(SYNTH)
@@ -163,14 +164,50 @@ $(FINAL): $(BUILD)/final/inputs.sha
 	@head -8 $(@D)/timing.txt
 
 # Hand-off views: GDS, abstract, timing models per corner, netlist, SPEF, SDC
+# per mode and corner. RUN names the layout run in the generated files.
+RUN ?=
 $(HANDOFF): $(BUILD)/handoff/inputs.sha
 	@rm -f $(@D)/time.txt
 	@cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_slow.spef \
-	  $(BUILD)/final/$(DESIGN)_fast.spef constraints/func.sdc constraints/shift.sdc $(@D)/
-	$(call step,$(@D),1_slow,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=slow $(OPENROAD) -no_init -exit flow/handoff.tcl)
-	$(call step,$(@D),2_fast,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=fast $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	  $(BUILD)/final/$(DESIGN)_fast.spef $(@D)/
+	$(call step,$(@D),1_func_slow,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=slow MODE=func RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call step,$(@D),2_shift_slow,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=slow MODE=shift RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call step,$(@D),3_func_fast,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=fast MODE=func RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call step,$(@D),4_shift_fast,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=fast MODE=shift RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call step,$(@D),5_model_slow,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=slow RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff_model.tcl)
+	$(call step,$(@D),6_model_fast,OUT_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNER=fast RUN=$(RUN) $(OPENROAD) -no_init -exit flow/handoff_model.tcl)
+	@grep -h '^PASS handoff' $(@D)/5_model_slow.log $(@D)/6_model_fast.log
 	@mv $(@D)/$(DESIGN).lef.new $@
 	@ls $(@D)
+
+# Read-back of the timing models in a top, against the flat block at each
+# corner, and the generated tables of the integration notes. The tolerance
+# is in ps. tests/cases/handoff/wrong_corner.txt must fail.
+MODEL_CHECK := $(BUILD)/model_check
+MODEL_TOLERANCE := 2
+model_check = CORNER=$(1) HANDOFF_DIR=$(BUILD)/handoff OUT=$(MODEL_CHECK)/$(2).slack FLAT=$(MODEL_CHECK)/flat_$(1).slack \
+  TOLERANCE=$(MODEL_TOLERANCE) ROLE=model MODEL_LATE=$(BUILD)/handoff/$(3)_late.lib \
+  MODEL_EARLY=$(BUILD)/handoff/$(3)_early.lib sta -threads 4 -no_init -exit scripts/model_check.tcl
+model-check: $(HANDOFF)
+	@mkdir -p $(MODEL_CHECK)
+	@for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF_DIR=$(BUILD)/handoff OUT=$(MODEL_CHECK)/flat_$$corner.slack ROLE=flat \
+	    sta -threads 4 -no_init -exit scripts/model_check.tcl > $(MODEL_CHECK)/flat_$$corner.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK)/flat_$$corner.log; exit 1; }; \
+	done
+	@status=0; \
+	$(call model_check,slow,model_slow,$(DESIGN)_slow) > $(MODEL_CHECK)/model_slow.log 2>&1 || status=1; \
+	$(call model_check,fast,model_fast,$(DESIGN)_fast) > $(MODEL_CHECK)/model_fast.log 2>&1 || status=1; \
+	grep -h 'model_check' $(MODEL_CHECK)/model_slow.log $(MODEL_CHECK)/model_fast.log; \
+	case=tests/cases/handoff/wrong_corner.txt; \
+	corner=$$(awk '$$1 == "corner" {print $$2}' $$case); model=$$(awk '$$1 == "model" {print $$2}' $$case); \
+	bad=0; $(call model_check,$$corner,wrong_corner,$$model) > $(MODEL_CHECK)/wrong_corner.log 2>&1 || bad=$$?; \
+	if [ $$bad -ne 0 ] && grep -q '^FAIL model_check' $(MODEL_CHECK)/wrong_corner.log; then \
+	  echo "bad input wrong_corner: failed as it must"; \
+	else echo "FAIL bad input wrong_corner: exit $$bad, no FAIL line in $(MODEL_CHECK)/wrong_corner.log"; status=1; fi; \
+	exit $$status
+	OUT_DIR=$(BUILD)/handoff FINAL_DIR=$(BUILD)/final DOCUMENT=doc/integration.rst RUN=$(RUN) \
+	  $(OPENROAD) -no_init -exit flow/handoff_tables.tcl
 
 # Project checks on the placed block
 check-floorplan: $(PLACE)
