@@ -1,0 +1,106 @@
+# Port slacks of the block at one corner, flat or from its timing model in a
+# small top, and the comparison of the two
+source flow/config.tcl
+source flow/handoff_ports.tcl
+suppress_msg 1111
+suppress_msg 1212
+set corner $::env(CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set out $::env(OUT)
+set sdc $handoff_dir/func_$corner.sdc
+
+foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+  read_liberty $lib
+}
+
+if {$::env(ROLE) eq "flat"} {
+  read_liberty $macro_lib
+  read_verilog $handoff_dir/$design.v
+  link_design $design
+  read_spef $handoff_dir/${design}_$corner.spef
+  read_sdc $sdc
+  write_port_slacks $out [port_slacks]
+  puts "flat $corner: [exec cat $out]"
+  exit 0
+}
+
+# Top with the block as one cell
+# The late model times setup and the early one hold. Both carry the block's
+# derates already, so the instance is given none at the top.
+set late_model $::env(MODEL_LATE)
+set early_model $::env(MODEL_EARLY)
+read_liberty -max $late_model
+read_liberty -min $early_model
+set cell [get_lib_cells -quiet */$design]
+if {[llength $cell] != 2} {
+  error "$late_model, $early_model: no cell $design in each"
+}
+set widths {}
+set directions {}
+foreach pin [get_lib_pins -of_objects [lindex $cell 0]] {
+  set name [get_property $pin name]
+  if {$name in {VDD VSS}} continue
+  if {[regexp {^(\w+)\[([0-9]+)\]$} $name -> bus bit]} {
+    dict set widths $bus [expr {max($bit + 1, [dict exists $widths $bus] ? [dict get $widths $bus] : 0)}]
+  } else {
+    dict set directions $name [get_property $pin direction]
+  }
+}
+set declarations {}
+set connections {}
+dict for {name direction} $directions {
+  set range [expr {[dict exists $widths $name] ? "\[[expr {[dict get $widths $name] - 1}]:0\] " : ""}]
+  lappend declarations "  ${direction} ${range}$name"
+  lappend connections "    .$name\($name\)"
+}
+set file [open $out.top.v w]
+puts $file "module ${design}_top ("
+puts $file "[join $declarations ",\n"]\n);\n  $design u_block (\n[join $connections ",\n"]\n  );\nendmodule"
+close $file
+read_verilog $out.top.v
+link_design ${design}_top
+
+# The SRAM derates name a cell that the top does not have.
+set source [open $sdc]
+set target [open $out.top.sdc w]
+while {[gets $source line] >= 0} {
+  if {![string match "*fakeregfile_128x64*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $out.top.sdc
+set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
+write_port_slacks $out [port_slacks]
+
+# Comparison with the flat block
+set tolerance $::env(TOLERANCE)
+set flat [read_port_slacks $::env(FLAT)]
+set model [read_port_slacks $out]
+set failed 0
+set table [open $out.table w]
+dict for {group checks} $flat {
+  dict for {check slack} $checks {
+    set other [dict get $model $group $check]
+    if {($slack eq "none") != ($other eq "none")} {
+      puts "FAIL model_check: $corner $group $check is timed in only one of flat ($slack) and model ($other)"
+      set failed 1
+      continue
+    }
+    if {$slack eq "none"} continue
+    set difference [expr {$other - $slack}]
+    puts $table [format "%-5s %-9s %-5s %8.2f %8.2f %6.2f" $corner $group $check $slack $other $difference]
+    if {abs($difference) > $tolerance} {
+      puts [format "FAIL model_check: %s %s %s slack %.2f ps from the model, %.2f ps flat" $corner $group $check $other $slack]
+      set failed 1
+    }
+  }
+}
+close $table
+puts [exec cat $out.table]
+if {$failed} {
+  exit 1
+}
+puts "PASS model_check: $corner port slacks from the model within $tolerance ps of the flat block"
