@@ -201,7 +201,7 @@ model-check: $(HANDOFF)
 	grep -h 'model_check' $(MODEL_CHECK)/model_slow.log $(MODEL_CHECK)/model_fast.log; \
 	case=tests/cases/handoff/wrong_corner.txt; \
 	corner=$$(awk '$$1 == "corner" {print $$2}' $$case); model=$$(awk '$$1 == "model" {print $$2}' $$case); \
-	bad=0; $(call model_check,$$corner,wrong_corner,$$model) > $(MODEL_CHECK)/wrong_corner.log 2>&1 || bad=$$?; \
+	bad=0; $(call model_check,$${corner},wrong_corner,$${model}) > $(MODEL_CHECK)/wrong_corner.log 2>&1 || bad=$$?; \
 	if [ $$bad -ne 0 ] && grep -q '^FAIL model_check' $(MODEL_CHECK)/wrong_corner.log; then \
 	  echo "bad input wrong_corner: failed as it must"; \
 	else echo "FAIL bad input wrong_corner: exit $$bad, no FAIL line in $(MODEL_CHECK)/wrong_corner.log"; status=1; fi; \
