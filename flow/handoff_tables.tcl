@@ -92,7 +92,6 @@ proc close_run {} {
   lappend rows [list $side $label [llength $run_pins] [join $layers ", "] [um $first] [um $last] $pitch]
   set run_pins {}
 }
-set side_order {west 0 south 1 east 2 north 3}
 foreach pin [lsort -command {apply {{a b} {
     set order {west 0 south 1 east 2 north 3}
     set by_side [expr {[dict get $order [lindex $a 0]] - [dict get $order [lindex $b 0]]}]
