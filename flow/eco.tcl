@@ -3,11 +3,9 @@ source flow/load.tcl
 source flow/backend.tcl
 set out_dir $::env(OUT_DIR)
 read_db $::env(ROUTE_DB)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source flow/rc.tcl
 
-# Extracted slack
+# Extraction
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 nominal
@@ -15,14 +13,25 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/route.spef
 read_spef -corner slow $out_dir/route.spef
 read_spef -corner fast $out_dir/route.spef
+
+# Constraints
+# The SDC must come after the parasitics. Its port budgets count from the
+# register whose clock arrival is nearest the mean (at_mean_arrival), and
+# without wires the pick fell on a register clocked 5.6 ps later at FF than
+# the one sign-off picks, so every port hold path read 5.6 ps too good.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Extracted slack
 # Setup is judged in functional mode and hold with scan_en free, as in
 # the repair after the tree.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 unset_case_analysis [get_ports scan_en]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free" $setup_worst $hold_worst]
-if {$setup_worst >= 0 && $hold_worst >= 0} {
+puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free (margin %.1f ps)" \
+  $setup_worst $hold_worst $eco_hold_margin]
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin} {
   puts "nothing to repair, the routed database passes through"
   file copy -force $::env(ROUTE_DB) $out_dir/$design.odb
   exit
