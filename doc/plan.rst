@@ -591,6 +591,78 @@ All flops except the two synchronizer flops are scan flops in 8 balanced
 chains stitched by placement, with ``scan_in`` and ``scan_out`` on the south
 edge. The synchronizer's first flop ends no chain. Scan shift runs at 10 ns.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold binds at FF, on short paths into scan inputs (SI) and on the port
+paths from ``in_data`` and ``scan_in``. The ECO on the routed block reads
+hold at FF with ``scan_en`` free, so that functional and shift paths are
+repaired in one pass, and repairs every path below 10 ps
+(``eco_hold_margin``). The routed block passes through unchanged only
+when setup is met and hold is at least that margin. After the repair
+every signal wire is taken off and the block is routed again, which moved
+the worst repaired path by about 5 ps in run 005 and by 2.1 ps on run
+013's block (10.0 ps estimated, 7.9 ps extracted). The 10 ps therefore
+leave a few ps at sign-off.
+
+The margin only holds if the ECO reads what sign-off reads. Both extract
+with the same rules and one RC corner, and apply the same derates and
+clock reconvergence pessimism, so the register-to-register paths of run
+013 agreed within 1 fs. The port paths did not. Their budgets count from
+the register that ``at_mean_arrival`` picks while the SDC is read, and the
+ECO read the SDC before the parasitics, so the pick was made on clock
+latencies without wires. It fell on a register clocked at 152.5 ps at FF,
+while sign-off picked one at 146.9 ps, and every port hold path read
+5.6 ps better in the flow. Sign-off's worst path (``in_data[129]`` to
+``u_in_port.port_data[129]``) read 1.6 ps there and 7.2 ps in the flow,
+behind register paths at 6.8 ps. The ECO's worst read 6.6 ps, and since
+the pass-through was then judged against 0 ps, nothing was repaired. The
+ECO and the final timing now read the SPEF of each corner before the SDC.
+With both corners in one session the pick must serve SS and FF together,
+where sign-off picks for each corner alone. On run 013 that left hold at
+FF 0.03 ps below sign-off's and setup at SS equal.
+
+The flow's own reading of shift mode is partial. With ``scan_en`` held
+high, OpenSTA passes no rising edge through the kit's clock gates, so
+5,662 of the 9,704 registers go untimed and the port budgets count from a
+register among the rest. Sign-off times every register in both modes.
+Shift hold is therefore judged with ``scan_en`` free, which also times
+``scan_en`` itself into the scan flops.
+
+The table compares the flow's final timing with the timing checks of the
+``signoff`` command. The run 013 rows are the flow as it was. The ECO
+rows are run 013's routed block through the new ECO (099a465), which
+added 246 hold buffers and routed with no router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - reading
+     - setup at SS
+     - hold at FF, func
+     - hold at FF, shift
+   * - run 013
+     - flow
+     - +10.8 ps
+     - +6.8 ps
+     - +0.3 ps (partial)
+   * - run 013
+     - sign-off
+     - +10.8 ps
+     - +1.6 ps
+     - +1.6 ps
+   * - ECO
+     - flow
+     - +18.0 ps
+     - +7.9 ps
+     - +7.9 ps (``scan_en`` free)
+   * - ECO
+     - sign-off
+     - +18.0 ps
+     - +7.9 ps
+     - +7.9 ps
+
 Size
 ----
 
