@@ -54,9 +54,9 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} { fail "no clk port
 set tree_buffers [clock_buffers [$clock_port getNet]]
 set ::clock_tree_built [expr {$tree_buffers > 0}]
 
-step read_sdc $sdc_file
-
 # Parasitics
+# They come ahead of the SDC, because the port budgets count from a register
+# picked by clock arrival while the SDC is read, as at sign-off.
 if {$spef_file ne ""} {
   step read_spef $spef_file
   set parasitics "SPEF $spef_file"
@@ -65,6 +65,8 @@ if {$spef_file ne ""} {
   step estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+step read_sdc $sdc_file
 
 # Port registers
 # A register that an outside input reaches, or that drives an outside output,
