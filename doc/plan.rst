@@ -579,12 +579,26 @@ slow corner.
 A gate's registers spread over its whole lane, while the gate itself is one
 cell. A tree built below each gate, and balanced against the ungated
 registers by mean arrival alone, left 94 ps of skew on the four-lane block
-(run 010). The clock-tree stage therefore clones every gate once for each
-compact group of its registers (at most 12 within 30 um) and gives each
-group of ungated registers a buffer, each placed at its group's centroid.
-The tree is then built to these local drivers alone, so every register sits
-exactly one driver below a leaf of a single tree. The clones share the
-gate's enable and test enable, so the gating is unchanged.
+(run 010). Every gate is therefore cloned once for each group of its
+registers, and the ungated registers get a buffer for each group, so every
+register sits one driver below a leaf. A branch is cut into groups of equal
+count, about eight registers each, and a group wider than 30 um is halved
+again. The clones share the gate's enable and test enable, so the gating is
+unchanged.
+
+The tree above the drivers is our own and not the tree builder's. The
+drivers' placed positions are cut into 4, 16 and 128 regions of equal count,
+each with a buffer at its children's centroid, so every driver is exactly
+four buffers below the root. Each leaf buffer, and then each driver, takes
+the size that brings its latest register nearest the latest one at SS, with
+the clock-pin slew under 50 ps. With drivers at groups of up to 12 and the
+tree builder above them, run 013 read 53.5 ps of skew and 314.8 ps of
+insertion at SS on the routed block. With this tree the clock-tree stage
+reads 41.7 and 306.6 ps at SS and 23.2 and 189.4 ps at FF on the same
+placement (placement estimate, against 49.3 and 330.7 ps before). What is
+left is the spread between small scattered groups, which stay early even
+at the slowest driver size, and the latest groups at the far ends of the
+top tree's long first-level wires.
 
 The history macros' clock pins hang on a branch through a tap buffer beside
 its source, about 50 ps earlier than the lane's registers at the fast
