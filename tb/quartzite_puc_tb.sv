@@ -1570,6 +1570,16 @@ module quartzite_puc_tb;
       if (i == 0) plan_stall(1, 300);
     end
     run_until_idle();
+
+    // East stalls of 112 to 146 edges on an idle block, one edge apart. Some of them end while
+    // the pack queue still holds beats and the lanes finish another, so a beat leaves the queue
+    // at the edge at which a new one is packed.
+    for (int stall = 112; stall <= 146; stall++) begin
+      plan_config(30000, 20);
+      plan_group(ROW_BEATS * 12, BINS_RANDOM);
+      plan_stall(20, stall);
+      run_until_idle();
+    end
   endtask
 
   task automatic test_wrap();
