@@ -16,10 +16,14 @@ Conditions:
     log_tie     acc of the log2 table odd with acc[1] set, so L rounds up at a tie
     log_row     log2 s1 * t, row 11 of the tree at 2^14 while t[11] is 0
 
-A slip of one unit of 2^3 in the exp2 c2 * t changes M_e at only four
-values of f, and every window sum that reaches one of them has I of 65 or
-more, so E >= 0 and the rate saturates whatever M_e is. No case exists for
-it.
+The exp2 c2 * t gets a slip of its own, one unit of 2^3 while t[2] is 0
+(bit 1 of row 2 of the tree set where the row is empty). We search every f
+for the values at which it moves M_e, then every window sum for the least I
+that reaches them. A case needs I of 38 or less, because E_hr is never below
+-39 and E >= 0 saturates the rate whatever M_e is. With the present tables
+the least I is 65, so no case exists. The outcome goes into the file as a
+comment, and the generator stops if a table change ever lets the slip reach
+a rate.
 
 tests/cases/rare_bins.hex holds the beats, one a line, as a tag digit and
 the 130-bit beat (tag 0), then a last line with tag E and the beat count.
@@ -51,6 +55,10 @@ ROW_BEATS = 16 * LANES // 8
 GROUP_BEATS = ROW_BEATS * PIXEL_BINS
 SATURATED = 65535
 MASK45 = (1 << 45) - 1
+WINDOW_MAX = 64 * RATE_MAX
+C2_ROW = 2
+C2_SLIP = 2 << C2_ROW
+LEAST_EXPONENT_HR = -39
 
 
 def csa_level1(rows, width):
@@ -85,6 +93,43 @@ def exp2_parts(s, slip=None):
 
     mantissa = rne_shift(acc, COEFF_FRAC - 23)
     return integer, min(max(mantissa, 1 << 23), (1 << 24) - 1)
+
+
+def c2_slip_mantissa(f):
+    """M_e of a fraction with one unit of 2^3 added to c2 * t while t[2] is 0."""
+    segment = f >> 16
+    t = f & 0xFFFF
+    c0, c1, c2 = EXP2[segment]
+    product = c2 * t + (C2_SLIP if not (t >> C2_ROW) & 1 else 0)
+    s1 = c1 + rne_shift(product, 16)
+    acc = c0 + rne_shift(s1 * t, 16)
+    mantissa = rne_shift(acc, COEFF_FRAC - 23)
+    return min(max(mantissa, 1 << 23), (1 << 24) - 1)
+
+
+def c2_slip_reach():
+    """Fractions at which the c2 slip moves M_e, each with the least I that a window sum gives it."""
+    moved = []
+    for f in range(1 << 20):
+        t = f & 0xFFFF
+        if (t >> C2_ROW) & 1:
+            continue
+        # s1 moves only when the dropped bits lie within the slip below the rounding point
+        dropped = (EXP2[f >> 16][2] * t) & 0xFFFF
+        if not 0x8000 - C2_SLIP <= dropped <= 0x8000:
+            continue
+        if c2_slip_mantissa(f) != puc_model.exp2_mantissa(f):
+            moved.append(f)
+    reach = {}
+    for f in moved:
+        for integer in range((WINDOW_MAX * LOG2E_Q20 >> 34) + 1):
+            target = (integer << 20) | f
+            centre = (target << 14) // LOG2E_Q20
+            if any(0 <= s <= WINDOW_MAX and rne_shift(s * LOG2E_Q20, 14) == target
+                   for s in range(centre - 2, centre + 3)):
+                reach[f] = integer
+                break
+    return moved, reach
 
 
 def rate(h, recip, k, s, slip=None):
@@ -256,7 +301,13 @@ def file_text():
     self_test(rng)
     case_list = cases(rng)
     words = beats(case_list)
+    moved, reach = c2_slip_reach()
+    reachable = {f: integer for f, integer in reach.items() if integer < -LEAST_EXPONENT_HR}
+    if reachable:
+        raise SystemExit(f"c2 slip reaches a rate at f {sorted(reachable)}; it needs cases of its own")
     lines = [HEADER]
+    lines.append("// c2_row: no case; M_e moves at f " + " ".join(str(f) for f in moved)
+                 + ", least I " + " ".join(str(reach.get(f, "none")) for f in moved))
     for n, bins, slip in case_list:
         lines.append(f"// {slip}: N {n} bins {' '.join(str(h) for h in bins)}")
     lines += [f"0{word:033x}" for word in words]
