@@ -19,8 +19,8 @@ Conditions:
 The exp2 c2 * t gets a slip of its own, one unit of 2^3 while t[2] is 0
 (bit 1 of row 2 of the tree set where the row is empty). We search every f
 for the values at which it moves M_e, then every window sum for the least I
-that reaches them. A case needs I of 38 or less, because E_hr is never below
--39 and E >= 0 saturates the rate whatever M_e is. With the present tables
+that reaches them. A case needs I of 39 or less, because E_hr is never below
+-40 and E >= 0 saturates the rate whatever M_e is. With the present tables
 the least I is 65, so no case exists. The outcome goes into the file as a
 comment, and the generator stops if a table change ever lets the slip reach
 a rate.
@@ -58,7 +58,7 @@ MASK45 = (1 << 45) - 1
 WINDOW_MAX = 64 * RATE_MAX
 C2_ROW = 2
 C2_SLIP = 2 << C2_ROW
-LEAST_EXPONENT_HR = -39
+LEAST_EXPONENT_HR = -40
 
 
 def csa_level1(rows, width):
