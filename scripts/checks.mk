@@ -47,6 +47,12 @@ check-scan:
 check-xprop:
 	tests/xprop/run.sh $(CHECK_DIR)/xprop
 
+# Bounded proof that the order-token FIFO never fills, then the same claim with a readout that
+# ignores flow control, which must fail.
+.PHONY: check-proofs
+check-proofs:
+	tests/proofs/run.sh $(CHECK_DIR)/proofs
+
 # Every check on a bad input must fail with its own FAIL line. The inputs
 # come from the floorplan and the placed database.
 CHECK_CASES := $(CHECK_DIR)/cases
