@@ -47,8 +47,8 @@ check-scan:
 check-xprop:
 	tests/xprop/run.sh $(CHECK_DIR)/xprop
 
-# Bounded proof that the order-token FIFO never fills, then the same claim with a readout that
-# ignores flow control, which must fail.
+# Bounded check that the order-token FIFO never fills, too short to decide it, then the same
+# claim with a readout that ignores flow control, which must fail.
 .PHONY: check-proofs
 check-proofs:
 	tests/proofs/run.sh $(CHECK_DIR)/proofs
