@@ -28,8 +28,10 @@ run_task() {
   (cd "$here" && timeout 3600 sby -f -d "$out/token_room_$task" token_room.sby "$task") > "$out/$task.log" 2>&1
   status=$(cat "$out/token_room_$task/status" 2>/dev/null | cut -d' ' -f1)
   [ -n "$status" ] || status="ERROR"
-  if [ "$status" = "$expected" ]; then
-    echo "token_room $task: $status as it must ($(grep -o "^$task: depth [0-9]*" "$here/token_room.sby" | cut -d' ' -f2-) cycles from reset)"
+  if [ "$status" = "$expected" ] && [ "$status" = PASS ]; then
+    echo "token_room $task: PASS as it must, no trace of $(grep -o "^$task: depth [0-9]*" "$here/token_room.sby" | cut -d' ' -f3) edges from the start breaks the claim"
+  elif [ "$status" = "$expected" ]; then
+    echo "token_room $task: FAIL as it must, $(grep -o 'failed assertion .*' "$out/$task.log" | sed 's/.* step /trace of /' | head -1) edges"
   else
     echo "FAIL token_room $task: $status, not $expected (see $out/$task.log)"
     bad=1
