@@ -29,15 +29,27 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow]
 unset_case_analysis [get_ports scan_en]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free (margin %.1f ps)" \
-  $setup_worst $hold_worst $eco_hold_margin]
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin} {
+set slews [sta::max_slew_violation_count]
+puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free (margin %.1f ps), %d slew violations" \
+  $setup_worst $hold_worst $eco_hold_margin $slews]
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0} {
   puts "nothing to repair, the routed database passes through"
   file copy -force $::env(ROUTE_DB) $out_dir/$design.odb
   exit
 }
 
 set block [ord::get_db_block]
+
+# Slew on the extracted wires
+# A 56-load net that the detailed router laid on the lower layers read
+# 339 ps at its far pins in run 014, after the global route's repair had
+# left it 10% under the 320 ps limit on estimated wires. Its wires are
+# taken off with all the others below, so the same margin is kept here.
+if {$slews > 0} {
+  repair_design -slew_margin 10
+  puts [format "slew violations after repair: %d" [sta::max_slew_violation_count]]
+}
+
 # Setup by sizing and swaps only
 # Without the router's incremental state, a swap crashed in the router's
 # database callback. With it, buffering moves stop on stale guides
