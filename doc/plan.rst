@@ -595,10 +595,13 @@ the clock-pin slew under 50 ps. With drivers at groups of up to 12 and the
 tree builder above them, run 013 read 53.5 ps of skew and 314.8 ps of
 insertion at SS on the routed block. With this tree the clock-tree stage
 reads 41.7 and 306.6 ps at SS and 23.2 and 189.4 ps at FF on the same
-placement (placement estimate, against 49.3 and 330.7 ps before). What is
-left is the spread between small scattered groups, which stay early even
-at the slowest driver size, and the latest groups at the far ends of the
-top tree's long first-level wires.
+placement (placement estimate, against 49.3 and 330.7 ps before). On the
+routed block of run 015 it gives 43.3 ps of skew and 281.7 ps of insertion
+at SS (28.4 and 177.0 ps at FF), so the insertion target is met and the
+skew target is not. Run 014, with the earlier tree on the same netlist,
+read 36.1 and 299.8 ps. What is left is the spread between small scattered
+groups, which stay early even at the slowest driver size, and the latest
+groups at the far ends of the top tree's long first-level wires.
 
 The history macros' clock pins hang on a branch through a tap buffer beside
 its source, about 50 ps earlier than the lane's registers at the fast
@@ -691,9 +694,11 @@ lane count is set to the one that comes nearest the planned size, so the
 block has three lanes and six SRAMs, and a frame loads it at 94.7% of its
 capacity. The function is neither cut nor padded to reach a count.
 
-Synthesis of the frozen three-lane RTL (623f7af) gives the counts below.
+Synthesis of the RTL of the second freeze (1636aed) gives the counts below.
 ``make size`` synthesizes each unit alone with the same script; the flat
-count is also that of runs 011 to 013.
+count is that of runs 014 and 015 (sign-off's ``size`` check counts
+95,874, six fewer). The
+first freeze (623f7af) gave 96,924 flat.
 
 .. list-table::
    :header-rows: 1
@@ -702,23 +707,25 @@ count is also that of runs 011 to 013.
      - cells
      - flops
    * - ``quartzite_puc``, flat
-     - 96,924
+     - 95,880
      - 9,602
    * - ``puc_lane``, each of three
      - 25,535
      - 1,785
    * - ``puc_in_port``
-     - 6,110
+     - 6,087
      - 1,267
    * - ``puc_out_port``
-     - 14,301
-     - 2,917
+     - 14,323
+     - 2,912
    * - ``puc_flow``
-     - 447
+     - 443
      - 73
 
-The flat count is 539 below the sum of the units, because flat synthesis
-merges the units' equal registers, such as their reset registers.
+The flat count is 1,578 cells below the sum of the units. Flat synthesis
+keeps one reset register for all units (5 flops fewer) and optimizes
+across the units' ports; the rest of the difference has not been broken
+down.
 
 The plan's 50,000 cells cannot hold this function. A lane is 25,500 cells
 whatever the lane count, because its recursion needs eight multipliers and
@@ -752,7 +759,7 @@ steps) inside a die of 235.656 by 118.800 um. Each lane column is about
 67.7 um wide between the two 12 um port strips. The outline was frozen
 with that RTL and is one of the specification's goals (die area at most
 27,996 um2), so later netlists keep it. The netlist of the second freeze
-(1636aed, 95,880 cells) starts at 51.6% in it.
+(1636aed) starts at 51.67% in it (run 015).
 
 The 132 west pins and 132 east pins lie on M4 and M6 in bit order over the
 middle of their edges. The 19 south pins (clock, reset, scan enable, eight

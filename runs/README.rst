@@ -5,18 +5,19 @@ Each row is one run of the flow, with its record in this folder. Runs 001
 to 008 are of the four-lane block, from run 009 on it has three lanes.
 Runs 001 and 002 start from a clean ``build/``, and run 003 from the
 placement of run 002. Runs 006 to 008, 011 and 012 are ``make signoff`` on
-a clean clone, and run 013 rebuilds run 012 from its route stage on. Run
+a clean clone, and run 013 rebuilds run 012 from its route stage on. Runs
+014 and 015 are ``make signoff`` on clean clones of the second RTL freeze. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009 and 011 to 013 give the ``signoff`` command's timing, the others
+to 009 and 011 to 015 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
 At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
-``signoff.csv`` holds the main figures of run 013, written by the
-``signoff`` command (``make signoff-checks SIGNOFF_ARGS=--record``).
+``signoff.csv`` holds the main figures of run 015, written by the
+``signoff`` command (``make signoff SIGNOFF_ARGS=--record``).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 12,716.3
+   * - `014 <014-new-freeze-signoff.rst>`_
+     - 1636aed
+     - whole make signoff
+     - +18.7
+     - 0.0
+     - +5.0
+     - 0 (global route)
+     - 0
+     - 12,601.3
+   * - `015 <015-signoff-pass.rst>`_
+     - 1636aed
+     - whole make signoff, SIGNOFF PASS
+     - +29.6
+     - 0.0
+     - +7.2
+     - 0 (global route)
+     - 0
+     - 12,621.4
