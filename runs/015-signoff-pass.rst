@@ -2,11 +2,12 @@ Run 015: SIGNOFF PASS
 =====================
 
 ``make signoff SIGNOFF_ARGS=--record RUN=015`` on a clean clone of main,
-started at 2a3b680 and fast-forwarded to ee2f12d before the ECO stage
-began. The commits in between change the ECO and final-timing scripts,
-the own stage-slack script, the pending list, the bench's ``test=rare``
-and documents, and nothing that synthesis, floorplan, placement, clock
-tree or route read, so every stage ran from the files of ee2f12d. The RTL
+started at 2a3b680, fast-forwarded to 64a708f before the ECO stage began
+and to ee2f12d, whose last commits change only documents, during it. The
+commits after 2a3b680 change the ECO and final-timing scripts, the own
+stage-slack script, the pending list, the bench's ``test=rare`` and
+documents, and nothing that synthesis, floorplan, placement, clock tree or
+route read, so every stage ran from the files of ee2f12d. The RTL
 is the second freeze, 1636aed. The README reports this run.
 
 .. image:: 015-route.png

@@ -190,7 +190,8 @@ to check.
 The project needs the `signoff` command (the project's sign-off), OpenROAD,
 Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout and
 Python 3, with the ASAP7 platform files of OpenROAD-flow-scripts under
-`$FLOW_HOME/platforms/asap7`. `.ci/run` installs make, git, Python, Icarus
+`$FLOW_HOME/platforms/asap7`. The token check of `tests/proofs` also needs
+SymbiYosys (`sby`) and z3; CI does not run it. `.ci/run` installs make, git, Python, Icarus
 and Verilator from Debian's packages where they are missing, and stops with
 a plain message on a tool that no package gives.
 
@@ -216,8 +217,11 @@ Flow stages, each rerun when the content of its inputs changes:
     make cts route eco final handoff   # clock tree to GDS and hand-off views
     make signoff      # everything from a clean build, then the signoff command and own checks
     make signoff-checks   # the signoff command and own checks on a build that is complete
+    make model-check  # the timing models read back against the flat block, and the integration tables
+    make -f scripts/checks.mk check-proofs   # the bounded token check of tests/proofs (needs sby and z3)
 
-`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+`make signoff SIGNOFF_ARGS=--record RUN=0NN` also renews `runs/signoff.csv`,
+and `RUN` names the layout run in the generated hand-off files and tables.
 
 ## Layout of the repository
 
