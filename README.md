@@ -87,8 +87,9 @@ row says otherwise.
 
 `make signoff` itself ended in failure, because the own clock check fails
 at SS; every other own check passed. `signoff/pending` lists that miss with
-its figure and cause. CI passed on a clean clone of ee2f12d with an empty
-HOME (`ci: 10 passed, 0 failed`).
+its figure and cause. CI passed on a clean clone of 1f0c90b with an empty
+HOME (`ci: 10 passed, 0 failed`, 18 minutes); the commits after it change
+only the README and a run record.
 
 ## Status
 
