@@ -33,8 +33,8 @@ INPUTS_synth := design.json $(RTL) flow/config.tcl flow/synth.tcl flow/abc.scrip
 INPUTS_floorplan := $(SYNTH) $(COMMON) flow/floorplan.tcl flow/scan_swap.py flow/outline.tcl \
   flow/macros.py flow/pins.py flow/pdn.tcl
 INPUTS_place := $(FLOORPLAN) $(COMMON) constraints/func.sdc flow/rc.tcl flow/global_place.tcl \
-  flow/clone.py flow/stitch.py flow/detail_place.tcl flow/timing_report.tcl flow/checks.tcl \
-  flow/image.py
+  flow/clone.py flow/spares.py flow/stitch.py flow/repair_place.tcl flow/detail_place.tcl \
+  flow/timing_report.tcl flow/checks.tcl scripts/spare_report.py flow/image.py
 BACKEND := $(COMMON) flow/backend.tcl flow/rc.tcl flow/timing_summary.tcl constraints/func.sdc
 INPUTS_cts := $(PLACE) $(BACKEND) flow/clock_tree.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/checks.tcl
 INPUTS_route := $(CTS) $(BACKEND) flow/global_route.tcl flow/detail_route.tcl
@@ -111,16 +111,21 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	$(call step,$(@D),6_pdn,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/pdn.tcl)
 	@cat $(@D)/outline.txt
 
-# Placement: global, cloning, scan chains, repair, legalization, checks
+# Placement: global, cloning, spare flops, scan chains, repair, spare gates,
+# legalization, checks
 $(PLACE): $(BUILD)/place/inputs.sha
 	@rm -f $(@D)/time.txt
 	$(call step,$(@D),1_global,OUT_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN) $(OPENROAD) -no_init -exit flow/global_place.tcl)
 	$(call step,$(@D),2_clone,$(OPENROAD) -python -exit flow/clone.py $(@D)/1_global.odb $(@D)/2_clone.odb $(@D)/clone.txt)
-	$(call step,$(@D),3_stitch,$(OPENROAD) -python -exit flow/stitch.py $(@D)/2_clone.odb $(@D)/3_stitch.odb $(@D)/scan_chains.txt)
-	$(call step,$(@D),4_detail,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/detail_place.tcl)
-	$(call step,$(@D),5_checks,OUT_DIR=$(@D) DB=$(@D)/4_detail.odb $(OPENROAD) -no_init -exit flow/checks.tcl)
-	$(call step,$(@D),6_image,$(OPENROAD) -python -exit flow/image.py $(@D)/4_detail.odb $(@D)/placement.png)
-	@cp $(@D)/4_detail.odb $@
+	$(call step,$(@D),3_spare_flops,$(OPENROAD) -python -exit flow/spares.py flops $(@D)/2_clone.odb $(@D)/3_spare_flops.odb $(@D)/spare_groups.txt)
+	$(call step,$(@D),4_stitch,$(OPENROAD) -python -exit flow/stitch.py $(@D)/3_spare_flops.odb $(@D)/4_stitch.odb $(@D)/scan_chains.txt)
+	$(call step,$(@D),5_repair,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/repair_place.tcl)
+	$(call step,$(@D),6_spare_gates,$(OPENROAD) -python -exit flow/spares.py gates $(@D)/5_repair.odb $(@D)/6_spare_gates.odb $(@D)/spare_groups.txt)
+	$(call step,$(@D),7_detail,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/detail_place.tcl)
+	$(call step,$(@D),8_checks,OUT_DIR=$(@D) DB=$(@D)/7_detail.odb $(OPENROAD) -no_init -exit flow/checks.tcl)
+	$(call step,$(@D),9_spares,$(OPENROAD) -python -exit scripts/spare_report.py $(@D)/7_detail.odb $(@D)/spares.txt)
+	$(call step,$(@D),10_image,$(OPENROAD) -python -exit flow/image.py $(@D)/7_detail.odb $(@D)/placement.png)
+	@cp $(@D)/7_detail.odb $@
 	@cat $(@D)/timing.txt | head -40
 
 # Clock tree: SRAM clocks off, tree, SRAM branch, repair, checks
@@ -255,7 +260,7 @@ signoff-checks:
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-route || failed="$$failed check-route"; \
 	$(MAKE) model-check || failed="$$failed model-check"; \
-	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop \
+	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop check-spares \
 	  check-bad-inputs; do \
 	  $(MAKE) -f scripts/checks.mk $$check $(CHECK_VARS) || failed="$$failed $$check"; \
 	done; \

@@ -86,3 +86,24 @@ set clone_fanout 32
 set clone_inverter INVx2_ASAP7_75t_L
 set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_L
+
+# Spare cells
+# Every group holds the whole mix. The base grid keeps every register within
+# spare_reach of a group, and the control units get groups of their own on
+# top, placed by k-means over their registers.
+set spare_gates {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie_fanout 8
+set spare_grid {13 7}
+set spare_reach 20.0
+set spare_share 0.01
+set spare_units {
+  {in_port 4 {^u_in_port\.|^in_}}
+  {flow 3 {^u_flow\.}}
+  {out_port 6 {^u_out_port\.|^out_}}
+  {lane0_control 6 {^u_lane\[0\]\.[a-z0-9_]*(advance|valid|slot|item|zero|saturate|read_enable|position|rst)}}
+  {lane1_control 6 {^u_lane\[1\]\.[a-z0-9_]*(advance|valid|slot|item|zero|saturate|read_enable|position|rst)}}
+  {lane2_control 6 {^u_lane\[2\]\.[a-z0-9_]*(advance|valid|slot|item|zero|saturate|read_enable|position|rst)}}
+}

@@ -1,31 +1,19 @@
-# Repair, legalization and the placement timing report
+# Legalization and the placement timing report
 source flow/load.tcl
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/3_stitch.odb
+read_db $out_dir/6_spare_gates.odb
 read_sdc constraints/func.sdc
 source flow/rc.tcl
-set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 
-# Port buffers
-# buffer_ports leaves out clk, a clock, and scan_en, which the SDC holds by case
-# analysis. Hold repair used to buffer most other inputs by chance, but not
-# rst_n.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# Clones, chain ends and port buffers need their supplies.
+# Spare gates need their supplies.
 global_connect
-
-estimate_parasitics -placement
-repair_design
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-write_db $out_dir/4_detail.odb
+write_db $out_dir/7_detail.odb
 
 # Timing at SS with ideal clocks
 estimate_parasitics -placement

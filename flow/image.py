@@ -21,6 +21,7 @@ PORT_UNITS = {"u_in_port": ("in port", (230, 60, 60)),
               "u_flow": ("flow", (245, 220, 40)),
               "u_out_port": ("out port", (0, 205, 215))}
 CLOCK_GATES = ("clock gates", (255, 255, 255))
+SPARES = ("spare groups", (255, 120, 200))
 OTHER = ("other", (120, 120, 120))
 MACRO_EDGE = (200, 200, 200)
 PIN = (255, 0, 0)
@@ -51,6 +52,7 @@ skip = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 cells = []
 macros = []
 unit = {}
+spare_groups = defaultdict(list)
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -59,7 +61,11 @@ for inst in block.getInsts():
     if skip.match(master.getName()):
         continue
     cells.append(inst)
-    if master.getName().startswith("ICG"):
+    if plain(inst.getName()).startswith("spare_"):
+        unit[inst.getName()] = SPARES[0]
+        group = plain(inst.getName()).split("_")[1]
+        spare_groups[group].append(inst.getBBox())
+    elif master.getName().startswith("ICG"):
         unit[inst.getName()] = CLOCK_GATES[0]
     else:
         found = named_unit(inst)
@@ -87,7 +93,7 @@ while open_cells:
     found = {}
     for name in open_cells:
         votes = Counter(unit[other] for other in neighbours[name]
-                        if other in unit and unit[other] != CLOCK_GATES[0])
+                        if other in unit and unit[other] not in (CLOCK_GATES[0], SPARES[0]))
         if votes:
             found[name] = votes.most_common(1)[0][0]
     if not found:
@@ -100,6 +106,8 @@ for name in open_cells:
 lanes = sorted({int(value.split()[1]) for value in unit.values() if value.startswith("lane ")})
 legend = [(f"lane {lane}", LANE_COLOURS[lane % len(LANE_COLOURS)]) for lane in lanes]
 legend += list(PORT_UNITS.values()) + [CLOCK_GATES, OTHER]
+if spare_groups:
+    legend.append(SPARES)
 colours = dict(legend)
 
 # Cell area per pixel and unit
@@ -145,7 +153,10 @@ def paint(box, colour, outline=None):
     for y in range(max(0, y0), min(height, y1 + 1)):
         for x in range(max(0, x0), min(width, x1 + 1)):
             edge = x in (x0, x1) or y in (y0, y1) or x in (x0 + 1, x1 - 1) or y in (y0 + 1, y1 - 1)
-            image[y][x] = outline if outline and edge else colour
+            if outline and edge:
+                image[y][x] = outline
+            elif colour is not None:
+                image[y][x] = colour
 
 
 # Macros in a pale shade of their lane's colour
@@ -161,6 +172,15 @@ for term in block.getBTerms():
     for pin in term.getBPins():
         for box in pin.getBoxes():
             paint(box, PIN)
+
+# Spare groups as rings around their cells
+ring = 3 * dbu
+for boxes_of_group in spare_groups.values():
+    x0 = min(box.xMin() for box in boxes_of_group) - ring
+    y0 = min(box.yMin() for box in boxes_of_group) - ring
+    x1 = max(box.xMax() for box in boxes_of_group) + ring
+    y1 = max(box.yMax() for box in boxes_of_group) + ring
+    paint(odb.Rect(int(x0), int(y0), int(x1), int(y1)), None, SPARES[1])
 
 # Legend
 # 5 x 7 glyphs, top row first
@@ -182,6 +202,7 @@ GLYPHS = {
     "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
     "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
     "U": ["10001", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
     "W": ["10001", "10001", "10001", "10101", "10101", "10101", "01010"],
     "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
     "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],

@@ -13,9 +13,9 @@ CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 
 .PHONY: checks check-stage-slack check-fanout check-vt check-utilization check-clock check-scan \
-  check-xprop check-bad-inputs
+  check-xprop check-spares check-bad-inputs
 
-checks: check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop
+checks: check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop check-spares
 
 check-stage-slack:
 	@mkdir -p $(CHECK_DIR)
@@ -41,6 +41,10 @@ check-clock:
 	  > $(CHECK_DIR)/clock_ff.log 2>&1 || status=1; \
 	  grep -vE '^(\[|Found|OpenROAD|Features|This program|Components)' $(CHECK_DIR)/clock_ff.log; exit $$status
 
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_FINAL_DB) $(CHECK_DIR)/spares.txt
+
 check-scan:
 	tests/scan/run.sh $(CHECK_FINAL_DB) $(CHECK_STITCH_REPORT) $(CHECK_DIR)/scan
 
@@ -65,6 +69,8 @@ check-bad-inputs:
 	$(CHECK_PYTHON) tests/cases/checks/make_cases.py $(CHECK_CASES)
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py scan $(CHECK_PLACE_DB) $(CHECK_CASES)/scan_broken.odb
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py utilization $(CHECK_FLOORPLAN_DB) $(CHECK_CASES)/floorplan_full.odb
+	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py spare_missing $(CHECK_PLACE_DB) $(CHECK_CASES)/spare_missing.odb
+	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py spare_unplaced $(CHECK_PLACE_DB) $(CHECK_CASES)/spare_unplaced.odb
 	@bad=0; \
 	$(call expect_fail,DB=$(CHECK_PLACE_DB) SDC=$(CHECK_CASES)/func_400ps.sdc $(CHECK_OPENROAD) -no_init -exit scripts/stage_slack.tcl,stage_slack_400ps,FAIL stage_slack: loop[0-9]* has negative slack); \
 	$(call expect_fail,DB=$(CHECK_PLACE_DB) SDC=$(CHECK_CASES)/func_no_loop7.sdc $(CHECK_OPENROAD) -no_init -exit scripts/stage_slack.tcl,stage_slack_no_loop7,FAIL stage_slack: no timed endpoint in stage loop7); \
@@ -74,4 +80,6 @@ check-bad-inputs:
 	$(call expect_fail,DB=$(CHECK_PLACE_DB) CORNER=SS $(CHECK_OPENROAD) -no_init -exit scripts/clock_report.tcl,clock_no_tree,FAIL clock_report: no clock tree); \
 	$(call expect_fail,tests/scan/run.sh $(CHECK_CASES)/scan_broken.odb $(CHECK_STITCH_REPORT) $(CHECK_CASES)/scan,scan_broken,FAIL scan_tb: chain 3 expected); \
 	$(call expect_fail,tests/xprop/run.sh $(CHECK_CASES)/xprop +force_x=out_valid,xprop_forced,FAIL xprop_tb: edge); \
+	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_CASES)/spare_missing.odb $(CHECK_CASES)/spare_missing.txt,spare_missing,FAIL spare_report: spare_040 lacks aoi22x1); \
+	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_CASES)/spare_unplaced.odb $(CHECK_CASES)/spare_unplaced.txt,spare_unplaced,FAIL spare_report: spare_007_nor2x1 is not placed); \
 	exit $$bad

@@ -1,5 +1,5 @@
-# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization SOURCE.odb TARGET.odb
-"""Bad databases for the scan and utilization checks, made from a good one."""
+# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization|spare_missing|spare_unplaced SOURCE.odb TARGET.odb
+"""Bad databases for the scan, utilization and spare checks, made from a good one."""
 import re
 import sys
 
@@ -47,6 +47,20 @@ elif kind == "utilization":
     for index in range(count):
         odb.dbInst_create(block, master, f"extra_buffer_{index}")
     print(f"added {count} BUFx2 cells ({count * area / dbu ** 2:.1f} um2)")
+elif kind == "spare_missing":
+    # Group 40 loses its AOI22
+    inst = block.findInst("spare_040_aoi22x1")
+    if inst is None:
+        sys.exit("break_db: no spare_040_aoi22x1")
+    odb.dbInst_destroy(inst)
+    print("spare_040_aoi22x1 removed")
+elif kind == "spare_unplaced":
+    # One spare gate of group 7 left unplaced
+    inst = block.findInst("spare_007_nor2x1")
+    if inst is None:
+        sys.exit("break_db: no spare_007_nor2x1")
+    inst.setPlacementStatus("NONE")
+    print("spare_007_nor2x1 unplaced")
 else:
     sys.exit(f"break_db: unknown kind {kind}")
 design.writeDb(target)
