@@ -21,7 +21,7 @@ check-stage-slack:
 	@mkdir -p $(CHECK_DIR)
 	status=0; DB=$(CHECK_FINAL_DB) SPEF=$(CHECK_SPEF_SS) $(CHECK_OPENROAD) -no_init -exit scripts/stage_slack.tcl \
 	  > $(CHECK_DIR)/stage_slack.log 2>&1 || status=$$?; \
-	  grep -E '^(setup|stage|entry|loop|out|port|sram|other|endpoints|PASS|FAIL)' $(CHECK_DIR)/stage_slack.log; exit $$status
+	  grep -E '^(setup|stage|entry|loop|out|port|sram|other|endpoints|PASS|FAIL|untimed)' $(CHECK_DIR)/stage_slack.log; exit $$status
 
 check-fanout:
 	$(CHECK_OPENROAD) -python -exit scripts/check_fanout.py $(CHECK_FINAL_DB)

@@ -21,7 +21,7 @@ foreach file [list $db_file $sdc_file flow/config.tcl {*}[expr {$spef_file eq ""
 
 # Views at SS
 step source flow/config.tcl
-set_thread_count 3
+set_thread_count 2
 suppress_message STA 1111
 suppress_message STA 1212
 foreach lib [list {*}$slow_libs $macro_lib] {
@@ -81,10 +81,46 @@ foreach pin [get_fanin -flat -startpoints_only -to [get_ports {in_credit out_val
   dict set port_out [get_full_name [get_cells -of_objects $pin]] 1
 }
 
+# Untimed endpoints
+# A pin on a tie cell has no launch to check, and the pin and the instance
+# name tell why it is tied. Any other untimed pin is a path that no constraint
+# reaches, so it gets no reason and fails the check.
+set tie_levels [dict create [lindex $tie_high 0] high [lindex $tie_low 0] low]
+set known_reasons {
+  "constant register bit, D tied low by synthesis"
+  "constant register bit, D tied high by synthesis"
+  "reset synchronizer input, D tied high"
+  "reset synchronizer, unused SETN tied high"
+  "spare flop, D tied"
+}
+set unknown_reason "no known reason"
+
+proc untimed_reason {pin cell} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return $::unknown_reason }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} { return $::unknown_reason }
+  set master [get_property [get_cells -of_objects $drivers] ref_name]
+  if {![dict exists $::tie_levels $master]} { return $::unknown_reason }
+  set level [dict get $::tie_levels $master]
+  set port [get_property $pin lib_pin_name]
+  if {[string match spare_* $cell] && $port eq "D" && $level eq "low"} {
+    return "spare flop, D tied"
+  }
+  if {[string match $::sync_pattern $cell]} {
+    if {$port eq "D" && $level eq "high"} { return "reset synchronizer input, D tied high" }
+    if {$port eq "SETN" && $level eq "high"} { return "reset synchronizer, unused SETN tied high" }
+    return $::unknown_reason
+  }
+  if {$port eq "D"} { return "constant register bit, D tied $level by synthesis" }
+  return $::unknown_reason
+}
+
 # Endpoints by stage
 # SI and SE are shift-mode pins, held off by case analysis here.
 set stages {}
 set unconstrained 0
+set untimed {}
 foreach cell [all_registers -edge_triggered] {
   set name [get_full_name $cell]
   if {[regexp {(?:^|[./])((?:loop|entry|out)[0-9]+)_} $name -> prefix]} {
@@ -104,6 +140,7 @@ foreach cell [all_registers -edge_triggered] {
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
       incr unconstrained
+      dict lappend untimed [untimed_reason $pin $name] [get_full_name $pin]
       continue
     }
     if {[dict exists $stages $stage]} {
@@ -141,8 +178,25 @@ for {set index 0} {$index < 16} {incr index} {
   }
 }
 
+if {[dict exists $untimed $unknown_reason]} {
+  set count [llength [dict get $untimed $unknown_reason]]
+  lappend failures "$count endpoints without a setup check and with no known reason"
+}
+
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL stage_slack: $failure" }
-  exit 1
+} else {
+  puts "PASS stage_slack: every loop and out stage has non-negative setup slack at SS"
 }
-puts "PASS stage_slack: every loop and out stage has non-negative setup slack at SS"
+
+# Untimed endpoints by reason
+foreach reason [list {*}$known_reasons $unknown_reason] {
+  if {![dict exists $untimed $reason]} continue
+  set pins [lsort -dictionary [dict get $untimed $reason]]
+  puts [format "untimed %3d %s" [llength $pins] $reason]
+  foreach pin $pins {
+    puts "untimed     $pin"
+  }
+}
+
+if {[llength $failures]} { exit 1 }
