@@ -83,7 +83,9 @@ foreach pin [get_fanin -flat -startpoints_only -to [get_ports {in_credit out_val
 
 # Untimed endpoints
 # A pin on a tie cell has no launch to check, and the pin and the instance
-# name tell why it is tied. Any other untimed pin is a path that no constraint
+# name tell why it is tied. Synthesis names its flops with the cell type
+# ($_DFF_P_), so a tied flop without that name was added by hand and needs a
+# reason of its own. Any other untimed pin is a path that no constraint
 # reaches, so it gets no reason and fails the check.
 set tie_levels [dict create [lindex $tie_high 0] high [lindex $tie_low 0] low]
 set known_reasons {
@@ -112,7 +114,9 @@ proc untimed_reason {pin cell} {
     if {$port eq "SETN" && $level eq "high"} { return "reset synchronizer, unused SETN tied high" }
     return $::unknown_reason
   }
-  if {$port eq "D"} { return "constant register bit, D tied $level by synthesis" }
+  if {$port eq "D" && [string match {*$_*DFF*} $cell]} {
+    return "constant register bit, D tied $level by synthesis"
+  }
   return $::unknown_reason
 }
 
@@ -180,7 +184,7 @@ for {set index 0} {$index < 16} {incr index} {
 
 if {[dict exists $untimed $unknown_reason]} {
   set count [llength [dict get $untimed $unknown_reason]]
-  lappend failures "$count endpoints without a setup check and with no known reason"
+  lappend failures "endpoints without a setup check and with no known reason: $count"
 }
 
 if {[llength $failures]} {
