@@ -4,8 +4,9 @@ Quartzite-PUC design review
 The plan was reviewed against the requirements before any RTL was written.
 Each finding below has the case that fails, its severity, what was changed
 and the test or run that covers it. Findings R1 to R11 come from the first
-review of the plan, S1 to S5 from a second reading of it, and T1 to T5 from
-the review of the change to three lanes. Bench runs are
+review of the plan, S1 to S5 from a second reading of it, T1 to T5 from
+the review of the change to three lanes, and P1 to P5 from the review of
+the release 1.1 plan (spare cells and complete hand-off views). Bench runs are
 named by their plusargs (``test=reset``).
 
 .. list-table::
@@ -122,3 +123,28 @@ named by their plusargs (``test=reset``).
      - minor
      - Every configuration beat inside a group closes it, whether its values are applied or not.
      - bench ``test=framing``
+   * - P1
+     - Spare flip-flops with every input tied fail the scan or clock checks. A spare flop made before stitching joins a chain with its enable tied and loads D in shift; one made after stitching is in no chain; one with its clock tied is an unclocked register.
+     - serious
+     - Spare flops are sinks of ``clk``, made after global placement and before the chains are stitched, with ``scan_en`` on SE and only D tied. They are not dont_touch, so the tree builder and the stitcher treat them as any register.
+     - the scan shift simulation (``check-scan``), the chain check and the clock check (``check-clock``) in make signoff, with the spares in the chains; the spare report checks each spare flop's clock, enable and tie
+   * - P2
+     - dont_touch spares stop the place stage at the tie repair, since ``repair_tie_fanout`` stops on a dont_touch load.
+     - serious
+     - Spare gates and their tie cells are made after the tie repair, each gate's inputs on a tie cell of its own group, and gates, ties and tie nets are dont_touch. The spare flop's D tie is an ordinary tie and goes through the repair.
+     - the place stage (``make place``) and its checks
+   * - P3
+     - Shift-mode and reset models pass the read-back with arcs missing: the shift SDC holds ``scan_en`` at 1, so OpenSTA times nothing through the clock gates and gives ``scan_en`` no arc, and the read-back compares the worst of a port group and skips a group that both readings leave untimed.
+     - serious
+     - Shift models are written and read back with ``scan_en`` free; the read-back compares each scan port, ``scan_en`` and ``rst_n`` alone and fails on a port that either reading leaves untimed.
+     - ``make model-check``, which fails on a model with one arc removed
+   * - P4
+     - The model generator writes the run number into each Liberty file's comment, so views committed from one run differ from any later build.
+     - minor
+     - Nothing that varies between builds of the same files goes into the committed views; the run is named in the manifest.
+     - sign-off's ``rebuilt`` check on the release run, a rebuild from a clean checkout
+   * - P5
+     - The tree builder treats every clock gate on ``clk`` as working and stops on an open output, and a gate in only some groups breaks the rule that every group holds the whole mix.
+     - minor
+     - The block has no spare clock gates; the mix is the same in every group.
+     - the spare report (``check-spares``), which fails on a group with a type missing
