@@ -773,6 +773,64 @@ map of a placement-stage analysis (run 009), where the four-lane grid read
 on each. Static drop stays within 2% per rail with each macro taken at
 1.5 mW.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later control fix can be made in
+the metal layers alone. They come in groups of one fixed mix, each group
+holding a 2-input NAND and NOR, inverters of drive 1 and 2, AOI21, OAI21,
+AOI22, OAI22, XOR2, a buffer (BUFx2) and the block's scan flop (SDFHx1), all
+LVT at sizes the flow allows. There are no spare clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - placed by
+     - where
+   * - 91
+     - a grid of 13 by 7 over the core
+     - the whole core, moved off the macros and their halo
+   * - 4
+     - k-means over the unit's registers
+     - input port (``u_in_port`` and the ``in_*`` registers)
+   * - 3
+     - k-means
+     - ``puc_flow``
+   * - 6
+     - k-means
+     - output port (``u_out_port`` and the ``out_*`` registers)
+   * - 6 each
+     - k-means
+     - each lane's loop control (valid, slot, item, zero, saturate, advance and reset registers)
+
+The grid alone keeps every register within about 13 um of a group, and the
+target is 20 um to the farthest cell of a whole group. The groups over the
+control units make them denser there than over the datapath.
+
+The spare flops are made after global placement and before the chains are
+stitched. Each is a sink of ``clk`` with ``scan_en`` on its enable, so it
+joins a chain and a tree driver like any register, and only D is tied low.
+A fix that uses one rewires D and Q in metal and leaves scan and the tree
+as they are. The spare flops are not dont_touch, because the tree builder
+and the stitcher must be free to move their clock and scan pins, and their
+D tie goes through the tie repair with every other tie.
+
+The spare gates are made after the tie repair, which would otherwise stop
+on a dont_touch load. Their inputs sit on three TIELO cells per group, at
+most eight inputs to a tie, their outputs are open, and gates, ties and tie
+nets are dont_touch so that no repair sizes, moves to another net or
+removes them. ``global_connect`` passes over dont_touch cells, so their
+supplies are joined when they are made.
+
+``scripts/spare_report.py`` counts the spares by type, lists each group
+with its position, and gives the largest distance from a register to the
+farthest cell of its nearest whole group, in total and over each control
+unit. It fails on a group with a type missing, a spare left unplaced, a
+gate input off a tie or an output connected, a spare flop whose clock does
+not reach ``clk``, whose enable is not ``scan_en`` or whose D is not tied,
+and on fewer spares than 1% of the standard cells.
+
 Timing budget
 -------------
 
