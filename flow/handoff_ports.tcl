@@ -1,28 +1,57 @@
-# Worst slack of each port group, setup and hold
+# Worst setup and hold slack of every port, one line a port and check
 
+# Link ports are listed by group in the integration notes. The scan ports,
+# scan_en and rst_n stand alone.
 set port_groups {
-  west_in  from {in_valid in_data[*]}
-  east_in  from {out_credit}
-  scan_in  from {scan_in[*]}
-  west_out to   {in_credit}
-  east_out to   {out_valid out_data[*]}
-  scan_out to   {scan_out[*]}
+  west_in  {in_valid in_data[*]}
+  east_in  {out_credit}
+  west_out {in_credit}
+  east_out {out_valid out_data[*]}
+}
+
+proc port_group {name} {
+  global port_groups
+  foreach {group patterns} $port_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return $name
 }
 
 proc port_slacks {} {
-  global port_groups
   set slacks {}
-  foreach {group side names} $port_groups {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  set ports {}
+  foreach port [get_ports -quiet *] {
+    dict set ports [get_full_name $port] $port
+  }
+  foreach name [lsort -dictionary [dict keys $ports]] {
+    set port [dict get $ports $name]
+    set direction [get_property $port direction]
+    if {$name in $clock_ports} continue
+    if {$direction eq "input"} {
+      set side from
+    } elseif {$direction eq "output"} {
+      set side to
+    } else {
+      continue
+    }
     foreach {check path_delay} {setup max hold min} {
       set worst none
-      foreach path [find_timing_paths -$side [get_ports $names] -path_delay $path_delay \
+      foreach path [find_timing_paths -$side $port -path_delay $path_delay \
                       -group_path_count 1 -endpoint_path_count 1] {
         set slack [get_property $path slack]
         if {$worst eq "none" || $slack < $worst} {
           set worst $slack
         }
       }
-      dict set slacks $group $check $worst
+      dict set slacks $name $check $worst
     }
   }
   return $slacks
@@ -30,12 +59,12 @@ proc port_slacks {} {
 
 proc write_port_slacks {file_name slacks} {
   set file [open $file_name w]
-  dict for {group checks} $slacks {
+  dict for {port checks} $slacks {
     dict for {check slack} $checks {
       if {$slack ne "none"} {
         set slack [format %.2f $slack]
       }
-      puts $file [format "%-9s %-5s %s" $group $check $slack]
+      puts $file [format "%-14s %-5s %s" $port $check $slack]
     }
   }
   close $file
@@ -45,11 +74,14 @@ proc read_port_slacks {file_name} {
   set slacks {}
   set file [open $file_name]
   while {[gets $file line] >= 0} {
-    if {[llength $line] != 3} {
+    if {[llength $line] != 3 || [lindex $line 1] ni {setup hold}} {
       error "$file_name: unparsed line '$line'"
     }
     dict set slacks {*}$line
   }
   close $file
+  if {![dict size $slacks]} {
+    error "$file_name: no port slacks"
+  }
   return $slacks
 }

@@ -5,9 +5,20 @@ source flow/handoff_ports.tcl
 suppress_msg 1111
 suppress_msg 1212
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set handoff_dir $::env(HANDOFF_DIR)
 set out $::env(OUT)
-set sdc $handoff_dir/func_$corner.sdc
+set sdc $handoff_dir/${mode}_$corner.sdc
+
+# Shift is timed with scan_en free, as the flow's ECO times shift hold.
+# Held high, it leaves the registers behind the clock gates untimed in
+# OpenSTA, and the model could then lose arcs unseen.
+proc free_scan_enable {} {
+  global mode
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 
 foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
   read_liberty $lib
@@ -19,8 +30,9 @@ if {$::env(ROLE) eq "flat"} {
   link_design $design
   read_spef $handoff_dir/${design}_$corner.spef
   read_sdc $sdc
+  free_scan_enable
   write_port_slacks $out [port_slacks]
-  puts "flat $corner: [exec cat $out]"
+  puts "flat $corner $mode: [exec cat $out]"
   exit 0
 }
 
@@ -71,36 +83,67 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 read_sdc $out.top.sdc
+free_scan_enable
 set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
 set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
 write_port_slacks $out [port_slacks]
 
-# Comparison with the flat block
+# Comparison with the flat block, port by port
+# Functional mode holds scan_en low, and both modes drop the hold check of
+# rst_n, so these are the only checks that neither reading may time. Any
+# other port and check must be timed in both.
+set untimed {
+  func  {scan_en setup scan_en hold rst_n hold}
+  shift {rst_n hold}
+}
 set tolerance $::env(TOLERANCE)
 set flat [read_port_slacks $::env(FLAT)]
 set model [read_port_slacks $out]
 set failed 0
+foreach port [dict keys $model] {
+  if {![dict exists $flat $port]} {
+    puts "FAIL model_check: $corner $mode $port is a pin of the model and not a port of the flat block"
+    set failed 1
+  }
+}
 set table [open $out.table w]
-dict for {group checks} $flat {
+dict for {port checks} $flat {
   dict for {check slack} $checks {
-    set other [dict get $model $group $check]
-    if {($slack eq "none") != ($other eq "none")} {
-      puts "FAIL model_check: $corner $group $check is timed in only one of flat ($slack) and model ($other)"
+    if {![dict exists $model $port $check]} {
+      puts "FAIL model_check: $corner $mode $port is a port of the flat block and not a pin of the model"
       set failed 1
       continue
     }
-    if {$slack eq "none"} continue
+    set other [dict get $model $port $check]
+    if {$slack eq "none" && $other eq "none"} {
+      puts $table [format "%-5s %-5s %-14s %-5s %8s %8s %6s" $corner $mode $port $check none none -]
+      set expected 0
+      foreach {name kind} [dict get $untimed $mode] {
+        if {$name eq $port && $kind eq $check} {
+          set expected 1
+        }
+      }
+      if {!$expected} {
+        puts "FAIL model_check: $corner $mode $port $check is untimed in both flat and model"
+        set failed 1
+      }
+      continue
+    }
+    if {$slack eq "none" || $other eq "none"} {
+      puts "FAIL model_check: $corner $mode $port $check is untimed in the [expr {$slack eq "none" ? "flat block" : "model"}] (flat $slack, model $other)"
+      set failed 1
+      continue
+    }
     set difference [expr {$other - $slack}]
-    puts $table [format "%-5s %-9s %-5s %8.2f %8.2f %6.2f" $corner $group $check $slack $other $difference]
+    puts $table [format "%-5s %-5s %-14s %-5s %8.2f %8.2f %6.2f" $corner $mode $port $check $slack $other $difference]
     if {abs($difference) > $tolerance} {
-      puts [format "FAIL model_check: %s %s %s slack %.2f ps from the model, %.2f ps flat" $corner $group $check $other $slack]
+      puts [format "FAIL model_check: %s %s %s %s slack %.2f ps from the model, %.2f ps flat" $corner $mode $port $check $other $slack]
       set failed 1
     }
   }
 }
 close $table
-puts [exec cat $out.table]
 if {$failed} {
   exit 1
 }
-puts "PASS model_check: $corner port slacks from the model within $tolerance ps of the flat block"
+puts "PASS model_check: $corner $mode slacks of [dict size $flat] ports from the model within $tolerance ps of the flat block"
