@@ -222,24 +222,29 @@ model-check: $(HANDOFF)
 	    CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(BUILD)/handoff OUT=$(MODEL_CHECK)/flat_$${corner}_$$mode.slack ROLE=flat \
 	      sta -threads 4 -no_init -exit scripts/model_check.tcl > $(MODEL_CHECK)/flat_$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(MODEL_CHECK)/flat_$${corner}_$$mode.log; exit 1; }; \
-	    $(call model_check,$$corner,$$mode,model_$${corner}_$$mode,$(BUILD)/handoff/$(DESIGN)_$${corner}_late.lib,$(BUILD)/handoff/$(DESIGN)_$${corner}_early.lib) \
+	    $(call model_check,$${corner},$${mode},model_$${corner}_$$mode,$(BUILD)/handoff/$(DESIGN)_$${corner}_late.lib,$(BUILD)/handoff/$(DESIGN)_$${corner}_early.lib) \
 	      > $(MODEL_CHECK)/model_$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep -h 'model_check' $(MODEL_CHECK)/model_$${corner}_$$mode.log || { echo "FAIL model_check: no verdict in $(MODEL_CHECK)/model_$${corner}_$$mode.log"; status=1; }; \
 	  done; \
 	done; \
 	case=tests/cases/handoff/wrong_corner.txt; field() { awk -v key=$$1 '$$1 == key {print $$2}' $$case; }; \
 	corner=$$(field corner); mode=$$(field mode); model=$(BUILD)/handoff/$$(field model); \
-	bad=0; $(call model_check,$$corner,$$mode,wrong_corner,$${model}_late.lib,$${model}_early.lib) \
+	bad=0; $(call model_check,$${corner},$${mode},wrong_corner,$${model}_late.lib,$${model}_early.lib) \
 	  > $(MODEL_CHECK)/wrong_corner.log 2>&1 || bad=$$?; \
 	$(call expect_fail,wrong_corner,FAIL model_check); \
-	case=tests/cases/handoff/missing_arc.txt; \
-	corner=$$(field corner); mode=$$(field mode); pin=$$(field pin); side=$$(field side); \
-	late=$(BUILD)/handoff/$(DESIGN)_$${corner}_late.lib; early=$(BUILD)/handoff/$(DESIGN)_$${corner}_early.lib; \
-	tclsh scripts/model_drop_arc.tcl $(BUILD)/handoff/$(DESIGN)_$${corner}_$$side.lib $(MODEL_CHECK)/missing_arc_$$side.lib \
-	  "$$pin" $$(field arc) || status=1; \
-	if [ $$side = late ]; then late=$(MODEL_CHECK)/missing_arc_late.lib; else early=$(MODEL_CHECK)/missing_arc_early.lib; fi; \
-	bad=0; $(call model_check,$$corner,$$mode,missing_arc,$$late,$$early) > $(MODEL_CHECK)/missing_arc.log 2>&1 || bad=$$?; \
-	$(call expect_fail,missing_arc,FAIL model_check: $$corner $$mode $$pin ); \
+	for case in tests/cases/handoff/missing_arc*.txt; do \
+	  name=$$(basename $$case .txt); corner=$$(field corner); mode=$$(field mode); pin=$$(field pin); side=$$(field side); \
+	  late=$(BUILD)/handoff/$(DESIGN)_$${corner}_late.lib; early=$(BUILD)/handoff/$(DESIGN)_$${corner}_early.lib; \
+	  for model in late early; do \
+	    if [ $$side = $$model ] || [ $$side = both ]; then \
+	      tclsh scripts/model_drop_arc.tcl $(BUILD)/handoff/$(DESIGN)_$${corner}_$$model.lib $(MODEL_CHECK)/$${name}_$$model.lib \
+	        "$$pin" $$(field arc) || status=1; \
+	      eval $$model=$(MODEL_CHECK)/$${name}_$$model.lib; \
+	    fi; \
+	  done; \
+	  bad=0; $(call model_check,$${corner},$${mode},$$name,$$late,$$early) > $(MODEL_CHECK)/$$name.log 2>&1 || bad=$$?; \
+	  $(call expect_fail,$$name,FAIL model_check: $$corner $$mode $$pin ); \
+	done; \
 	exit $$status
 	OUT_DIR=$(BUILD)/handoff FINAL_DIR=$(BUILD)/final DOCUMENT=doc/integration.rst RUN=$(RUN) \
 	  $(OPENROAD) -no_init -exit flow/handoff_tables.tcl

@@ -3,19 +3,18 @@
 # Link ports are listed by group in the integration notes. The scan ports,
 # scan_en and rst_n stand alone.
 set port_groups {
-  west_in  {in_valid in_data[*]}
+  west_in  {in_valid in_data}
   east_in  {out_credit}
   west_out {in_credit}
-  east_out {out_valid out_data[*]}
+  east_out {out_valid out_data}
 }
 
 proc port_group {name} {
   global port_groups
-  foreach {group patterns} $port_groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $group
-      }
+  regsub {\[[0-9]+\]$} $name {} base
+  foreach {group names} $port_groups {
+    if {$base in $names} {
+      return $group
     }
   }
   return $name

@@ -47,6 +47,42 @@ set cell [get_lib_cells -quiet */$design]
 if {[llength $cell] != 2} {
   error "$late_model, $early_model: no cell $design in each"
 }
+
+# Arcs of the pair
+# OpenSTA takes an arc that the -min library lacks from the -max one, so an
+# arc lost from one model of the pair leaves the slacks as they were. The
+# two must therefore hold the same tables on the same pins.
+proc model_arcs {file_name} {
+  set arcs {}
+  set pin ""
+  set type ""
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> found]} {
+      set type $found
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> group]} {
+      lappend arcs [list $pin $type $group]
+    }
+  }
+  close $file
+  return [lsort -unique $arcs]
+}
+set failed 0
+set late_arcs [model_arcs $late_model]
+set early_arcs [model_arcs $early_model]
+foreach {arcs other other_model} [list $late_arcs $early_arcs $early_model $early_arcs $late_arcs $late_model] {
+  foreach arc $arcs {
+    if {$arc ni $other} {
+      lassign $arc pin type group
+      puts "FAIL model_check: $corner $mode $pin $type $group is missing from $other_model"
+      set failed 1
+    }
+  }
+}
 set widths {}
 set directions {}
 foreach pin [get_lib_pins -of_objects [lindex $cell 0]] {
@@ -99,7 +135,6 @@ set untimed {
 set tolerance $::env(TOLERANCE)
 set flat [read_port_slacks $::env(FLAT)]
 set model [read_port_slacks $out]
-set failed 0
 foreach port [dict keys $model] {
   if {![dict exists $flat $port]} {
     puts "FAIL model_check: $corner $mode $port is a pin of the model and not a port of the flat block"

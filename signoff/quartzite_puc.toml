@@ -70,3 +70,24 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "rst_n"
 driver = "BUFx2_ASAP7_75t_L"
+
+# hand-off views that a top integrates against, committed under views/ by make views
+[[rebuilt]]
+committed = "views/quartzite_puc.lef"
+built = "build/handoff/quartzite_puc.lef"
+
+[[rebuilt]]
+committed = "views/quartzite_puc_slow_late.lib"
+built = "build/handoff/quartzite_puc_slow_late.lib"
+
+[[rebuilt]]
+committed = "views/quartzite_puc_slow_early.lib"
+built = "build/handoff/quartzite_puc_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/quartzite_puc_fast_late.lib"
+built = "build/handoff/quartzite_puc_fast_late.lib"
+
+[[rebuilt]]
+committed = "views/quartzite_puc_fast_early.lib"
+built = "build/handoff/quartzite_puc_fast_early.lib"
