@@ -301,8 +301,13 @@ foreach mode {func shift} {
       set largest 0
       foreach check {setup hold} {
         lassign [dict get $found [list $corner $group] $check] flat model difference
-        lappend row [expr {$flat eq "none" ? "untimed" : [format %.2f $flat]}] \
-          [expr {$model eq "none" ? "untimed" : [format %.2f $model]}]
+        foreach slack [list $flat $model] {
+          if {$slack eq "none"} {
+            lappend row untimed
+          } else {
+            lappend row [format %.2f $slack]
+          }
+        }
         if {abs($difference) > abs($largest)} {
           set largest $difference
         }
