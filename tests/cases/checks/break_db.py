@@ -52,6 +52,12 @@ elif kind == "spare_missing":
     inst = block.findInst("spare_040_aoi22x1")
     if inst is None:
         sys.exit("break_db: no spare_040_aoi22x1")
+    # odb refuses to destroy a dont_touch instance or to take it off a
+    # dont_touch net
+    inst.setDoNotTouch(False)
+    for term in inst.getITerms():
+        if term.getNet() is not None:
+            term.getNet().setDoNotTouch(False)
     odb.dbInst_destroy(inst)
     print("spare_040_aoi22x1 removed")
 elif kind == "spare_unplaced":
