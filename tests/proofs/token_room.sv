@@ -5,7 +5,8 @@ module token_room (
   input logic            clk,
   input logic            in_valid,
   input logic [129:0]    in_data,
-  input logic            out_credit
+  input logic            out_credit,
+  input logic            reset_request
 );
 
   // Cleared only for the bad cases, in which the readout sends without holding a credit, or
@@ -24,8 +25,8 @@ module token_room (
   localparam int FIRST_CREDIT_EDGE = 8;
 
   // reset
-  // rst_n is low for the first two rising edges, the shortest reset allowed, and the state
-  // before it is arbitrary.
+  // rst_n is low for the first two rising edges, and the state before it is arbitrary. The
+  // environment may pull it low again at any edge, for two or more edges.
   logic [1:0] reset_edges = 2'd0;
   logic [3:0] since_release = 4'd0;
   logic rst_n;
@@ -33,8 +34,12 @@ module token_room (
   assign rst_n = reset_edges == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n && reset_request)
+      reset_edges <= 2'd0;
+    else if (!rst_n && !(reset_edges == 2'd1 && reset_request))
       reset_edges <= reset_edges + 2'd1;
+    if (!rst_n || reset_request)
+      since_release <= 4'd0;
     else if (since_release != 4'(FIRST_CREDIT_EDGE))
       since_release <= since_release + 4'd1;
   end
@@ -127,11 +132,25 @@ module token_room (
     end
   end
 
-  // claim, and a fill that the bench has seen, to show that the rules leave room for traffic
+  // first release, and a reset in mid-traffic
+  logic released = 1'b0;
+  logic reset_with_tokens = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      released <= 1'b1;
+    if (rst_n && reset_request && dut.token_count >= 5'd2)
+      reset_with_tokens <= 1'b1;
+  end
+
+  // claim, a fill that the bench has seen, to show that the rules leave room for traffic,
+  // and tokens held again after a reset that found tokens held
   always_comb begin
-    if (rst_n) begin
+    if (rst_n || released)
       assert (dut.token_count != 5'(CLAIM_TOKENS));
+    if (rst_n) begin
       cover (dut.token_count == 5'd7);
+      cover (reset_with_tokens && dut.token_count == 5'd2);
     end
   end
 
@@ -227,7 +246,12 @@ module token_room (
         assert (dut.u_reset_sync.sync_stage2);
       assert (since_release <= 4'(FIRST_CREDIT_EDGE));
       if (!settled) begin
-        assert (since_beat[0] == 4'd8 && since_beat[1] == 4'd8 && since_beat[2] == 4'd8);
+        assert (since_beat[0] >= (reset_edges == 2'd2 ? 4'(since_release) + 4'd3 : 4'(reset_edges) + 4'd1)
+                || since_beat[0] == 4'd8);
+        assert (since_beat[1] >= since_beat[0] && since_beat[2] >= since_beat[1]);
+        assert (since_beat[0] <= 4'd8 && since_beat[1] <= 4'd8 && since_beat[2] <= 4'd8);
+      end
+      if (reset_edges != 2'd0 && !settled) begin
         assert (readout_credits == 4'd0);
         assert (east_granted == 5'd0);
       end
