@@ -10,7 +10,7 @@ fail() {
   exit 1
 }
 
-for tool in sby yosys yosys-smtbmc yices-smt2 python3; do
+for tool in sby yosys yosys-smtbmc yices-smt2 python3 verilator; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 mkdir -p "$out"
@@ -48,10 +48,44 @@ run_task() {
   fi
 }
 
+# The lane stub against the lane RTL, by random simulation. The stub is renamed so that
+# both can be built into one testbench.
+check_lane_stub() {
+  local dir="$out/lane_stub" start
+  start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  sed 's/^module puc_lane (/module puc_lane_stub (/' "$here/puc_lane_stub.sv" > "$dir/puc_lane_stub.sv"
+  verilator --binary --timing -Wno-fatal -j 1 --top-module lane_stub_tb -Mdir "$dir/obj" -o "$dir/lane_stub_tb" \
+    rtl/puc_tables_pkg.sv rtl/puc_clock_gate.sv rtl/puc_sram_2p_128x64.sv rtl/puc_history.sv rtl/puc_csa_tree.sv \
+    rtl/puc_round_add.sv rtl/puc_exp2.sv rtl/puc_log2.sv rtl/puc_lane.sv tb/models/fakeregfile_128x64.sv \
+    tests/models/ICGx1_ASAP7_75t_L.v "$dir/puc_lane_stub.sv" "$here/lane_stub_tb.sv" > "$dir/build.log" 2>&1
+  if [ ! -x "$dir/lane_stub_tb" ]; then
+    echo "FAIL lane_stub_tb: the build failed (see $dir/build.log)"
+    bad=1
+    return
+  fi
+  "$dir/lane_stub_tb" +seed=1 > "$dir/run.log" 2>&1
+  if grep -q '^lane_stub_tb PASS' "$dir/run.log"; then
+    echo "lane_stub_tb: PASS as it must, $(grep -o 'PASS: .*' "$dir/run.log" | cut -c7-) ($(( $(date +%s) - start )) s)"
+  else
+    echo "FAIL lane_stub_tb: no PASS line (see $dir/run.log)"
+    bad=1
+  fi
+  "$dir/lane_stub_tb" +seed=1 +break=1000 > "$dir/break.log" 2>&1
+  if grep -q '^lane_stub_tb FAIL' "$dir/break.log"; then
+    echo "lane_stub_tb +break=1000: FAIL as it must, $(grep -o 'FAIL: .*' "$dir/break.log" | cut -c7-)"
+  else
+    echo "FAIL lane_stub_tb +break=1000: no FAIL line (see $dir/break.log)"
+    bad=1
+  fi
+}
+
 bad=0
 run_task prove PASS
 run_task reach PASS
 run_task bad_flood FAIL claim
 run_task bad_flood_prove FAIL
 run_task bad_fill FAIL claim
+check_lane_stub
 exit $bad
