@@ -1,6 +1,12 @@
 // Lane of the token proof: the valid flag and slot of each item, 13 stages from entry0 to
 // loop11, moved by the lane's own advance copy. The rate is not modelled.
-module puc_lane (
+
+// The lane check builds the stub next to the lane RTL under another name.
+`ifndef LANE_STUB_NAME
+`define LANE_STUB_NAME puc_lane
+`endif
+
+module `LANE_STUB_NAME (
   input  logic        clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
