@@ -300,7 +300,7 @@ signoff-checks:
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-route || failed="$$failed check-route"; \
 	$(MAKE) model-check || failed="$$failed model-check"; \
-	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop check-spares \
+	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop check-spares check-proofs \
 	  check-bad-inputs; do \
 	  $(MAKE) -f scripts/checks.mk $$check $(CHECK_VARS) || failed="$$failed $$check"; \
 	done; \

@@ -51,8 +51,8 @@ check-scan:
 check-xprop:
 	tests/xprop/run.sh $(CHECK_DIR)/xprop
 
-# Bounded check that the order-token FIFO never fills, too short to decide it, then the same
-# claim with a readout that ignores flow control, which must fail.
+# Proof that the order-token FIFO never holds 16 tokens, the lane stub's
+# equivalence, and the bad cases that must fail
 .PHONY: check-proofs
 check-proofs:
 	tests/proofs/run.sh $(CHECK_DIR)/proofs

@@ -38,6 +38,7 @@ run lane make -C tests/lane
 run control tests/ctrl/run.sh
 run control_stream8 build/ctrl/stub/obj/Vtb_ctrl +test=stream8
 run four_state bash tests/xprop/run.sh
+run proofs tests/proofs/run.sh build/ci/proofs
 run signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
 run flow make ci-flow
 
