@@ -41,14 +41,14 @@ if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0} {
 set block [ord::get_db_block]
 
 # Slew on the extracted wires
-# A 56-load net that the detailed router laid on the lower layers read
-# 339 ps at its far pins in run 014, after the global route's repair had
-# left it 10% under the 320 ps limit on estimated wires. Its wires are
-# taken off with all the others below, so the same margin is kept here.
-if {$slews > 0} {
-  repair_design -slew_margin 10
-  puts [format "slew violations after repair: %d" [sta::max_slew_violation_count]]
-}
+# Every signal wire is routed again below, and a net's far-end slew moves
+# with its new wires. A 75-load net read 307 ps here in run 016, under the
+# 320 ps limit, and 365 ps after the second route, with about the same wire
+# capacitance (20.2 and 21.0 fF). So every net is repaired to 20% under the
+# limit here, whether or not it fails now.
+set slew_margin 20
+repair_design -slew_margin $slew_margin
+puts [format "slew violations after repair: %d" [sta::max_slew_violation_count]]
 
 # Setup by sizing and swaps only
 # Without the router's incremental state, a swap crashed in the router's
