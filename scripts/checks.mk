@@ -71,6 +71,7 @@ check-bad-inputs:
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py utilization $(CHECK_FLOORPLAN_DB) $(CHECK_CASES)/floorplan_full.odb
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py spare_missing $(CHECK_PLACE_DB) $(CHECK_CASES)/spare_missing.odb
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py spare_unplaced $(CHECK_PLACE_DB) $(CHECK_CASES)/spare_unplaced.odb
+	$(CHECK_OPENROAD) -python -exit tests/cases/checks/break_db.py spare_enable $(CHECK_PLACE_DB) $(CHECK_CASES)/spare_enable.odb
 	$(CHECK_OPENROAD) -python -exit tests/cases/checks/spares_db.py $(CHECK_PLACE_DB) $(CHECK_CASES)/spares_held.odb
 	@bad=0; \
 	$(call expect_fail,DB=$(CHECK_PLACE_DB) SDC=$(CHECK_CASES)/func_400ps.sdc $(CHECK_OPENROAD) -no_init -exit scripts/stage_slack.tcl,stage_slack_400ps,FAIL stage_slack: loop[0-9]* has negative slack); \
@@ -86,4 +87,5 @@ check-bad-inputs:
 	$(call expect_fail,tests/xprop/run.sh $(CHECK_CASES)/xprop +force_x=out_valid,xprop_forced,FAIL xprop_tb: edge); \
 	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_CASES)/spare_missing.odb $(CHECK_CASES)/spare_missing.txt,spare_missing,FAIL spare_report: spare_040 lacks aoi22x1); \
 	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_CASES)/spare_unplaced.odb $(CHECK_CASES)/spare_unplaced.txt,spare_unplaced,FAIL spare_report: spare_007_nor2x1 is not placed); \
+	$(call expect_fail,$(CHECK_OPENROAD) -python -exit scripts/spare_report.py $(CHECK_CASES)/spare_enable.odb $(CHECK_CASES)/spare_enable.txt,spare_enable,FAIL spare_report: spare_005_sdfhx1 SE does not reach scan_en); \
 	exit $$bad

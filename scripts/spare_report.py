@@ -31,7 +31,6 @@ flop_type = session.setting("spare_flop").split("_")[0].lower()
 mix = gate_types + [flop_type]
 reach = session.number("spare_reach")
 share = session.number("spare_share")
-scan_enable = block.findBTerm("scan_en").getNet()
 
 
 def plain(name):
@@ -56,17 +55,22 @@ def is_tie(inst):
     return inst is not None and inst.getMaster().getName().startswith("TIE")
 
 
-def on_clock(net, depth=0):
-    # Back through buffers, inverters and clock gates to the clk port
+def reaches(port, net, clock=False, inverted=False, depth=0):
+    # Back through buffers and inverters (and clock gates on a clock) to a
+    # port, with an even number of inversions
     if net is None or depth > 40:
         return False
-    if any(term.getName() == "clk" for term in net.getBTerms()):
-        return True
+    if any(term.getName() == port for term in net.getBTerms()):
+        return not inverted
     source = driver(net)
-    if source is None or not re.match(r"^(BUF|INV|CKINV|HB|ICG)", source.getMaster().getName()):
+    if source is None:
         return False
-    pin = "CLK" if source.getMaster().getName().startswith("ICG") else "A"
-    return on_clock(source.findITerm(pin).getNet(), depth + 1)
+    master = source.getMaster().getName()
+    if clock and master.startswith("ICG"):
+        return reaches(port, source.findITerm("CLK").getNet(), clock, inverted, depth + 1)
+    if re.match(r"^(BUF|HB|INV|CKINV)", master):
+        return reaches(port, source.findITerm("A").getNet(), clock, inverted != ("INV" in master), depth + 1)
+    return False
 
 
 # Spares by group and type
@@ -110,10 +114,10 @@ for group, cells in sorted(groups.items()):
         if not (core_box[0] <= x <= core_box[2] and core_box[1] <= y <= core_box[3]):
             failures.append(f"{name} lies outside the core at ({x:.2f}, {y:.2f})")
         if kind == flop_type:
-            if not on_clock(inst.findITerm("CLK").getNet()):
+            if not reaches("clk", inst.findITerm("CLK").getNet(), clock=True):
                 failures.append(f"{name} CLK does not reach the clk pin")
-            if inst.findITerm("SE").getNet() != scan_enable:
-                failures.append(f"{name} SE is not on scan_en")
+            if not reaches("scan_en", inst.findITerm("SE").getNet()):
+                failures.append(f"{name} SE does not reach scan_en")
             if not is_tie(driver(inst.findITerm("D").getNet())):
                 failures.append(f"{name} D is not tied")
             if inst.findITerm("QN").getNet() is None:

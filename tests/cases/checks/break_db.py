@@ -1,4 +1,4 @@
-# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization|spare_missing|spare_unplaced SOURCE.odb TARGET.odb
+# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization|spare_missing|spare_unplaced|spare_enable SOURCE.odb TARGET.odb
 """Bad databases for the scan, utilization and spare checks, made from a good one."""
 import re
 import sys
@@ -67,6 +67,15 @@ elif kind == "spare_unplaced":
         sys.exit("break_db: no spare_007_nor2x1")
     inst.setPlacementStatus("NONE")
     print("spare_007_nor2x1 unplaced")
+elif kind == "spare_enable":
+    # Spare flop of group 5 with its enable on the D tie
+    inst = block.findInst("spare_005_sdfhx1")
+    if inst is None:
+        sys.exit("break_db: no spare_005_sdfhx1")
+    tie = inst.findITerm("D").getNet()
+    inst.findITerm("SE").disconnect()
+    inst.findITerm("SE").connect(tie)
+    print("spare_005_sdfhx1 SE tied")
 else:
     sys.exit(f"break_db: unknown kind {kind}")
 design.writeDb(target)
