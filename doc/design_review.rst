@@ -127,24 +127,24 @@ named by their plusargs (``test=reset``).
      - Spare flip-flops with every input tied fail the scan or clock checks. A spare flop made before stitching joins a chain with its enable tied and loads D in shift; one made after stitching is in no chain; one with its clock tied is an unclocked register.
      - serious
      - Spare flops are sinks of ``clk``, made after global placement and before the chains are stitched, with ``scan_en`` on SE and only D tied. They are not dont_touch, so the tree builder and the stitcher treat them as any register.
-     - the scan shift simulation (``check-scan``), the chain check and the clock check (``check-clock``) in make signoff, with the spares in the chains; the spare report checks each spare flop's clock, enable and tie
+     - run 017: the scan shift simulation (``check-scan``, 9,811 flops with 122 spares) and the chain check pass, and the clock check times the spare flops with the rest (it fails at SS on the skew target, as before); the spare report checks each spare flop's clock, enable and tie, and fails on a spare flop with its enable tied
    * - P2
      - dont_touch spares stop the place stage at the tie repair, since ``repair_tie_fanout`` stops on a dont_touch load.
      - serious
      - Spare gates and their tie cells are made after the tie repair, each gate's inputs on a tie cell of its own group, and gates, ties and tie nets are dont_touch. The spare flop's D tie is an ordinary tie and goes through the repair.
-     - the place stage (``make place``) and its checks
+     - the place stage (``make place``) and its checks, runs 016 and 017
    * - P3
      - Shift-mode and reset models pass the read-back with arcs missing: the shift SDC holds ``scan_en`` at 1, so OpenSTA times nothing through the clock gates and gives ``scan_en`` no arc, and the read-back compares the worst of a port group and skips a group that both readings leave untimed.
      - serious
      - Shift models are written and read back with ``scan_en`` free; the read-back compares each scan port, ``scan_en`` and ``rst_n`` alone and fails on a port that either reading leaves untimed.
-     - ``make model-check``, which fails on a model with one arc removed
+     - ``make model-check``, which fails on a model with one arc removed (three cases under ``tests/cases/handoff``), run 017
    * - P4
      - The model generator writes the run number into each Liberty file's comment, so views committed from one run differ from any later build.
      - minor
      - Nothing that varies between builds of the same files goes into the committed views; the run is named in the manifest.
-     - sign-off's ``rebuilt`` check on the release run, a rebuild from a clean checkout
+     - sign-off's ``rebuilt`` check on run 017, a rebuild from a clean checkout, against the views of run 016's build. In a trial a run number put into a committed model's comment still passed ``rebuilt`` (Liberty comments are not compared), while the LEF is compared byte for byte
    * - P5
      - The tree builder treats every clock gate on ``clk`` as working and stops on an open output, and a gate in only some groups breaks the rule that every group holds the whole mix.
      - minor
      - The block has no spare clock gates; the mix is the same in every group.
-     - the spare report (``check-spares``), which fails on a group with a type missing
+     - the spare report (``check-spares``), which fails on a group with a type missing, run 017

@@ -599,7 +599,10 @@ placement (placement estimate, against 49.3 and 330.7 ps before). On the
 routed block of run 015 it gives 43.3 ps of skew and 281.7 ps of insertion
 at SS (28.4 and 177.0 ps at FF), so the insertion target is met and the
 skew target is not. Run 014, with the earlier tree on the same netlist,
-read 36.1 and 299.8 ps. What is left is the spread between small scattered
+read 36.1 and 299.8 ps. The 122 spare flops of release 1.1 are sinks of
+``clk`` and join the local groups like any register; with them the routed
+block of run 017 reads 36.7 ps of skew and 286.3 ps of insertion at SS
+(23.4 and 177.9 ps at FF). What is left is the spread between small scattered
 groups, which stay early even at the slowest driver size, and the latest
 groups at the far ends of the top tree's long first-level wires.
 
@@ -641,6 +644,12 @@ ECO and the final timing now read the SPEF of each corner before the SDC.
 With both corners in one session the pick must serve SS and FF together,
 where sign-off picks for each corner alone. On run 013 that left hold at
 FF 0.03 ps below sign-off's and setup at SS equal.
+
+The second route takes back more on the block with spare cells. In runs
+016 and 017 the ECO repaired 81 hold paths to 10 ps and sign-off then read
++3.3 and +3.1 ps, where run 015 read +7.2 ps. The ECO also repairs every
+net to 20% under the 320 ps slew limit before the second route, after a
+75-load net went from 307 ps before it to 365 ps after it in run 016.
 
 The flow's own reading of shift mode is partial. With ``scan_en`` held
 high, OpenSTA passes no rising edge through the kit's clock gates, so
@@ -823,13 +832,51 @@ nets are dont_touch so that no repair sizes, moves to another net or
 removes them. ``global_connect`` passes over dont_touch cells, so their
 supplies are joined when they are made.
 
+On the routed block of run 017 the spares are 1,342 cells (1.32% of the
+block's 101,439 standard cells) with 488 tie cells, 193.8 um2 in all. The
+report gives these reaches and densities (groups per 1000 um2 of the
+box around each unit's registers, 4.69 over the whole core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - farthest register to a whole group
+     - groups per 1000 um2
+   * - input port
+     - 1,262
+     - 14.8 um
+     - 5.63
+   * - flow
+     - 84
+     - 11.4 um
+     - 4.82
+   * - output port
+     - 2,911
+     - 13.4 um
+     - 7.10
+   * - lane 0 loop control
+     - 195
+     - 12.6 um
+     - 5.48
+   * - lane 1 loop control
+     - 194
+     - 10.9 um
+     - 4.87
+   * - lane 2 loop control
+     - 194
+     - 11.7 um
+     - 5.82
+
 ``scripts/spare_report.py`` counts the spares by type, lists each group
 with its position, and gives the largest distance from a register to the
 farthest cell of its nearest whole group, in total and over each control
 unit. It fails on a group with a type missing, a spare left unplaced, a
 gate input off a tie or an output connected, a spare flop whose clock does
-not reach ``clk``, whose enable is not ``scan_en`` or whose D is not tied,
-and on fewer spares than 1% of the standard cells.
+not reach ``clk`` or whose enable does not reach ``scan_en`` through
+buffers, or whose D is not tied, and on fewer spares than 1% of the
+standard cells.
 
 Timing budget
 -------------

@@ -6,17 +6,18 @@ to 008 are of the four-lane block, from run 009 on it has three lanes.
 Runs 001 and 002 start from a clean ``build/``, and run 003 from the
 placement of run 002. Runs 006 to 008, 011 and 012 are ``make signoff`` on
 a clean clone, and run 013 rebuilds run 012 from its route stage on. Runs
-014 and 015 are ``make signoff`` on clean clones of the second RTL freeze. Run
+014 to 017 are ``make signoff`` on clean clones of the second RTL freeze,
+016 and 017 with spare cells. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009 and 011 to 015 give the ``signoff`` command's timing, the others
+to 009 and 011 to 017 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
 At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
-``signoff.csv`` holds the main figures of run 015, written by the
+``signoff.csv`` holds the main figures of run 017, written by the
 ``signoff`` command (``make signoff SIGNOFF_ARGS=--record``).
 
 .. list-table::
@@ -166,3 +167,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0
      - 12,621.4
+   * - `016 <016-spares-first-build.rst>`_
+     - 1636aed
+     - whole make signoff, slew failed
+     - +15.3
+     - 0.0
+     - +3.3
+     - 0 (global route)
+     - 0
+     - 12,849.3
+   * - `017 <017-release-1.1.rst>`_
+     - 1636aed
+     - whole make signoff, SIGNOFF PASS
+     - +13.5
+     - 0.0
+     - +3.1
+     - 0 (global route)
+     - 0
+     - 12,852.5

@@ -12,84 +12,139 @@ out of beats of eight, and the output port sends every beat exactly 20
 cycles after it arrived. The block is one flat level, `quartzite_puc`, on
 ASAP7 at 1.0625 GHz (941 ps).
 
-![routed block, run 015](runs/015-route.png)
+![routed block, run 017](runs/017-route.png)
 
-The picture is the routed block of run 015: lanes left to right, the six
+The picture is the routed block of run 017: lanes left to right, the six
 history SRAMs along the north edge, the input port in the west and the
-output port in the east. `runs/015-placement.png` shows the same block
-placed, each cell coloured by its unit.
+output port in the east. `runs/017-placement.png` shows the same block
+placed, each cell coloured by its unit and each spare-cell group ringed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the block of run 015: `make signoff SIGNOFF_ARGS=--record
-RUN=015` on a clean clone of main, whose stages ran from the files of
-ee2f12d, with the RTL frozen at 1636aed. The `signoff` command ended in
-**SIGNOFF PASS** (27 checks passed; the clone had no lock beside it to
-compare). The release contains the RTL and its
-testbench, the constraints of both modes, the flow that rebuilds the block
-from this repository under make, and the hand-off views that `make
-handoff` writes into `build/handoff` (GDS, abstract LEF, Liberty models at
-SS and FF, the final netlist, SPEF at each corner, and an SDC for each mode
-and corner with the port budgets as numbers). `doc/integration.rst` tells
-chip integration how to use them.
+| release | signing run | commit that rebuilds it | RTL | verdict of the signing run |
+|---|---|---|---|---|
+| 1.1 | run 017 | the commit that carries this README (stages from the files of 488bf52) | 1636aed | SIGNOFF PASS, 28 passed; `--release` with the lock: 30 passed |
+| 1.0 | run 015 | 082ade7 | 1636aed | SIGNOFF PASS, 27 passed; `--release` with the lock: 29 passed |
 
-`signoff run signoff/quartzite_puc.toml --release` on the same build, from
-the repository with the locked limits in place, compared the lock and the
-record as well and gave `SIGNOFF PASS quartzite_puc: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`.
+A release is rebuilt with `make signoff SIGNOFF_ARGS=--record RUN=0NN`
+from a clean checkout of its commit, with `FLOW_HOME` naming the
+OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow repeats
+exactly at its fixed thread count (8), so a rebuild gives the same
+database, views and figures.
 
-The `signoff` command signs the block off. The project's own clock check
-still fails at SS on the plan's skew target, so `make signoff` as a whole
-ends in failure and the block is not signed off against every own target.
+## Release 1.1
 
-Still listed as misses in release 1.0:
+Release 1.1 is the block of run 017: `make signoff SIGNOFF_ARGS=--record
+RUN=017` on a clean clone of main. The clone started at 365a1ab and was
+fast-forwarded three times while it ran, each time before the stage that
+reads the change: to 5dcfb85 (the ECO's slew margin) before its ECO stage,
+to 698e44a (the spare report's trace of `scan_en`) during the ECO, and to
+488bf52 (the committed views) during the hand-off stage. So every stage of
+the layout ran from the files of 488bf52, except that the place stage ran
+the spare report in its earlier form, which only reads the database. The
+RTL is unchanged since
+release 1.0 (frozen at 1636aed); nothing in 1.1 changes the function.
 
-- clock skew among registers at SS: 43.3 ps against the plan's 30 ps (own
-  clock check, `signoff/pending`), after three attempts;
-- one mutant in control logic survives with its reason open (the input
-  port's configuration pop guard, which needs 16 tokens held; a bounded
-  check of 50 edges is too short to decide it), and one more that no input
-  can show;
+The `signoff` step of `make signoff` ended in `SIGNOFF PASS quartzite_puc:
+28 passed; not applicable: lock, frozen, antenna, levels, faults, record`,
+`rebuilt` among the passes. The own checks that `make signoff` runs after
+it were stopped, because the fast-forward had changed the spare report,
+an input of the place stage, and make began to rebuild placement. The
+rebuilt placement was byte-identical to the signed one, and the own checks
+were then run by their make targets on the same build (`make
+check-floorplan check-route model-check RUN=017` and the `scripts/checks.mk`
+targets of `make signoff-checks`). `signoff run signoff/quartzite_puc.toml
+--release` on the same build, from the repository with the locked limits in place, gave
+`SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults` (lock, record and rebuilt compared and passed).
+
+What changed from 1.0:
+
+- **Spare cells.** 122 groups of one fixed mix (NAND2, NOR2, INVx1, INVx2,
+  AOI21, OAI21, AOI22, OAI22, XOR2, BUFx2 and the scan flop SDFHx1), 1,342
+  cells or 1.32% of the block's 101,439 standard cells, with 488 tie cells.
+  91 groups stand on a grid over the core and 31 more over the control
+  units (input port, flow, output port, each lane's loop control), so
+  every register lies within 14.8 um of a whole group (target 20 um). The
+  spare flops are sinks of `clk` in the scan chains with `scan_en` on their
+  enable and only D tied; the gates have their inputs on tie cells, their
+  outputs open, and are dont_touch with their ties. There are no spare
+  clock gates. Specification, section Spare cells.
+- **What the spares cost.** 193.8 um2 of cells (172.5 um2 of spares, 21.3
+  um2 of ties). Power at the workload rose from 93.2 to 93.7 mW at TT in
+  sign-off (+0.45 mW, which includes every other change of the layout);
+  the spares and their ties alone draw 0.35 mW at TT with the clock
+  running and default activity (`scripts/spare_power.tcl`).
+- **Hand-off views.** The abstract obstructs M1 to M9 over the whole
+  outline (the 1.0 abstract stopped 1.11 um short of the north edge,
+  because `write_abstract_lef` bloats over the block's contents and not
+  the die), and `make model-check` fails on an abstract with an open strip.
+  One pair of timing models per corner holds both modes, written with
+  `scan_en` free, and `rst_n` has an arc that a top can time. The
+  read-back compares every port on its own in both modes, fails on a port
+  that either reading leaves untimed, and fails on models with an arc
+  removed. The abstract and the four Liberty models are committed under
+  `views/` with a SHA-256 manifest of every view, and sign-off's `rebuilt`
+  check compares them with the build.
+- **The undecided mutant is decided.** `puc_in_port.sv:124` is equivalent:
+  a k-induction proof (`tests/proofs`, 17 s) shows that the order-token
+  FIFO never holds 16 tokens under the link rules, so the guard that the
+  mutant removes never acts.
+- **Untimed endpoints named.** The stage-slack report lists its 18
+  endpoints without a setup check by name and reason (synthesis
+  constants, the reset synchronizer's tied inputs), counts spare flops'
+  tied D pins as a class of their own, and fails on one it cannot
+  explain.
+- **ECO.** Every net is repaired to 20% under the slew limit before the
+  ECO routes the block again. Run 016, the first build with spares, failed
+  sign-off's slew limit on one 75-load net that read 307 ps before that
+  second route and 365 ps after it.
+
+Still open in release 1.1:
+
+- clock skew among registers at SS: 36.7 ps against the plan's 30 ps
+  (own clock check, `signoff/pending`);
+- hold at FF holds by +3.1 ps at sign-off, less than the +7.2 ps of 1.0:
+  the ECO repairs to 10 ps and the second route took 7 ps of it back;
 - the lanes are not fenced, and the fixed latency is promised for groups
   of whole bin rows only (see Open below).
 
 ## Targets and results
 
-Every figure below comes from run 015 and its `signoff` run, unless the
+Every figure below comes from run 017 and its `signoff` run, unless the
 row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +29.6 ps, routed, extracted | sign-off `slack` |
-| hold at FF, both modes | no violation | hold slack +7.2 ps | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +13.5 ps, routed, extracted | sign-off `slack` |
+| hold at FF, both modes | no violation | hold slack +3.1 ps | sign-off `slack` |
 | bin latency, port registers included | fixed, at most 20 cycles | 20 cycles for every beat of the workload | bench `test=workload` under sign-off |
 | group throughput | 16,384 cycles | 16,384 cycles | bench `test=workload` |
 | bit-exact against the reference model | every bin | every bin of 12 bench runs, on RTL and both netlists | sign-off `bench`, `gatesim` |
-| final netlist against the synthesized one | equal | proved | sign-off `equiv` |
+| final netlist against the synthesized one | equal | proved, spares included | sign-off `equiv` |
 | final netlist against the RTL | equal | every register, output and SRAM input paired and equal | sign-off `rtl` |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| every loop and output stage, setup at SS | positive | worst loop stage loop6 +29.6 ps, out1 +301.7 ps | own stage slack script |
+| every loop and output stage, setup at SS | positive | worst loop stage loop14 +13.5 ps, out1 +303.4 ps | own stage slack script |
 | size | about 50,000 cells, corrected to 97,000 at three lanes | 95,874 cells after synthesis | sign-off `size` |
 | outline (goal) | die at most 27,996 um2 | 235.656 x 118.800 um (27,995.9 um2), 51.67% starting utilization | sign-off `goals`, own utilization script |
+| spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.32%) in 122 groups, 14.8 um at most | own spare report |
 | SLVT share | at most 28% of cells | 0.0% | own script |
 | register fan-out | at most 32 inputs | at most 32 (39 registers cloned, 89 clones; largest before 350) | own script |
-| clock skew at SS (plan target) | 30 ps | 43.3 ps (open) | own script |
-| clock insertion at SS (plan target) | 300 ps | 281.7 ps | own script |
-| clock slew at TT | at most 60 ps | 35.6 ps | sign-off `clocks` |
-| port skew | at most 47 ps | 11.9 ps at SS | sign-off `clocks` |
-| slew at every corner | at most 320 ps | 292 ps at worst (SS) | sign-off `electrical` |
-| static IR drop per rail | within 2% | 0.57% on VSS, 0.58% on VDD | sign-off `ir` |
-| power at the workload | recorded | 93.2 mW at TT | sign-off `power` |
+| clock skew at SS (plan target) | 30 ps | 36.7 ps (open) | own script |
+| clock insertion at SS (plan target) | 300 ps | 286.3 ps | own script |
+| clock slew at TT | at most 60 ps | 35.5 ps | sign-off `clocks` |
+| port skew | at most 47 ps | 15.5 ps at SS | sign-off `clocks` |
+| slew at every corner | at most 320 ps | 253 ps at worst (SS) | sign-off `electrical` |
+| static IR drop per rail | within 2% | 0.58% | sign-off `ir` |
+| power at the workload | recorded | 93.7 mW at TT | sign-off `power` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 | lines and branches covered | at least 90% | 98.4% and 97.7% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| timing models against the flat block | within 2 ps | 0.94 ps at most, SS and FF | own read-back (`make model-check`) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor in control logic is proved equivalent | sign-off `mutants`, `tests/proofs` |
+| committed views equal the build | equal | abstract and four Liberty models equal | sign-off `rebuilt` |
+| timing models against the flat block | within 2 ps, every port, both modes | 1.51 ps at most over 282 ports, SS and FF, both modes | own read-back (`make model-check`) |
 
-`make signoff` itself ended in failure, because the own clock check fails
-at SS; every other own check passed. `signoff/pending` lists that miss with
-its figure and cause. CI passed on a clean clone of 1f0c90b with an empty
-HOME (`ci: 10 passed, 0 failed`, 18 minutes); the commits after it change
-only the README and a run record.
+The own clock check fails at SS on the plan's skew target, so the own
+checks as a whole end in failure; every other own check passed.
+`signoff/pending` lists that miss with its figure and cause.
 
 ## Status
 
@@ -99,89 +154,91 @@ Closed:
   cycle model of the credit loop in CI.
 - Size: three lanes, six SRAMs, 95,874 cells at synthesis against the
   corrected plan of 97,000.
-- RTL frozen a second time at 1636aed. Sign-off's RTL comparison could not
-  pair the flow unit's slot register, which a wire of its low bits named in
-  the RTL reading, nor the input port's type queue, whose unpacked entries
-  the two readings numbered differently, and every register behind them
-  failed in turn. Both are fixed, and the due line's first five stages are
-  now the input port's record of recent beats. `rtl` passes (runs 014 and
-  015).
+- RTL frozen a second time at 1636aed, with sign-off's RTL comparison
+  passing (runs 014 to 017).
 - The outline is fixed at the first freeze's core and is a locked goal.
-- Hold: the ECO read port hold paths 5.6 ps better than sign-off, because
-  it read the SDC before the parasitics and the port budgets count from a
-  register picked by clock arrival. It now reads them in sign-off's order
-  and judges its pass-through against the 10 ps margin. The flow and
-  sign-off read the same hold (+7.2 ps) in run 015 (specification, section
-  Hold margin).
-- Slew: the ECO counts and repairs slew on the extracted wires, after run
-  014 failed on one 56-load net at 339 ps.
-- Clock insertion at SS within 300 ps (281.7 ps), with a tree of our own
-  above local drivers of equal count.
-- Hand-off views, standalone SDCs per mode and corner, timing models that
-  carry the block's derates and read back within 2 ps of the flat block,
-  and integration notes.
-- A mutant of the pack push is now caught by a sweep of east stalls in
-  `test=rare` (19 of 20 in control logic).
+- Spare cells for metal-only fixes (release 1.1), judged by sign-off with
+  the rest (`structure`, `equiv`, `rtl` and `gatesim` pass with them in)
+  and by the own spare report, which fails on a group with a type missing,
+  a spare left unplaced and a spare flop whose enable is tied. The scan
+  shift simulation, the chain check and the clock check run with the spare
+  flops in the chains and on the tree.
+- Hand-off views complete: abstract closed over the whole outline, models
+  for both modes with `scan_en` and `rst_n`, read back port by port,
+  committed and compared with the build by `rebuilt`, with a manifest of
+  every view.
+- Mutant `puc_in_port.sv:124` proved equivalent (`tests/proofs`, in make
+  signoff and CI). Mutant `puc_exp2.sv:126` survives too, and an
+  exhaustive search over the tables shows that no input can make it
+  visible (`tb/README.rst`).
+- The stage-slack report names each endpoint without a setup check with
+  its reason.
+- Slew: the ECO repairs with a margin that covers its second route.
+- Clock insertion at SS within 300 ps, with a tree of our own above local
+  drivers of equal count.
 - `make signoff` from a clean checkout to GDS, hand-off views, the whole
   `signoff` verdict and the own checks; CI on a clean clone with an empty
   HOME.
 
 Open:
 
-- Clock skew at SS: 43.3 ps against the plan's 30 ps after three attempts
-  (93.4 ps in run 008, 53.5 ps in run 013, 43.3 ps in run 015). Run 014,
-  with the previous tree on the same netlist, read 36.1 ps. What limits it
-  is the spread between small scattered register groups, which stay early
-  even at the slowest driver size, and the latest groups at the far ends
-  of the top tree's first-level wires.
-- Mutant `puc_in_port.sv:124` (a configuration popped with 16 tokens held)
-  survives. No run holds more than 7 tokens, and the bounded check in
-  `tests/proofs` reaches 50 edges, short of the 53 that the readout needs
-  to send 16 beats, so whether 16 tokens can be held is undecided. The
-  check is run by `make -f scripts/checks.mk check-proofs` and not by `make
-  signoff`, because its pass decides nothing. Mutant `puc_exp2.sv:126`
-  survives too, and an exhaustive search over the tables shows that no
-  input can make it visible (`tb/README.rst`).
+- Clock skew at SS: 36.7 ps against the plan's 30 ps after three
+  attempts (93.4 ps in run 008, 53.5 ps in run 013, 43.3 ps in run 015).
+  The spare flops join the tree's local groups like any register; the
+  skew with them in is 36.7 ps in run 017, against 43.3 ps without
+  them in run 015 (the tree stage read 41.8 and 44.3 ps on the two
+  placements), though the spares also change the placement, so the
+  difference is not theirs alone. What limits it is the spread between small scattered
+  register groups, which stay early even at the slowest driver size, and
+  the latest groups at the far ends of the top tree's first-level wires.
+- Hold at FF is +3.1 ps at sign-off. The ECO's 10 ps margin no longer
+  covers what its second route takes back on this block (about 7 ps).
 - The lanes are not fenced: the placer has no soft region, so lane 1
   reaches under lane 0 in the south and the output port's bypass queue
-  sits beside the input port (`runs/015-placement.png`).
+  sits beside the input port (`runs/017-placement.png`).
 - The fixed latency is promised for groups of whole bin rows. Around a row
   that a group cuts short, beats can leave one or two cycles late, and the
   block returns to the due edge within 256 cycles (interface, section
   Latency and throughput).
 - The flow's own reading of shift mode is partial (OpenSTA passes no rising
   edge through the kit's clock gates with their test enable high), so the
-  ECO judges shift hold with `scan_en` free; sign-off times both modes in
-  full.
-- The timing models cover functional mode only, and their reset arc is left
-  as OpenSTA writes it (integration notes, section Timing models).
+  ECO judges shift hold with `scan_en` free and the shift models are
+  written that way; sign-off times both modes in full.
+- The token proof models the three control units with their clock gates
+  ungated (argued by reading), resets at clock edges only, and functional
+  mode only (`tests/proofs/README.rst`).
+- The `rst_n` arc of the models holds only under the hand-off SDC's
+  `set_max_delay -ignore_clock_latency`; the assertion edge is not timed
+  by either reading (integration notes, section Reset).
 
 ## Own checks
 
 These cover what the `signoff` command does not measure. Each has been seen
 to fail on a bad input. For the scripts of `scripts/checks.mk`, its target
 `check-bad-inputs` does that in every `make signoff`, and `make
-model-check` reads FF models at SS and must fail. `make check-route` fails
-on `tests/cases/route/drc_marker.rpt`, and the floorplan check fails on the
-floorplan database given as the placed one (no chains). Those two were run
-by hand and are not scripted. The model of the credit loop
-(`model/pacing.py`) fails with `--due 19` and with `--without-overdue`.
-The token check in `tests/proofs` fails on a readout that floods the link.
+model-check` fails on its cases under `tests/cases/handoff`. `make
+check-route` fails on `tests/cases/route/drc_marker.rpt`, and the
+floorplan check fails on the floorplan database given as the placed one
+(no chains). Those two were run by hand and are not scripted. The model of
+the credit loop (`model/pacing.py`) fails with `--due 19` and with
+`--without-overdue`. The proofs of `tests/proofs` fail on a readout that
+floods the link and on a lane stub that takes stray advances.
 
-| check | command | run 015 |
+| check | command | run 017 |
 |---|---|---|
-| per-stage setup slack at SS, every loop and out stage | `scripts/stage_slack.tcl` | pass, loop6 +29.6 ps at worst |
+| per-stage setup slack at SS, every loop and out stage, untimed endpoints by reason | `scripts/stage_slack.tcl` | pass, loop14 +13.5 ps at worst; 140 endpoints without a setup check, each named: 12 and 3 constant bits of synthesis, 3 tied pins of the reset synchronizer, 122 spare flops' tied D |
 | register fan-out, through buffers and inverters | `scripts/check_fanout.py` | pass, at most 32 |
 | SLVT share | `scripts/check_vt.py` | pass, 0.0% |
 | starting and final utilization | `scripts/check_utilization.py` | pass, 51.67% at the start |
-| clock skew and insertion at SS and FF | `scripts/clock_report.tcl` | fail at SS, 43.3 ps skew (insertion 281.7 ps); FF passes (28.4 ps, 177.0 ps) |
-| scan shift through all 8 chains, routed netlist | `tests/scan/run.sh` | pass, 9,689 flops over 1,468 shift cycles |
+| clock skew and insertion at SS and FF | `scripts/clock_report.tcl` | fail at SS, 36.7 ps skew (insertion 286.3 ps); FF passes (23.4 ps, 177.9 ps) |
+| scan shift through all 8 chains, routed netlist | `tests/scan/run.sh` | pass, 9,811 flops (122 spares) over 1,483 shift cycles |
 | four-state simulation, no control output unknown after reset | `tests/xprop/run.sh` | pass |
+| spare cells: mix, placement, wiring, reach | `scripts/spare_report.py` | pass, 1,342 spares in 122 whole groups, 14.8 um at most |
 | router markers after the last detailed route | `make check-route` | pass, 0 markers |
 | floorplan and scan targets on the placed block | `scripts/check_floorplan.py` | pass, 76 items |
-| timing models read back in a top against the flat block | `make model-check` | pass, 0.94 ps at most |
+| abstract closed over the outline, timing models read back port by port | `make model-check` | pass, abstract closed over M1 to M7, 1.51 ps at most; five bad inputs fail |
 | credit loop and gearbox, cycle by cycle | `model/pacing.py` | pass in CI |
-| 16 order tokens never held (bounded, 50 edges) | `make -f scripts/checks.mk check-proofs` | passes to 50 edges, which decides nothing (see Open) |
+| 16 order tokens never held, lane stub equal to the lane | `make -f scripts/checks.mk check-proofs` | pass, k-induction of length 3 (19 s) and 4 (2 s); five bad cases fail |
 
 The block is one flat level, so there is no flat timing across a hierarchy
 to check.
@@ -189,10 +246,10 @@ to check.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD,
-Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout and
-Python 3, with the ASAP7 platform files of OpenROAD-flow-scripts under
-`$FLOW_HOME/platforms/asap7`. The token check of `tests/proofs` also needs
-SymbiYosys (`sby`) and z3; CI does not run it. `.ci/run` installs make, git, Python, Icarus
+Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog, KLayout,
+SymbiYosys (`sby`) with the Yices solver, Tcl (`tclsh`) and Python 3, with
+the ASAP7 platform files of OpenROAD-flow-scripts under
+`$FLOW_HOME/platforms/asap7`. `.ci/run` installs make, git, Python, Icarus
 and Verilator from Debian's packages where they are missing, and stops with
 a plain message on a tool that no package gives.
 
@@ -203,26 +260,29 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It checks the generated tables, runs the model of the credit loop, the lane
-and control unit tests and the four-state simulation, runs `signoff` on
-lock, design, bench, coverage and mutants, and runs the flow through
-placement with its checks and the early sign-off. It ends with a line
-`ci: N passed, N failed`.
+and control unit tests, the four-state simulation and the proofs, runs
+`signoff` on lock, design, bench, coverage and mutants, and runs the flow
+through placement (spare cells and their report included) with its checks
+and the early sign-off. It ends with a line `ci: N passed, N failed`.
 
 Flow stages, each rerun when the content of its inputs changes:
 
     make synth        # Yosys, build/synth
     make size         # each unit synthesized alone, for the size table
     make floorplan    # outline, macros, pins, power grid, scan swap
-    make place        # placement, cloning, chains, timing report
+    make place        # placement, cloning, spare cells, chains, timing report
     make ci-flow      # the above with the floorplan check and the early sign-off
     make cts route eco final handoff   # clock tree to GDS and hand-off views
+    make views        # copy the abstract, the models and the manifest into views/
     make signoff      # everything from a clean build, then the signoff command and own checks
     make signoff-checks   # the signoff command and own checks on a build that is complete
-    make model-check  # the timing models read back against the flat block, and the integration tables
-    make -f scripts/checks.mk check-proofs   # the bounded token check of tests/proofs (needs sby and z3)
+    make model-check  # the abstract check, the models read back against the flat block, and the integration tables
+    make -f scripts/checks.mk check-proofs   # the token proof and the lane stub proof of tests/proofs
 
 `make signoff SIGNOFF_ARGS=--record RUN=0NN` also renews `runs/signoff.csv`,
-and `RUN` names the layout run in the generated hand-off files and tables.
+and `RUN` names the layout run in the manifest, the SDC headers and the
+generated tables. `DB=build/final/quartzite_puc.odb openroad -no_init -exit
+scripts/spare_power.tcl` gives the spares' own power.
 
 ## Layout of the repository
 
@@ -237,4 +297,5 @@ and `RUN` names the layout run in the generated hand-off files and tables.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | tests/ | unit tests, generated test inputs in tests/cases |
 | doc/ | specification, interface, integration notes, design review |
+| views/ | the release's abstract, timing models and manifest, generated by make handoff and copied by make views |
 | runs/ | run table, run records and layout pictures |
