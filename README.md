@@ -110,8 +110,8 @@ Still open in release 1.1:
 
 ## Targets and results
 
-Every figure below comes from run 017 and its `signoff` run, unless the
-row says otherwise.
+Every figure below comes from run 017 (layout from the files of 488bf52,
+RTL 1636aed) and its `signoff` run, unless the row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -145,6 +145,9 @@ row says otherwise.
 The own clock check fails at SS on the plan's skew target, so the own
 checks as a whole end in failure; every other own check passed.
 `signoff/pending` lists that miss with its figure and cause.
+CI passed on a clean clone of 7024870 with an empty HOME (`ci: 11
+passed, 0 failed`, 22 minutes); the commit after it changes only the
+README.
 
 ## Status
 
