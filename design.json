@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=phases",
       "+test=cuts",
-      "+test=config",
+      "+test=config +flag",
       "+test=corners",
       "+test=framing",
       "+test=reset",
