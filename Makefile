@@ -28,11 +28,11 @@ ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).gds
 HANDOFF := $(BUILD)/handoff/$(DESIGN).lef
 
-COMMON := flow/config.tcl flow/load.tcl flow/flowdb.py
+COMMON := flow/config.tcl flow/load.tcl flow/regions.tcl flow/flowdb.py
 INPUTS_synth := design.json $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script
 INPUTS_floorplan := $(SYNTH) $(COMMON) flow/floorplan.tcl flow/scan_swap.py flow/outline.tcl \
-  flow/macros.py flow/pins.py flow/pdn.tcl
-INPUTS_place := $(FLOORPLAN) $(COMMON) constraints/func.sdc flow/rc.tcl flow/global_place.tcl \
+  flow/regions.py flow/macros.py flow/pins.py flow/pdn.tcl
+INPUTS_place := $(FLOORPLAN) $(COMMON) constraints/func.sdc flow/rc.tcl flow/regions.py flow/global_place.tcl \
   flow/clone.py flow/spares.py flow/stitch.py flow/repair_place.tcl flow/detail_place.tcl \
   flow/timing_report.tcl flow/checks.tcl scripts/spare_report.py flow/image.py
 BACKEND := $(COMMON) flow/backend.tcl flow/rc.tcl flow/timing_summary.tcl constraints/func.sdc
@@ -55,7 +55,7 @@ define step
 	  echo "$(1)/$(2).log: SDC objects that match nothing"; exit 1; fi
 endef
 
-.PHONY: all synth size floorplan signoff-checks signoff-checks-config-flag place cts route eco final handoff views model-check ci-flow check-floorplan check-route \
+.PHONY: all synth size floorplan signoff-checks place cts route eco final handoff views model-check ci-flow check-floorplan check-floorplan-final check-route \
   signoff-early signoff clean clean-backend FORCE
 all: place
 synth: $(SYNTH)
@@ -100,22 +100,24 @@ size: $(SYNTH)
 	  awk -v top=$$top '/^cells/ {cells = $$2} /^flops/ {flops = $$2} END {printf "%-14s %7d cells %6d flops\n", top, cells, flops}' $$summary; \
 	done | tee $(BUILD)/size/units.txt
 
-# Floorplan: netlist, scan swap, outline, macros, pins, taps and grid
+# Floorplan: netlist, scan swap, outline, regions, macros, pins, taps and grid
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	@rm -f $(@D)/time.txt
 	$(call step,$(@D),1_netlist,OUT_DIR=$(@D) NETLIST=$(SYNTH) $(OPENROAD) -no_init -exit flow/floorplan.tcl)
 	$(call step,$(@D),2_scan,$(OPENROAD) -python -exit flow/scan_swap.py $(@D)/1_netlist.odb $(@D)/2_scan.odb)
 	$(call step,$(@D),3_outline,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/outline.tcl)
-	$(call step,$(@D),4_macros,$(OPENROAD) -python -exit flow/macros.py $(@D)/3_outline.odb $(@D)/4_macros.odb)
-	$(call step,$(@D),5_pins,$(OPENROAD) -python -exit flow/pins.py $(@D)/4_macros.odb $(@D)/5_pins.odb)
-	$(call step,$(@D),6_pdn,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/pdn.tcl)
+	$(call step,$(@D),4_regions,$(OPENROAD) -python -exit flow/regions.py create $(@D)/3_outline.odb $(@D)/4_regions.odb)
+	$(call step,$(@D),5_macros,$(OPENROAD) -python -exit flow/macros.py $(@D)/4_regions.odb $(@D)/5_macros.odb)
+	$(call step,$(@D),6_pins,$(OPENROAD) -python -exit flow/pins.py $(@D)/5_macros.odb $(@D)/6_pins.odb)
+	$(call step,$(@D),7_pdn,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/pdn.tcl)
 	@cat $(@D)/outline.txt
 
-# Placement: global, cloning, spare flops, scan chains, repair, spare gates,
-# legalization, checks
+# Placement: regions, global, cloning, spare flops, scan chains, repair,
+# spare gates, legalization, checks
 $(PLACE): $(BUILD)/place/inputs.sha
 	@rm -f $(@D)/time.txt
-	$(call step,$(@D),1_global,OUT_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN) $(OPENROAD) -no_init -exit flow/global_place.tcl)
+	$(call step,$(@D),0_regions,$(OPENROAD) -python -exit flow/regions.py seed $(FLOORPLAN) $(@D)/0_regions.odb $(@D)/regions.txt)
+	$(call step,$(@D),1_global,OUT_DIR=$(@D) FLOORPLAN_DB=$(@D)/0_regions.odb $(OPENROAD) -no_init -exit flow/global_place.tcl)
 	$(call step,$(@D),2_clone,$(OPENROAD) -python -exit flow/clone.py $(@D)/1_global.odb $(@D)/2_clone.odb $(@D)/clone.txt)
 	$(call step,$(@D),3_spare_flops,$(OPENROAD) -python -exit flow/spares.py flops $(@D)/2_clone.odb $(@D)/3_spare_flops.odb $(@D)/spare_groups.txt)
 	$(call step,$(@D),4_stitch,$(OPENROAD) -python -exit flow/stitch.py $(@D)/3_spare_flops.odb $(@D)/4_stitch.odb $(@D)/scan_chains.txt)
@@ -263,73 +265,21 @@ model-check: $(HANDOFF)
 	OUT_DIR=$(BUILD)/handoff FINAL_DIR=$(BUILD)/final DOCUMENT=doc/integration.rst RUN=$(RUN) \
 	  $(OPENROAD) -no_init -exit flow/handoff_tables.tcl
 
-# Release 1.2: configuration beats leave with the rejection flag in bit 127,
-# made in metal only on the base's final database. The patched RTL and its
-# synthesis come from scripts/config_flag.mk. The ECO rewires a spare cell,
-# routes the touched nets with every other net held, and splices their
-# wiring back.
-ECO_DIR := $(BUILD)/eco/config_flag
-ECO_ROUTE := $(ECO_DIR)/route/$(DESIGN).odb
-ECO_FINAL := $(ECO_DIR)/final/$(DESIGN).gds
-ECO_HANDOFF := $(ECO_DIR)/handoff/$(DESIGN).lef
-INPUTS_eco/config_flag/route := $(FINAL) $(BUILD)/final/$(DESIGN).odb $(COMMON) flow/backend.tcl flow/rc.tcl \
-  eco/config_flag/rewire.py flow/eco_route.py flow/eco_splice.py \
-  flow/eco_route.sh flow/eco_def.tcl flow/gds.py scripts/eco_drc.py
-INPUTS_eco/config_flag/final := $(ECO_ROUTE) $(BACKEND) flow/eco_final.tcl flow/final_timing.tcl flow/gds.py \
-  flow/route_image.py flow/eco_image.py constraints/shift.sdc
-INPUTS_eco/config_flag/handoff := $(ECO_FINAL) $(BACKEND) flow/handoff.tcl flow/handoff_ports.tcl flow/handoff_model.tcl \
-  constraints/shift.sdc
-
-.PHONY: config-flag-route config-flag-final config-flag-handoff views-config-flag model-check-config-flag
-config-flag-route: $(ECO_ROUTE)
-config-flag-final: $(ECO_FINAL)
-config-flag-handoff: $(ECO_HANDOFF)
-
-$(ECO_DIR)/route/inputs.sha: $(FINAL)
-$(ECO_DIR)/final/inputs.sha: $(ECO_ROUTE)
-$(ECO_DIR)/handoff/inputs.sha: $(ECO_FINAL)
-
-$(ECO_ROUTE): $(ECO_DIR)/route/inputs.sha
-	@rm -f $(@D)/time.txt
-	$(call step,$(@D),1_rewire,$(OPENROAD) -python -exit eco/config_flag/rewire.py $(BUILD)/final/$(DESIGN).odb \
-	  $(@D)/1_rewire.odb $(@D)/eco.txt)
-	$(call step,$(@D),2_route,LEF_FILES="$(LEF_FILES)" GDS_FILES="$(GDS_FILES)" KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
-	  flow/eco_route.sh $(@D) $(FINAL) $@.new)
-	@mv $@.new $@
-	@cat $(@D)/eco.txt
-
-$(ECO_FINAL): $(ECO_DIR)/final/inputs.sha
-	@rm -f $(@D)/time.txt
-	$(call step,$(@D),1_views,OUT_DIR=$(@D) ECO_DB=$(ECO_ROUTE) $(OPENROAD) -no_init -exit flow/eco_final.tcl)
-	$(call step,$(@D),2_timing,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/final_timing.tcl)
-	$(call step,$(@D),3_image,$(OPENROAD) -python -exit flow/route_image.py $(@D)/$(DESIGN).odb $(@D)/layout.png)
-	$(call step,$(@D),4_eco_image,$(OPENROAD) -python -exit flow/eco_image.py $(BUILD)/final/$(DESIGN).odb \
-	  $(@D)/$(DESIGN).odb $(ECO_DIR)/route/eco.txt $(@D)/eco_area.png)
-	$(call step,$(@D),5_gds,$(KLAYOUT_PYTHON) flow/gds.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  $(@D)/$(DESIGN).def $@.new $(DESIGN) "$(LEF_FILES)" "$(GDS_FILES)" 'fakeregfile_128x64')
-	@mv $@.new $@
-	@head -8 $(@D)/timing.txt
-
-$(ECO_HANDOFF): $(ECO_DIR)/handoff/inputs.sha
-	$(call handoff_views,$(ECO_DIR)/final,release 1.2 (ECO config_flag) on layout run)
-
-views-config-flag: $(ECO_HANDOFF)
-	@cd $(ECO_DIR)/handoff && sha256sum --check --quiet manifest.sha256
-	@mkdir -p views/config_flag
-	@cp $(addprefix $(ECO_DIR)/handoff/,$(COMMITTED_VIEWS)) views/config_flag/
-	@head -1 views/config_flag/manifest.sha256 | sed -e 's/^# /Generated by make config-flag-handoff and copied by make views-config-flag: /' -e 's/$$/./' > views/config_flag/README
-	@cat views/config_flag/README
-
-model-check-config-flag: MODEL_CHECK = $(ECO_DIR)/model_check
-model-check-config-flag: MODEL_HANDOFF = $(ECO_DIR)/handoff
-model-check-config-flag: $(ECO_HANDOFF)
-	$(model_check_recipe)
-
 # Project checks on the placed block
 check-floorplan: $(PLACE)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(PLACE) > $(BUILD)/place/check_floorplan.txt 2>&1 \
 	  || { grep -v '^pass' $(BUILD)/place/check_floorplan.txt; exit 1; }
-	@grep '^check_floorplan:' $(BUILD)/place/check_floorplan.txt
+	@grep -E '^(region|check_floorplan:)' $(BUILD)/place/check_floorplan.txt
+	@status=0; $(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(PLACE) tests/cases/checks/region_member_out.txt \
+	  > $(BUILD)/place/check_floorplan_moved.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  every unit member inside its region' $(BUILD)/place/check_floorplan_moved.txt; then \
+	  echo "bad input region_member_out: failed as it must"; \
+	else echo "FAIL bad input region_member_out: exit $$status, see $(BUILD)/place/check_floorplan_moved.txt"; exit 1; fi
+
+check-floorplan-final: $(FINAL)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN) $(BUILD)/final/$(DESIGN).odb > $(BUILD)/final/check_floorplan.txt 2>&1 \
+	  || { grep -v '^pass' $(BUILD)/final/check_floorplan.txt; exit 1; }
+	@grep -E '^(region|check_floorplan:)' $(BUILD)/final/check_floorplan.txt
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
@@ -353,24 +303,19 @@ check-route:
 # Sign-off from an empty build folder. Every check runs, and the target
 # fails at the end if any of them did.
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-# --record renews the ECO's rows of runs/signoff.csv from this run. The
-# base is compared with its recorded figures unless BASE_SIGNOFF_ARGS says
-# otherwise.
+# --record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
-BASE_SIGNOFF_ARGS ?=
 CHECK_VARS := CHECK_FINAL_DB=$(BUILD)/final/$(DESIGN).odb CHECK_CTS_DB=$(BUILD)/final/$(DESIGN).odb \
   CHECK_SPEF_SS=$(BUILD)/final/$(DESIGN)_slow.spef CHECK_SPEF_FF=$(BUILD)/final/$(DESIGN)_fast.spef
 
-# The base and the ECO build side by side once the patched copy stands. The
-# flag line's mutants need only the copy, so they run during the build.
+# The flag line's mutants need only the sources, so they run during the build.
 signoff:
 	$(MAKE) clean clean-backend
-	$(MAKE) config-flag-copy
 	@mkdir -p $(BUILD)
 	@status=0; \
-	scripts/flag_mutants.sh $(ECO_COPY) $(BUILD)/flag_mutants > $(BUILD)/flag_mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) -j2 handoff config-flag-synth config-flag-handoff || status=1; \
-	if [ $$status -eq 0 ]; then $(MAKE) -j2 signoff-checks signoff-checks-config-flag || status=1; fi; \
+	$(MAKE) check-flag-mutants > $(BUILD)/flag_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) handoff || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) signoff-checks || status=1; fi; \
 	wait $$mutants || { echo "sign-off failed: check-flag-mutants ($(BUILD)/flag_mutants.log)"; status=1; }; \
 	tail -3 $(BUILD)/flag_mutants.log; \
 	exit $$status
@@ -378,9 +323,9 @@ signoff:
 # The sign-off command and the project checks on the built block
 signoff-checks:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(BASE_SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
 	tail -1 $(BUILD)/signoff.log | grep -q 'SIGNOFF PASS' || failed="$$failed signoff"; \
-	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-floorplan check-floorplan-final || failed="$$failed check-floorplan"; \
 	$(MAKE) check-route || failed="$$failed check-route"; \
 	$(MAKE) model-check || failed="$$failed model-check"; \
 	for check in check-stage-slack check-fanout check-vt check-utilization check-clock check-scan check-xprop check-spares check-proofs \
@@ -390,41 +335,11 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and every project check passed"
 
-# The sign-off command and the project checks on the ECO. The base's spare
-# report reads the base only; the ECO has its own spare check. make signoff
-# also runs check-flag-mutants. The sign-off command runs beside the own
-# checks, which read only the build.
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_config_flag.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_config_flag
-ECO_CHECK_VARS := CHECK_DIR=$(ECO_DIR)/checks CHECK_FINAL_DB=$(ECO_DIR)/final/$(DESIGN).odb \
-  CHECK_CTS_DB=$(ECO_DIR)/final/$(DESIGN).odb CHECK_SPEF_SS=$(ECO_DIR)/final/$(DESIGN)_slow.spef \
-  CHECK_SPEF_FF=$(ECO_DIR)/final/$(DESIGN)_fast.spef CHECK_BASE_DB=$(BUILD)/final/$(DESIGN).odb \
-  CHECK_ECO_DB=$(ECO_DIR)/final/$(DESIGN).odb CHECK_ECO_LIST=$(ECO_DIR)/route/eco.txt CHECK_BASE_GDS=$(FINAL) \
-  CHECK_ECO_GDS=$(ECO_FINAL) CHECK_ECO_AREA=$(ECO_DIR)/route/area.txt
-
-signoff-checks-config-flag:
-	@failed=""; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j 6 $(SIGNOFF_ARGS) > $(BUILD)/signoff_config_flag.log 2>&1 & run=$$!; \
-	$(MAKE) check-route ROUTE_DRC=$(ECO_DIR)/route/drc.rpt || failed="$$failed check-route"; \
-	$(MAKE) model-check-config-flag || failed="$$failed model-check"; \
-	for check in check-stage-slack check-fanout check-clock check-scan check-spare-eco check-spare-eco-bad check-eco-paths \
-	  check-eco-drc check-eco-drc-bad \
-	  check-eco-paths-bad; do \
-	  $(MAKE) -f scripts/checks.mk $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
-	done; \
-	XPROP_DESIGN=$(ECO_DIR)/design.json tests/xprop/run.sh $(ECO_DIR)/checks/xprop || failed="$$failed check-xprop"; \
-	wait $$run || failed="$$failed signoff"; \
-	cat $(BUILD)/signoff_config_flag.log; \
-	tail -1 $(BUILD)/signoff_config_flag.log | grep -q 'SIGNOFF PASS' || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "ECO sign-off failed:$$failed"; exit 1; fi; \
-	echo "ECO sign-off and every project check of the ECO passed"
-
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/signoff_early $(BUILD)/signoff_early.log
 
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(SIGNOFF_OUT) $(BUILD)/signoff.log \
-	  $(ECO_SIGNOFF_OUT) $(BUILD)/signoff_config_flag.log
+	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(SIGNOFF_OUT) $(BUILD)/signoff.log
 
 FORCE:
-include scripts/config_flag.mk
+include scripts/flag_mutants.mk

@@ -60,6 +60,7 @@ set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
 
 global_connect
+assign_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -194,6 +194,7 @@ foreach group $groups {
 report_branch free $groups
 puts $report "drivers on clk: [llength $drivers]"
 global_connect
+assign_regions
 detailed_placement
 
 # Tree to the local drivers
@@ -260,6 +261,7 @@ foreach term [[sta::sta_to_db_inst $port_buffer] getITerms] {
   }
 }
 global_connect
+assign_regions
 detailed_placement
 
 # Leaves and drivers sized to their arrival
@@ -368,6 +370,7 @@ foreach {name items} [list leaves $leaves drivers $sized leaves $leaves drivers 
 }
 close $report
 puts [exec cat $out_dir/clock_drivers.txt]
+assign_regions
 detailed_placement
 
 estimate_parasitics -placement

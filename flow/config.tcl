@@ -58,7 +58,10 @@ set core_aspect 0.5
 set core_margin_x 4.32
 set core_margin_y 2.16
 set outline_grid 2.16
-set port_strip 12.0
+# Regions in placement sites, west to east: the input port and puc_flow,
+# lanes 0 to 2, the output port. Each width gives its cells of run 019's
+# final database the same density (scripts/region_widths.py).
+set region_sites {336 1078 1057 1040 693}
 set lanes 3
 set macro_halo 2.0
 set sync_pattern {*sync_stage*}

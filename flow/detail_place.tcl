@@ -8,6 +8,7 @@ source flow/rc.tcl
 # Spare gates need their supplies.
 global_connect
 
+assign_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -65,6 +65,7 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+assign_regions
 detailed_placement
 check_placement -verbose
 if {$setup_worst < 0} {

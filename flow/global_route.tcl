@@ -38,6 +38,7 @@ set_case_analysis 0 [get_ports scan_en]
 # repair into the ECO.
 repair_timing -setup -setup_margin $setup_margin -verbose
 global_connect
+assign_regions
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
@@ -60,6 +61,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   global_connect
+  assign_regions
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_$round.rpt

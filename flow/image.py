@@ -1,4 +1,4 @@
-"""PNG of the placed block, cells coloured by unit, with a legend."""
+"""PNG of the placed block, cells coloured by unit, regions outlined, with a legend."""
 import re
 import struct
 import sys
@@ -165,6 +165,12 @@ for inst in macros:
     lane = colours.get(f"lane {match.group(1)}", OTHER[1]) if match else OTHER[1]
     paint(inst.getBBox(), tuple(96 + channel // 3 for channel in lane), MACRO_EDGE)
 
+# Regions
+REGION_EDGE = (255, 255, 255)
+for region in block.getRegions():
+    for box in region.getBoundaries():
+        paint(box.getBox(), None, REGION_EDGE)
+
 # Pins
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
@@ -217,6 +223,8 @@ GLYPHS = {
     " ": ["00000"] * 7,
 }
 entries = legend + [("sram", tuple(96 + channel // 3 for channel in LANE_COLOURS[0])), ("pins", PIN)]
+if block.getRegions():
+    entries.append(("regions", REGION_EDGE))
 columns = 4
 pitch = width // columns
 zoom = 2

@@ -137,6 +137,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+assign_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -162,6 +163,7 @@ foreach item $report {
 }
 set report $lines
 
+assign_regions
 detailed_placement
 check_placement -verbose
 write_db $out_dir/2_macro_clock.odb

@@ -12,7 +12,6 @@ session = Session(source)
 block = session.block
 macro_master = session.setting("macro_master")
 lanes = int(session.number("lanes"))
-strip = session.um(session.number("port_strip"))
 halo = session.um(session.number("macro_halo"))
 
 # Macros by lane
@@ -37,7 +36,14 @@ def natural(name):
 
 core = block.getCoreArea()
 site = block.getRows()[0].getSite().getWidth()
-column = (core.dx() - 2 * strip) // lanes
+columns = {}
+for region in block.getRegions():
+    match = re.fullmatch(r"lane(\d+)", region.getName())
+    if match:
+        boxes = list(region.getBoundaries())
+        columns[int(match.group(1))] = (boxes[0].xMin(), boxes[0].xMax())
+if sorted(columns) != list(range(lanes)):
+    fail(f"lane regions found for lanes {sorted(columns)}, expected 0 to {lanes - 1}")
 
 
 def place(inst, x, orient):
@@ -57,8 +63,7 @@ for lane in range(lanes):
     if len(pair) != 2:
         fail(f"lane {lane} has {len(pair)} macros, expected 2")
     west, east = pair
-    left = core.xMin() + strip + lane * column
-    right = left + column
+    left, right = columns[lane]
     width = west.getMaster().getWidth()
     place(west, core.xMin() + snap_up(left - core.xMin(), site), "MY")
     place(east, core.xMin() + snap_down(right - width - core.xMin(), site), "R0")

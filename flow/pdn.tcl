@@ -1,7 +1,7 @@
 # Taps and power grid
 source flow/load.tcl
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/5_pins.odb
+read_db $out_dir/6_pins.odb
 
 # Taps
 # Rows are cut around each macro and its halo first, so no short row is

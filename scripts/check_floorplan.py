@@ -1,11 +1,15 @@
 """Hold the floorplan, the placed block and the flow settings to the floorplan and scan targets.
 
 Run under openroad -python from the project root:
-    openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
+    openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb [MOVE.txt]
+
+PLACED may be the placed or the final database. MOVE.txt moves one cell
+before the checks (a bad input: "move NAME X_UM").
 """
 import fnmatch
 import re
 import sys
+from collections import Counter
 
 import odb
 from openroad import Design, Tech
@@ -23,6 +27,14 @@ EDGE_LAYERS = {"M4", "M6"}
 SOUTH_LAYERS = {"M5", "M7"}
 CHAINS = 8
 SYNC_PATTERN = "*sync_stage*"
+# units by instance name, west to east
+REGIONS = ["west", "lane0", "lane1", "lane2", "east"]
+UNITS = [(re.compile(r"^(u_in_port|u_flow)\.|^in_"), "west"),
+         (re.compile(r"^u_lane\[0\]\."), "lane0"),
+         (re.compile(r"^u_lane\[1\]\."), "lane1"),
+         (re.compile(r"^u_lane\[2\]\."), "lane2"),
+         (re.compile(r"^u_out_port\.|^out_"), "east")]
+CLONE = re.compile(r"_clone\d+(_inverter)?$")
 
 failures = []
 passes = []
@@ -50,6 +62,14 @@ odb.read_db(floorplan_db, sys.argv[1])
 floorplan = floorplan_db.getChip().getBlock()
 placed_tech, placed_design, placed = load(sys.argv[2])
 dbu = placed.getDbUnitsPerMicron()
+if len(sys.argv) > 3:
+    words = [word for line in open(sys.argv[3]) if not line.startswith("#") for word in line.split()]
+    if len(words) != 3 or words[0] != "move" or placed.findInst(words[1]) is None:
+        print(f"FAIL  {sys.argv[3]}: expected 'move NAME X_UM' with a cell of the block")
+        sys.exit(1)
+    moved = placed.findInst(words[1])
+    moved.setLocation(int(float(words[2]) * dbu), moved.getLocation()[1])
+    print(f"bad input: {words[1]} moved to x = {words[2]} um")
 
 
 def setting(name):
@@ -127,6 +147,119 @@ for lane in range(len(columns) - 1):
               if inst.getBBox().xMin() < x1 and inst.getBBox().xMax() > x0
               and inst.getBBox().yMin() < y1 and inst.getBBox().yMax() > y0]
     check(not inside, f"no cell in the gap between lanes {lane} and {lane + 1} ({len(inside)})")
+
+# Regions
+# Every movable cell belongs to a region. A unit member must stand inside its
+# unit's region, judged by its name, and a clone inside the region that holds
+# most of its loads.
+def plain_name(inst):
+    return inst.getName().replace("\\", "")
+
+
+def movable(inst):
+    master = inst.getMaster()
+    return not (inst.isFixed() or master.isBlock() or master.isFiller() or master.isEndCap()
+                or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"))
+
+
+spans = {}
+for region in placed.getRegions():
+    boxes = list(region.getBoundaries())
+    if check(len(boxes) == 1, f"region {region.getName()} is one box"):
+        spans[region.getName()] = boxes[0]
+if check(sorted(spans) == sorted(REGIONS), f"regions {' '.join(sorted(spans))}"):
+    edges = [(spans[name].xMin(), spans[name].xMax()) for name in REGIONS]
+    tiled = edges[0][0] == core.xMin() and edges[-1][1] == core.xMax() and \
+        all(high == low for (_, high), (low, _) in zip(edges, edges[1:])) and \
+        all(spans[name].yMin() == core.yMin() and spans[name].yMax() == core.yMax() for name in REGIONS)
+    check(tiled, "regions tile the core west to east")
+    widths = [int(word) for word in setting("region_sites").split()]
+    site = placed.getRows()[0].getSite().getWidth()
+    check([(high - low) / site for low, high in edges] == widths,
+          f"region widths are the flow's {widths} sites")
+    for lane in range(LANES):
+        box = spans[f"lane{lane}"]
+        inside = all(box.xMin() <= inst.getBBox().xMin() and inst.getBBox().xMax() <= box.xMax()
+                     for inst in by_lane.get(lane, []))
+        check(inside, f"lane {lane}'s macros stand in its column")
+
+    def region_at(x):
+        return next((name for name in REGIONS if spans[name].xMin() <= x < spans[name].xMax()), None)
+
+    def within(inst, name):
+        box = inst.getBBox()
+        return spans[name].xMin() <= box.xMin() and box.xMax() <= spans[name].xMax()
+
+    def unit_of(inst):
+        name = CLONE.sub("", plain_name(inst))
+        return next((region for pattern, region in UNITS if pattern.search(name)), None)
+
+    def loads_region(inst):
+        votes = Counter()
+        for term in inst.getITerms():
+            if term.isOutputSignal() and term.getNet() is not None:
+                for load in term.getNet().getITerms():
+                    if load.isInputSignal():
+                        box = load.getInst().getBBox()
+                        votes[region_at((box.xMin() + box.xMax()) // 2)] += 1
+        return votes.most_common(1)[0][0] if votes else None
+
+    cells = [inst for inst in placed.getInsts() if movable(inst)]
+    ungrouped = [plain_name(inst) for inst in cells if inst.getGroup() is None]
+    check(not ungrouped, f"every movable cell is in a region ({len(ungrouped)} of {len(cells)} in none: "
+          f"{' '.join(ungrouped[:4])})")
+    astray = [plain_name(inst) for inst in cells if inst.getGroup() is not None
+              and not within(inst, inst.getGroup().getName())]
+    check(not astray, f"every cell stands in its own region ({len(astray)} outside: {' '.join(astray[:4])})")
+    members = Counter()
+    outside = []
+    clones = 0
+    for inst in cells:
+        unit = unit_of(inst)
+        if unit is None:
+            continue
+        if CLONE.search(plain_name(inst)):
+            unit = loads_region(inst) or unit
+            clones += 1
+        members[unit] += 1
+        if not within(inst, unit):
+            outside.append(f"{plain_name(inst)} (in {region_at(inst.getBBox().xMin())}, belongs in {unit})")
+    for line in outside[:20]:
+        print(f"outside  {line}")
+    check(not outside, f"every unit member inside its region, clones judged by their loads "
+          f"({len(outside)} outside of {sum(members.values())}, {clones} clones)")
+
+    # Area and density of each region
+    blocked = Counter()
+    for name in REGIONS:
+        box = spans[name]
+        obstacles = [blockage.getBBox() for blockage in placed.getBlockages()] + \
+            [inst.getBBox() for inst in placed.getInsts() if inst.getMaster().isBlock()]
+        # halos and macros overlap, so the blocked area is counted on a grid of rows
+        rows = [row.getBBox() for row in placed.getRows()]
+        for row in rows:
+            spans_blocked = sorted((max(box.xMin(), other.xMin()), min(box.xMax(), other.xMax()))
+                                   for other in obstacles
+                                   if other.yMin() < row.yMax() and other.yMax() > row.yMin()
+                                   and other.xMin() < box.xMax() and other.xMax() > box.xMin())
+            covered, reach = 0, box.xMin()
+            for low, high in spans_blocked:
+                low = max(low, reach)
+                if high > low:
+                    covered += high - low
+                    reach = high
+            blocked[name] += covered * row.getBBox().dy()
+    area = Counter()
+    for inst in placed.getInsts():
+        if inst.getMaster().isBlock() or inst.getMaster().isFiller():
+            continue
+        box = inst.getBBox()
+        name = region_at((box.xMin() + box.xMax()) // 2)
+        area[name] += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    for name in REGIONS:
+        free = spans[name].dx() * spans[name].dy() - blocked[name]
+        print(f"region {name:6} {spans[name].dx() / dbu:7.3f} um wide, {members[name]:6d} unit members, "
+              f"cells {area[name] / dbu ** 2:8.1f} um2, density {area[name] / free:.1%} of its free area")
 
 # Pins
 def pin(name):

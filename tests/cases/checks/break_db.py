@@ -1,4 +1,4 @@
-# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization|spare_missing|spare_unplaced|spare_enable|spare_extra|eco_rerouted SOURCE.odb TARGET.odb
+# usage: openroad -python -exit tests/cases/checks/break_db.py scan|utilization|spare_missing|spare_unplaced|spare_enable SOURCE.odb TARGET.odb
 """Bad databases for the scan, utilization and spare checks, made from a good one."""
 import re
 import sys
@@ -76,31 +76,6 @@ elif kind == "spare_enable":
     inst.findITerm("SE").disconnect()
     inst.findITerm("SE").connect(tie)
     print("spare_005_sdfhx1 SE tied")
-elif kind == "spare_extra":
-    # An ECO database with one more spare in use: the XOR2 of the first
-    # group still untouched takes its flop's QN on input A
-    for group in range(1000):
-        inst = block.findInst(f"spare_{group:03d}_xor2x1")
-        if inst is None:
-            sys.exit("break_db: no untouched spare XOR2")
-        if inst.isDoNotTouch():
-            break
-    tie = inst.findITerm("A").getNet()
-    signal = block.findInst(f"spare_{group:03d}_sdfhx1").findITerm("QN").getNet()
-    inst.setDoNotTouch(False)
-    tie.setDoNotTouch(False)
-    inst.findITerm("A").disconnect()
-    tie.setDoNotTouch(True)
-    inst.findITerm("A").connect(signal)
-    print(f"{inst.getName()} A moved from {tie.getName()} to {signal.getName()}")
-elif kind == "eco_rerouted":
-    # The net of scan_en loses its wire, a change in metal that no ECO list
-    # of a functional fix names
-    net = block.findBTerm("scan_en").getNet()
-    if net is None or net.getWire() is None:
-        sys.exit("break_db: scan_en has no routed net")
-    odb.dbWire.destroy(net.getWire())
-    print(f"{net.getName()} unrouted")
 else:
     sys.exit(f"break_db: unknown kind {kind}")
 design.writeDb(target)

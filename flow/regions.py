@@ -1,0 +1,201 @@
+"""Placement regions: the west strip, a column per lane and the east strip."""
+import os
+import re
+import sys
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb
+from flowdb import Session, fail
+
+UNIT_PATTERNS = [
+    ("west", re.compile(r"^(u_in_port|u_flow)\.|^in_")),
+    ("east", re.compile(r"^u_out_port\.|^out_")),
+    ("lane", re.compile(r"^u_lane\[(\d+)\]\.")),
+]
+CLONE = re.compile(r"^(.*)_clone\d+(_inverter)?$")
+
+# Nets wider than this (resets, enables, scan enable) say little about where
+# a gate belongs and are left out of the neighbour count.
+NEIGHBOUR_FANOUT = 16
+
+
+def region_names(lanes):
+    return ["west"] + [f"lane{lane}" for lane in range(lanes)] + ["east"]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unit_region(name):
+    """Region of a unit member by its name, None for a cell of no unit."""
+    name = plain(name)
+    clone = CLONE.match(name)
+    if clone:
+        name = clone.group(1)
+    for region, pattern in UNIT_PATTERNS:
+        match = pattern.search(name)
+        if match:
+            return f"lane{match.group(1)}" if region == "lane" else region
+    return None
+
+
+def movable(inst):
+    master = inst.getMaster()
+    return not (inst.isFixed() or master.isBlock() or master.isFiller() or master.isEndCap()
+                or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"))
+
+
+def spans(block):
+    """Region name to its x span, from the block's regions."""
+    found = {}
+    for region in block.getRegions():
+        boxes = list(region.getBoundaries())
+        found[region.getName()] = (min(box.xMin() for box in boxes), max(box.xMax() for box in boxes))
+    return found
+
+
+def region_at(spans_by_name, x):
+    for name, (low, high) in spans_by_name.items():
+        if low <= x < high:
+            return name
+    return min(spans_by_name, key=lambda name: min(abs(x - spans_by_name[name][0]), abs(x - spans_by_name[name][1])))
+
+
+def signal_nets(inst):
+    for term in inst.getITerms():
+        net = term.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        yield net
+
+
+def load_regions(inst, region_of):
+    """Regions of the loads that an instance drives."""
+    found = Counter()
+    for term in inst.getITerms():
+        net = term.getNet()
+        if net is None or not term.isOutputSignal():
+            continue
+        for load in net.getITerms():
+            if load.isInputSignal() and load.getInst().getName() in region_of:
+                found[region_of[load.getInst().getName()]] += 1
+    return found
+
+
+def by_connection(block, region_of, candidates):
+    """Gives each candidate the region that most of its neighbours have, in waves from the named cells."""
+    neighbours = {}
+    for inst in candidates:
+        names = []
+        for net in signal_nets(inst):
+            terms = list(net.getITerms())
+            if len(terms) > NEIGHBOUR_FANOUT:
+                continue
+            names += [term.getInst().getName() for term in terms if term.getInst().getName() != inst.getName()]
+        neighbours[inst.getName()] = names
+    waiting = set(neighbours)
+    while waiting:
+        decided = {}
+        for name in waiting:
+            votes = Counter(region_of[other] for other in neighbours[name] if other in region_of)
+            if votes:
+                decided[name] = votes.most_common(1)[0][0]
+        if not decided:
+            break
+        region_of.update(decided)
+        waiting -= set(decided)
+    return waiting
+
+
+def assign(block, lanes, unplaced_fallback):
+    """Region of every movable cell: unit members by name, clones by their loads,
+    cells of no unit by their neighbours or where they stand."""
+    region_of = {}
+    rest = []
+    for inst in block.getInsts():
+        if not movable(inst):
+            continue
+        region = unit_region(inst.getName())
+        if region is not None and not CLONE.match(plain(inst.getName())):
+            region_of[inst.getName()] = region
+        else:
+            rest.append(inst)
+    clones = [inst for inst in rest if CLONE.match(plain(inst.getName()))]
+    for inst in clones:
+        votes = load_regions(inst, region_of)
+        region_of[inst.getName()] = votes.most_common(1)[0][0] if votes else unit_region(inst.getName())
+    rest = [inst for inst in rest if inst.getName() not in region_of]
+    left = by_connection(block, region_of, rest)
+    for name in left:
+        region_of[name] = unplaced_fallback
+    return region_of, len(left)
+
+
+def create(session, widths_sites):
+    block = session.block
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite().getWidth()
+    names = region_names(len(widths_sites) - 2)
+    total = sum(widths_sites) * site
+    if total != core.dx():
+        fail(f"region widths add up to {total / session.dbu:.3f} um, the core is {core.dx() / session.dbu:.3f} um")
+    x = core.xMin()
+    for name, width in zip(names, widths_sites):
+        region = odb.dbRegion_create(block, name)
+        region.setRegionType("EXCLUSIVE")
+        odb.dbBox_create(region, x, core.yMin(), x + width * site, core.yMax())
+        odb.dbGroup_create(region, name)
+        print(f"region {name}: {x / session.dbu:.3f} to {(x + width * site) / session.dbu:.3f} um, {width} sites")
+        x += width * site
+
+
+def seed(session, report_path):
+    block = session.block
+    lanes = int(session.number("lanes"))
+    groups = {group.getName(): group for group in block.getGroups()}
+    if sorted(groups) != sorted(region_names(lanes)):
+        fail(f"block has groups {sorted(groups)}, expected {region_names(lanes)}")
+    region_of, left = assign(block, lanes, "west")
+
+    # Macros and taps stand in one region each. The placer subtracts a fixed
+    # cell from a region's free area only when it is in the region's group.
+    spans_by_name = spans(block)
+    fixed = 0
+    for inst in block.getInsts():
+        if inst.isFixed() and not inst.getMaster().isFiller():
+            box = inst.getBBox()
+            groups[region_at(spans_by_name, (box.xMin() + box.xMax()) // 2)].addInst(inst)
+            fixed += 1
+    counts = Counter()
+    areas = Counter()
+    named = Counter()
+    for inst in block.getInsts():
+        region = region_of.get(inst.getName())
+        if region is None:
+            continue
+        groups[region].addInst(inst)
+        counts[region] += 1
+        areas[region] += inst.getMaster().getWidth() * inst.getMaster().getHeight() / session.dbu ** 2
+        if unit_region(inst.getName()) is not None:
+            named[region] += 1
+    with open(report_path, "w") as report:
+        for region in region_names(lanes):
+            report.write(f"{region} {counts[region]} cells, {named[region]} by name, {areas[region]:.1f} um2\n")
+        report.write(f"{left} cells with no path to a named cell, put in the west strip\n")
+        report.write(f"{fixed} macros and taps in the region where they stand\n")
+    print(open(report_path).read(), end="")
+
+
+if __name__ == "__main__":
+    command = sys.argv[1]
+    session = Session(sys.argv[2])
+    if command == "create":
+        create(session, [int(word) for word in session.words("region_sites")])
+        session.write(sys.argv[3])
+    elif command == "seed":
+        seed(session, sys.argv[4])
+        session.write(sys.argv[3])
+    else:
+        fail(f"unknown command {command}")
