@@ -581,6 +581,7 @@ module tb_ctrl;
   // and a lone last-of-group beat.
   task automatic phase_cuts();
     int errors_before = errors;
+    logic [129:0] beat;
     latency_checked = 1'b1;
     latency_beats = 0;
     latency_min = 1 << 30;
@@ -598,6 +599,16 @@ module tb_ctrl;
     push_beat(config_beat(12, 1));
     push_beat(config_beat(0, 5));
     push_group(20);
+
+    // N = 1, the smallest count applied, with the host's bit 127 at 0 and at 1
+    beat = config_beat(1, 1);
+    beat[127] = 1'b0;
+    push_beat(beat);
+    push_group(6);
+    beat = config_beat(1, 64);
+    beat[127] = 1'b1;
+    push_beat(beat);
+    push_group(12);
     wait_done("cuts", 4000);
     latency_checked = 1'b0;
     $display("cuts: %0d beats, latency %0d to %0d, %0d errors",
