@@ -40,7 +40,8 @@
     "data": [
       "tests/cases/rate_vectors.hex",
       "tests/cases/rate_tables.hex",
-      "tests/cases/rare_bins.hex"
+      "tests/cases/rare_bins.hex",
+      "tests/cases/config_vectors.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -20,6 +20,7 @@ module quartzite_puc_tb;
   localparam int OUT_FIFO_BEATS = 8;
   localparam int PACK_BEATS = 4;
   localparam int RARE_WORDS = 1024;
+  localparam int CONFIG_VECTORS = 4096;
   localparam int BREAK_AFTER = 200;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
@@ -315,6 +316,45 @@ module quartzite_puc_tb;
     return n == 0 || d < 1 || d > 64;
   endfunction
 
+  function automatic logic [129:0] forwarded_config(logic [129:0] data);
+    logic [129:0] forwarded;
+    forwarded = data;
+    forwarded[127] = config_rejected(32'(data[15:0]), int'(data[46:40]));
+    return forwarded;
+  endfunction
+
+  // The expected beat of every configuration comes from forwarded_config, so each run first
+  // holds it against the model's forwarded beats in tests/cases/config_vectors.hex.
+  function automatic void check_config_vectors();
+    logic [263:0] vectors [0:CONFIG_VECTORS-1];
+    logic [129:0] want;
+    logic [129:0] got;
+    int count;
+    int rejected;
+    for (int i = 0; i < CONFIG_VECTORS; i++) vectors[i] = '1;
+    $readmemh("tests/cases/config_vectors.hex", vectors);
+    count = 0;
+    while (count < CONFIG_VECTORS && vectors[count][263:260] != 4'hE && vectors[count] != '1) count++;
+    if (count >= CONFIG_VECTORS || vectors[count][263:260] != 4'hE || vectors[count][259:0] != 260'(count)) begin
+      fail($sformatf("configuration vector file is truncated or has no end line after %0d vectors", count));
+      return;
+    end
+    if (count < 1000) fail($sformatf("only %0d configuration vectors", count));
+
+    rejected = 0;
+    for (int i = 0; i < count; i++) begin
+      want = vectors[i][129:0];
+      got = forwarded_config(vectors[i][261:132]);
+      rejected += int'(want[127]);
+      if (vectors[i][263:262] != 2'b00 || vectors[i][131:130] != 2'b00 || vectors[i][261:260] != 2'(TYPE_CONFIG))
+        fail($sformatf("configuration vector %0d is no configuration beat", i));
+      else if (got !== want)
+        fail($sformatf("configuration vector %0d (N %0d d %0d, host bit 127 %b): bench forwards %h, model %h", i,
+                       vectors[i][147:132], vectors[i][178:172], vectors[i][259], got, want));
+    end
+    $display("configuration vectors checked %0d, %0d of them rejected by the model", count, rejected);
+  endfunction
+
   // A configuration inside a group closes it after the data beat before it. From release 1.2
   // bit 127 leaves as the rejection flag, whatever the host sent in it (host_flag, or random
   // when negative).
@@ -335,7 +375,7 @@ module quartzite_puc_tb;
     end
     model_open = 0;
     beat = new_beat(data);
-    beat.expected[127] = config_rejected(n, d);
+    beat.expected = forwarded_config(data);
     send_queue.push_back(beat);
   endfunction
 
@@ -1746,6 +1786,7 @@ module quartzite_puc_tb;
       fail("cannot read tests/cases/rate_tables.hex");
       finish_run();
     end
+    check_config_vectors();
 
     fork
       forever begin
