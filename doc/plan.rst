@@ -253,8 +253,11 @@ Configuration
 -------------
 
 A configuration beat sets pending values of N, R and d. A beat with N = 0 or
-d outside 1 to 64 is forwarded and changes nothing. When a data beat opens a
-group, the pending values become the group's. Until the first configuration
+d outside 1 to 64 is forwarded and changes nothing. Every configuration beat
+leaves with the rejection flag in bit 127, which is 1 for such a beat and 0
+for one whose values are taken, whatever the host sent in that bit. Its
+other 129 bits leave unchanged. When a data beat opens a group, the pending
+values become the group's. Until the first configuration
 the block uses N = 1 (R = 2^24 - 1, k = 0) and d = 1. The block computes k
 from N.
 
@@ -278,7 +281,9 @@ configuration beat is then parked in a bypass queue as deep as the input
 FIFO (review R10). The packer pops tokens in order: for a data token it
 waits for the beat from the lanes, for a configuration token it moves the
 head of the bypass queue. A configuration beat therefore leaves right after
-the data beat that preceded it, in its own place in the stream.
+the data beat that preceded it, in its own place in the stream. The input
+port writes the flag into bit 127 as the beat enters the bypass queue, from
+the same N and d test that decides whether the values are taken.
 
 Lane pipeline
 -------------
@@ -921,3 +926,16 @@ are removed. Registers are picked by fan-out, not by slack, because a load
 count over the limit is what the rule forbids, and the repair after
 placement then sizes what the clones leave slow. The largest fan-out before
 and after cloning and the number of clones are in the run records.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release
+     - reason
+   * - Bit 127 of every forwarded configuration beat carries the rejection flag (section Configuration), where release 1.1 forwarded the host's bit.
+     - Introduced in release 1.2 by a metal-only change, part of the RTL from release 1.3.
+     - It is the function of release 1.2, which was signed off in run 019.
