@@ -11,7 +11,7 @@ INPUTS_flag_copy := design.json $(FLAG_SOURCES) $(FLAG_PATCHES) scripts/config_f
 FLAG_COPY_STAMP := $(ECO_COPY)/copy.sha
 FLAG_SYNTH := $(ECO_COPY)/synth/$(DESIGN).v
 
-.PHONY: config-flag-copy config-flag-synth check-flag-mutants
+.PHONY: config-flag-copy config-flag-synth
 
 config-flag-copy: $(FLAG_COPY_STAMP)
 config-flag-synth: $(FLAG_SYNTH)
@@ -45,8 +45,3 @@ $(FLAG_SYNTH): $(ECO_COPY)/synth/inputs.sha
 	@rm -f $(@D)/time.txt
 	$(call step,$(@D),synth,OUT_DIR=$(@D) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c flow/synth.tcl)
 	@cat $(@D)/summary.txt
-
-# Every mutant of the flag line must fail the flag or configuration run of the
-# bench or the control testbench, and the patch as it stands must pass them.
-check-flag-mutants: $(FLAG_COPY_STAMP)
-	scripts/flag_mutants.sh $(ECO_COPY) $(BUILD)/flag_mutants

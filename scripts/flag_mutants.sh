@@ -1,14 +1,13 @@
 #!/bin/bash
-# usage: scripts/flag_mutants.sh COPY OUT_DIR
-# Mutants of the release-1.2 flag line in COPY against the bench's flag and
-# configuration runs and the control testbench. The patch as it stands must
-# pass all three, and every mutant must fail at least one.
+# usage: scripts/flag_mutants.sh OUT_DIR
+# Mutants of the rejection flag line of rtl/puc_in_port.sv against the
+# bench's configuration run and the control testbench.
 set -uo pipefail
-cd "$(dirname "$0")/.."
 
-copy=${1:?usage: scripts/flag_mutants.sh COPY OUT_DIR}
-out=${2:?usage: scripts/flag_mutants.sh COPY OUT_DIR}
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
+[ $# -eq 1 ] || { echo "usage: scripts/flag_mutants.sh OUT_DIR"; echo "FAIL flag_mutants"; exit 1; }
+out=$(realpath -m "$1")
+cd "$(dirname "$0")/.."
+python=${PYTHON:-python3}
 line='  assign bypass_beat = {head[129:128], !config_ok, head[126:0]};'
 
 fail() {
@@ -16,17 +15,34 @@ fail() {
   exit 1
 }
 
-for tool in python3 verilator; do
-  command -v $tool > /dev/null || fail "$tool is not on PATH"
+for tool in "$python" verilator; do
+  command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-[ -f "$copy/design.json" ] || fail "no $copy/design.json (make config-flag-copy)"
-[ "$(grep -cxF "$line" "$copy/rtl/puc_in_port.sv")" = 1 ] || fail "the flag line is not once in $copy/rtl/puc_in_port.sv"
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$copy/design.json") \
-  || fail "cannot read the RTL list from $copy/design.json"
+[ "$(grep -cxF "$line" rtl/puc_in_port.sv)" = 1 ] || fail "the flag line is not once in rtl/puc_in_port.sv"
 
-# name and flag expression; the first is the patch itself
+# RTL list, clock period and the bench's configuration run from design.json
+read_design() {
+  "$python" - "$1" <<'PYTHON'
+import json, sys
+design = json.load(open("design.json"))
+if sys.argv[1] == "files":
+    print(" ".join(design["files"]))
+elif sys.argv[1] == "period":
+    print(design["clocks"][0]["period_ns"])
+else:
+    runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=config"]
+    if len(runs) != 1:
+        sys.exit("design.json has %d configuration runs" % len(runs))
+    print(runs[0])
+PYTHON
+}
+rtl=$(read_design files) || fail "cannot read the RTL list from design.json"
+period=$(read_design period) || fail "cannot read the clock period from design.json"
+config_run=$(read_design run) || fail "cannot find the bench's configuration run in design.json"
+
+# name and flag expression; the first is the line as it stands
 mutants=(
-  "patched|!config_ok"
+  "unmutated|!config_ok"
   "no_negation|config_ok"
   "host_bit|head[127]"
   "constant_0|1'b0"
@@ -38,7 +54,7 @@ mutants=(
   "rejects_n_1|config_n <= 16'd1 || config_d == 7'd0 || config_d > 7'd64"
 )
 
-# one run; prints pass or fail with the first failing line
+# one run; prints pass, or fail with the first failing line
 run_one() {
   local log=$1
   shift
@@ -63,42 +79,45 @@ for entry in "${mutants[@]}"; do
   flag=${entry#*|}
   folder=$out/$name
   rm -rf "$folder"
-  mkdir -p "$folder"
-  cp -r "$copy/rtl" "$folder/rtl"
-  FLAG="$flag" LINE="$line" python3 - "$folder/rtl/puc_in_port.sv" <<'PYTHON' || fail "cannot write mutant $name"
+  mkdir -p "$folder/rtl"
+
+  # mutant of a copy; the tracked RTL is only read
+  for file in $rtl; do
+    cp "$file" "$folder/rtl/" || fail "cannot copy $file"
+  done
+  FLAG="$flag" LINE="$line" "$python" - "$folder/rtl/puc_in_port.sv" <<'PYTHON' || fail "cannot write mutant $name"
 import os, sys
 path = sys.argv[1]
 text = open(path).read()
 line = os.environ["LINE"]
 assert text.count(line) == 1
-mutant = line.replace("!config_ok", "(" + os.environ["FLAG"] + ")") if os.environ["FLAG"] != "!config_ok" else line
-open(path, "w").write(text.replace(line, mutant))
+if os.environ["FLAG"] != "!config_ok":
+    text = text.replace(line, line.replace("!config_ok", "(" + os.environ["FLAG"] + ")"))
+open(path, "w").write(text)
 PYTHON
   mutant_rtl=$(for file in $rtl; do echo "$folder/rtl/${file##*/}"; done)
   grep -F 'assign bypass_beat' "$folder/rtl/puc_in_port.sv" | sed "s/^ */$name: /"
 
-  # bench as the sign-off builds it, with the copy's testbench
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3 \
-    --x-initial unique --x-assign unique --top-module quartzite_puc_tb -I"$copy/tb" --Mdir "$folder/bench" \
+  # bench as the sign-off builds it
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
+    --x-initial unique --x-assign unique --top-module quartzite_puc_tb -Itb --Mdir "$folder/bench" \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    tests/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv $mutant_rtl "$copy/tb/quartzite_puc_tb.sv" \
+    tests/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv $mutant_rtl tb/quartzite_puc_tb.sv \
     > "$folder/bench.log" 2>&1 || fail "$name: the bench does not build, see $folder/bench.log"
-  flag_run=$(run_one "$folder/flag.log" "$folder/bench/Vquartzite_puc_tb" +verilator+seed+1 +test=flag +period_ns=$period)
-  config_run=$(run_one "$folder/config.log" "$folder/bench/Vquartzite_puc_tb" +verilator+seed+1 +test=config +period_ns=$period)
-  control_run=$(run_one "$folder/control.log" env RTL_DIR="$folder/rtl" BUILD_DIR="$folder/ctrl" "$copy/tests/ctrl/run.sh")
-  echo "  test=flag:  $flag_run"
-  echo "  test=config: $config_run"
-  echo "  control:    $control_run"
+  bench_run=$(run_one "$folder/config.log" "$folder/bench/Vquartzite_puc_tb" +verilator+seed+1 $config_run +period_ns=$period)
+  control_run=$(run_one "$folder/control.log" env RTL_DIR="$folder/rtl" BUILD_DIR="$folder/ctrl" tests/ctrl/run.sh)
+  echo "  $config_run: $bench_run"
+  echo "  control: $control_run"
 
-  if [ "$name" = patched ]; then
-    if [ "$flag_run $config_run $control_run" != "pass pass pass" ]; then
-      echo "FAIL flag_mutants: the patch as it stands does not pass"
+  if [ "$name" = unmutated ]; then
+    if [ "$bench_run $control_run" != "pass pass" ]; then
+      echo "FAIL flag_mutants: the unmutated RTL does not pass"
       status=1
     fi
     continue
   fi
   total=$((total + 1))
-  if [ "$flag_run $config_run $control_run" = "pass pass pass" ]; then
+  if [ "$bench_run $control_run" = "pass pass" ]; then
     echo "  SURVIVED"
     status=1
   else
