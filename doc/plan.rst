@@ -754,10 +754,10 @@ specification's ceiling of 100,000.
 Floorplan and power
 -------------------
 
-Data flows west to east. The input port, its FIFO and ``puc_flow`` sit in a
-12 um strip along the west edge, the output port in a 12 um strip along the
-east edge, and the three lanes are columns in between, lane 0 in the west.
-Each lane's two macros (8.36 by 33.6 um) stand flush with the north core edge
+Data flows west to east. Placement regions tile the core: a west strip
+holds the input port, its FIFO and ``puc_flow``, each lane has a column
+with lane 0 in the west, and an east strip holds the output port. Each
+lane's two macros (8.36 by 33.6 um) stand flush with the north core edge
 at the two sides of its column, the west one mirrored (MY) with its pins
 facing east and the east one unrotated (R0) with its pins facing west. The
 history logic sits between them and the loop below. Neighbouring lanes'
@@ -769,11 +769,68 @@ netlist, the tap cells and the macros (review R7). On the three-lane netlist
 (runs 012 and 013) that is 11,754.0 um2 of cells after the scan swap, 71.4 um2 of
 taps and 1,685.4 um2 for the six macros, so the core is 227.016 by
 114.480 um (25,988.8 um2, 1.98:1, its height a whole number of 2.16 um
-steps) inside a die of 235.656 by 118.800 um. Each lane column is about
-67.7 um wide between the two 12 um port strips. The outline was frozen
+steps) inside a die of 235.656 by 118.800 um. The outline was frozen
 with that RTL and is one of the specification's goals (die area at most
 27,996 um2), so later netlists keep it. The netlist of the second freeze
 (1636aed) starts at 51.67% in it (run 015).
+
+Each region's width gives its cells the same density. The cells of run
+019's final database (12,852.5 um2, spares, tree and repair buffers
+included) were sorted into regions, unit members by name and every other
+cell by the region of most of its loads, and each region's
+free area was made proportional to its cells' area, a lane column's free
+area being its width less its two macros with their halos. In whole
+placement sites (0.054 um) that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - width
+     - cells of run 019
+     - density
+   * - west
+     - ``puc_in_port``, ``puc_flow``
+     - 287 sites, 15.498 um
+     - 909.7 um2
+     - 54.3%
+   * - lane0, lane1, lane2
+     - ``puc_lane`` 0, 1 and 2
+     - 1,074, 1,075 and 1,070 sites (57.996, 58.050 and 57.780 um)
+     - 3,153.6, 3,156.4 and 3,138.9 um2
+     - 54.4%
+   * - east
+     - ``puc_out_port``
+     - 698 sites, 37.692 um
+     - 2,263.7 um2
+     - 54.2%
+
+The 230.2 um2 of cells that reach no named cell (spares and their ties)
+stand on a grid over the whole core and are spread by width. The output
+port has twice the cell area of the input port and ``puc_flow`` together,
+so the east strip is twice as wide as the west one.
+
+Every cell is in a region, because the placer keeps a cell of no region out
+of every region (run 009, GPL-0301). Before global placement, unit members
+join their unit's region by name, gates that synthesis names without a
+unit join the region of most of their loads, taken from the registers,
+ports and macros back through the logic, so that a cone of logic stands
+with the registers it feeds. A path from one region to another then
+crosses once, where a rule of the nearest named neighbour sent a path of
+the input port through the east strip and back twice (run 020). The macros
+and taps the region where they stand. Before every legalization that
+follows a step that adds cells, a clone of the fan-out stage joins the
+region of most of its loads, and every other new cell (spares and their
+ties, port, repair and hold buffers, clock drivers) the region where it
+stands. A cell that stands outside its region is first put on the region's
+near edge, because the legalizer searches only a window around each cell
+and hands a whole region to a corner-first fallback when one cell finds no
+site. The placer counts every placement blockage against every region,
+so the macro halos and the lane gaps are taken off for global placement
+and put back before legalization. The floorplan check reports each
+region's width, cell area and density, and fails on a unit member outside
+its region, on the placed and on the final database.
 
 The 132 west pins and 132 east pins lie on M4 and M6 in bit order over the
 middle of their edges. The 19 south pins (clock, reset, scan enable, eight

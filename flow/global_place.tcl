@@ -21,7 +21,10 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven iterations are kept virtual. Buffers that the placer keeps
+# from its own repair join no region and were dumped on the west strip's
+# edge, 130 um from their lane-2 drivers and loads.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box

@@ -169,7 +169,7 @@ for inst in macros:
 REGION_EDGE = (255, 255, 255)
 for region in block.getRegions():
     for box in region.getBoundaries():
-        paint(box.getBox(), None, REGION_EDGE)
+        paint(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), None, REGION_EDGE)
 
 # Pins
 for term in block.getBTerms():

@@ -1,5 +1,6 @@
 # History SRAM clocks onto the register tree, ahead of the lane's flops
 source flow/config.tcl
+source flow/regions.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
 suppress_message STA 1111

@@ -16,7 +16,7 @@ UNIT_PATTERNS = [
 CLONE = re.compile(r"^(.*)_clone\d+(_inverter)?$")
 
 # Nets wider than this (resets, enables, scan enable) say little about where
-# a gate belongs and are left out of the neighbour count.
+# a gate belongs and are left out of the first neighbour count.
 NEIGHBOUR_FANOUT = 16
 
 
@@ -84,14 +84,14 @@ def load_regions(inst, region_of):
     return found
 
 
-def by_connection(block, region_of, candidates):
+def by_connection(block, region_of, candidates, fanout_limit):
     """Gives each candidate the region that most of its neighbours have, in waves from the named cells."""
     neighbours = {}
     for inst in candidates:
         names = []
         for net in signal_nets(inst):
             terms = list(net.getITerms())
-            if len(terms) > NEIGHBOUR_FANOUT:
+            if fanout_limit is not None and len(terms) > fanout_limit:
                 continue
             names += [term.getInst().getName() for term in terms if term.getInst().getName() != inst.getName()]
         neighbours[inst.getName()] = names
@@ -109,9 +109,53 @@ def by_connection(block, region_of, candidates):
     return waiting
 
 
+def by_loads(block, region_of, candidates):
+    """Gives each candidate the region that most of its loads have, from the
+    registers back, so that logic stands with the registers it feeds."""
+    pending = {inst.getName() for inst in candidates}
+    loads = {}
+    drivers = {}
+    for inst in candidates:
+        name = inst.getName()
+        found = []
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or not term.isOutputSignal() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            for load in net.getITerms():
+                if not load.isInputSignal():
+                    continue
+                other = load.getInst()
+                if other.getMaster().isBlock():
+                    found.append(("fixed", unit_region(other.getName())))
+                else:
+                    found.append(("cell", other.getName()))
+            for port in net.getBTerms():
+                found.append(("fixed", unit_region(port.getName())))
+        loads[name] = [item for item in found if item[0] == "cell" or item[1] is not None]
+        for kind, other in loads[name]:
+            if kind == "cell" and other in pending:
+                drivers.setdefault(other, []).append(name)
+    waiting = {name: sum(1 for kind, other in loads[name] if kind == "cell" and other in pending)
+               for name in pending}
+    ready = [name for name, count in waiting.items() if count == 0]
+    while ready:
+        name = ready.pop()
+        votes = Counter(other if kind == "fixed" else region_of.get(other) for kind, other in loads[name])
+        votes.pop(None, None)
+        if votes:
+            region_of[name] = votes.most_common(1)[0][0]
+        pending.discard(name)
+        for driver in drivers.get(name, []):
+            waiting[driver] -= 1
+            if waiting[driver] == 0:
+                ready.append(driver)
+    return pending
+
+
 def assign(block, lanes, unplaced_fallback):
-    """Region of every movable cell: unit members by name, clones by their loads,
-    cells of no unit by their neighbours or where they stand."""
+    """Region of every movable cell: unit members by name, clones and gates of no
+    unit by their loads, and the rest by their neighbours."""
     region_of = {}
     rest = []
     for inst in block.getInsts():
@@ -127,7 +171,15 @@ def assign(block, lanes, unplaced_fallback):
         votes = load_regions(inst, region_of)
         region_of[inst.getName()] = votes.most_common(1)[0][0] if votes else unit_region(inst.getName())
     rest = [inst for inst in rest if inst.getName() not in region_of]
-    left = by_connection(block, region_of, rest)
+    by_loads(block, region_of, rest)
+
+    # Gates that feed no register, port or macro take their neighbours' region.
+    rest = [inst for inst in rest if inst.getName() not in region_of]
+    left = by_connection(block, region_of, rest, NEIGHBOUR_FANOUT)
+
+    # Gates between two wide nets, such as an inverter of an enable, are
+    # reached through the wide nets themselves.
+    left = by_connection(block, region_of, [block.findInst(name) for name in left], None)
     for name in left:
         region_of[name] = unplaced_fallback
     return region_of, len(left)

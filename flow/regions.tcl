@@ -15,38 +15,72 @@ proc assign_regions {} {
     return
   }
 
+  # Clones go last, so that the buffers among their loads have a region.
   set by_loads 0
   set by_place 0
+  set clones {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
-
-    set group ""
     if {[regexp {_clone[0-9]+(_inverter)?$} [$inst getName]]} {
-      set group [load_group $inst]
+      lappend clones $inst
+      continue
     }
-    if {$group ne ""} {
-      incr by_loads
-    } else {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set nearest ""
-      set distance ""
-      foreach span $spans {
-        lassign $span low high candidate
-        set away [expr {$x < $low ? $low - $x : ($x >= $high ? $x - $high + 1 : 0)}]
-        if {$distance eq "" || $away < $distance} {
-          set nearest $candidate
-          set distance $away
-        }
-      }
-      set group $nearest
+    [place_group $inst $spans] addInst $inst
+    incr by_place
+  }
+  foreach inst $clones {
+    set group [load_group $inst]
+    if {$group eq ""} {
+      set group [place_group $inst $spans]
       incr by_place
+    } else {
+      incr by_loads
     }
     $group addInst $inst
   }
   puts "assign_regions: $by_loads clones by their loads, $by_place cells by where they stand"
+
+  # The legalizer searches a window around each cell and clips it to the
+  # cell's region, and one cell that it cannot seat sends its whole region to
+  # a corner-first fallback. So a cell that stands outside its region, such
+  # as a clone at the centroid of loads that span two columns, is first put
+  # on the region's near edge.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$inst isFixed]} continue
+    set region [lindex [[$group getRegion] getBoundaries] 0]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set low [$region xMin]
+    set high [expr {[$region xMax] - [$box getDX]}]
+    if {[$box xMin] < $low} {
+      $inst setLocation [expr {$x + $low - [$box xMin]}] $y
+      incr moved
+    } elseif {[$box xMin] > $high} {
+      $inst setLocation [expr {$x - ([$box xMin] - $high)}] $y
+      incr moved
+    }
+  }
+  puts "assign_regions: $moved cells moved onto the edge of their region"
+}
+
+proc place_group {inst spans} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest ""
+  set distance ""
+  foreach span $spans {
+    lassign $span low high group
+    set away [expr {$x < $low ? $low - $x : ($x >= $high ? $x - $high + 1 : 0)}]
+    if {$distance eq "" || $away < $distance} {
+      set nearest $group
+      set distance $away
+    }
+  }
+  return $nearest
 }
 
 proc load_group {inst} {

@@ -235,12 +235,13 @@ if check(sorted(spans) == sorted(REGIONS), f"regions {' '.join(sorted(spans))}")
         box = spans[name]
         obstacles = [blockage.getBBox() for blockage in placed.getBlockages()] + \
             [inst.getBBox() for inst in placed.getInsts() if inst.getMaster().isBlock()]
-        # halos and macros overlap, so the blocked area is counted on a grid of rows
-        rows = [row.getBBox() for row in placed.getRows()]
-        for row in rows:
+        # Halos and macros overlap, so the blocked area is counted row by row.
+        # Rows are cut at the macros, so each row height counts once.
+        levels = sorted({(row.getBBox().yMin(), row.getBBox().yMax()) for row in placed.getRows()})
+        for low_y, high_y in levels:
             spans_blocked = sorted((max(box.xMin(), other.xMin()), min(box.xMax(), other.xMax()))
                                    for other in obstacles
-                                   if other.yMin() < row.yMax() and other.yMax() > row.yMin()
+                                   if other.yMin() < high_y and other.yMax() > low_y
                                    and other.xMin() < box.xMax() and other.xMax() > box.xMin())
             covered, reach = 0, box.xMin()
             for low, high in spans_blocked:
@@ -248,7 +249,7 @@ if check(sorted(spans) == sorted(REGIONS), f"regions {' '.join(sorted(spans))}")
                 if high > low:
                     covered += high - low
                     reach = high
-            blocked[name] += covered * row.getBBox().dy()
+            blocked[name] += covered * (high_y - low_y)
     area = Counter()
     for inst in placed.getInsts():
         if inst.getMaster().isBlock() or inst.getMaster().isFiller():
@@ -257,8 +258,8 @@ if check(sorted(spans) == sorted(REGIONS), f"regions {' '.join(sorted(spans))}")
         name = region_at((box.xMin() + box.xMax()) // 2)
         area[name] += inst.getMaster().getWidth() * inst.getMaster().getHeight()
     for name in REGIONS:
-        free = spans[name].dx() * spans[name].dy() - blocked[name]
-        print(f"region {name:6} {spans[name].dx() / dbu:7.3f} um wide, {members[name]:6d} unit members, "
+        free = spans[name].getDX() * spans[name].getDY() - blocked[name]
+        print(f"region {name:6} {spans[name].getDX() / dbu:7.3f} um wide, {members[name]:6d} unit members, "
               f"cells {area[name] / dbu ** 2:8.1f} um2, density {area[name] / free:.1%} of its free area")
 
 # Pins

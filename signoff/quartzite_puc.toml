@@ -71,6 +71,16 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
+# The limits cap latency and group time; the bench must also show them
+# exactly, since the flag of release 1.2 changes neither.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 20
+
+[[goal]]
+figure = "bench_group_cycles"
+min = 16384
+
 # hand-off views that a top integrates against, committed under views/ by make views
 [[rebuilt]]
 committed = "views/quartzite_puc.lef"
