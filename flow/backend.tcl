@@ -30,6 +30,10 @@ set hold_margin 10
 # The platform's own 0.25 on every signal layer
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_end_iteration 64
+# Hold repair at global route keeps this much (ps) after the last reroute.
+# Detailed routing moved hold at FF by about 1 ps on run 019, while setup
+# repair and rerouting took 5.5 ps after the repair.
+set route_hold_margin 12
 
 # Final
 # Fill comes in every flavour in use, because the filler placer matches
@@ -41,4 +45,5 @@ foreach vt {L R SL} {
 }
 
 # ECO on the routed block (ps)
-set eco_hold_margin 10
+set eco_hold_margin 12
+set eco_hold_pass 8

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 source flow/load.tcl
 source flow/backend.tcl
+source flow/regions.tcl
 set out_dir $::env(OUT_DIR)
 read_db $::env(ROUTE_DB)
 source flow/rc.tcl
@@ -25,39 +26,77 @@ read_sdc constraints/func.sdc
 # Extracted slack
 # Setup is judged in functional mode and hold with scan_en free, as in
 # the repair after the tree.
-set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-unset_case_analysis [get_ports scan_en]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set_case_analysis 0 [get_ports scan_en]
-set slews [sta::max_slew_violation_count]
-puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free (margin %.1f ps), %d slew violations" \
-  $setup_worst $hold_worst $eco_hold_margin $slews]
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0} {
-  puts "nothing to repair, the routed database passes through"
+proc extracted_slack {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $setup $hold [sta::max_slew_violation_count]]
+}
+
+lassign [extracted_slack] setup_worst hold_worst slews
+puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free, %d slew violations" \
+  $setup_worst $hold_worst $slews]
+
+# Pass-through
+# A block that reads at least eco_hold_pass here is left as routed. This
+# reading is sign-off's: on run 019's ECO database it gave the same setup
+# at SS (13.5 ps) and hold at FF (3.1 ps in both modes). With scan_en free
+# it is no better than either mode, and the pass level keeps 1 ps over the
+# 7 ps of hold that the final block must have at FF.
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_pass && $slews == 0} {
+  puts [format "nothing to repair at a pass level of %.1f ps, the routed database passes through" $eco_hold_pass]
   file copy -force $::env(ROUTE_DB) $out_dir/$design.odb
   exit
 }
 
 set block [ord::get_db_block]
 
-# Slew on the extracted wires
-# Every signal wire is routed again below, and a net's far-end slew moves
-# with its new wires. A 75-load net read 307 ps here in run 016, under the
-# 320 ps limit, and 365 ps after the second route, with about the same wire
-# capacitance (20.2 and 21.0 fF). So every net is repaired to 20% under the
-# limit here, whether or not it fails now.
-set slew_margin 20
+# Placement and connectivity before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return "[$wire length] [$wire count]"
+}
+
+foreach inst [$block getInsts] {
+  set placement([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+  set wire_before([$net getName]) [wire_shape $net]
+}
+
+global_route -start_incremental
+
+# Slew
+# Only the nets that the ECO touches are routed again, and repair keeps
+# 10% under the limit on them, as at global route.
+set slew_margin 10
 repair_design -slew_margin $slew_margin
 puts [format "slew violations after repair: %d" [sta::max_slew_violation_count]]
 
 # Setup by sizing and swaps only
-# Without the router's incremental state, a swap crashed in the router's
-# database callback. With it, buffering moves stop on stale guides
-# (RSZ-0074), so only sizing, Vt and pin swaps are used.
+# Buffering moves stopped on stale guides (RSZ-0074) on this block.
 if {$setup_worst < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
+
+# Hold
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -65,30 +104,114 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
 global_connect
-detailed_placement
-check_placement -verbose
-if {$setup_worst < 0} {
-  global_route -end_incremental
-}
 
-# Route again
-# An incremental route of the touched nets (global_route -start_incremental,
-# their wires destroyed, detailed_route) broke the connectivity of about
-# 12,000 untouched nets on this block and then crashed. Every signal wire
-# is taken off instead, and the block is routed again from a fresh global
-# route, which costs about as much as the first detailed route.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Legalize new cells only
+# Every cell that kept its master is locked, so the new buffers fit around
+# it and its wires stay valid. A resized cell may move, and its nets are
+# then routed again below.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists placement($name)]} continue
+  if {[lindex $placement($name) 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+assign_regions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets
+# A net is routed again when its pins changed, or when one of its cells is
+# new, resized or moved.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && $placement($name) eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name 1
+  }
 }
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+proc destroy_wires {block names} {
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+destroy_wires $block [dict keys $touched]
+puts [format "%d nets touched by the ECO" [dict size $touched]]
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Detailed route of the touched nets
+# The router can stop with DRT-1231 on the pin of a net that was not
+# touched, whose access points the new cells took. That net's wires are
+# taken off too and the route is run again, up to three times.
+proc blocked_nets {block message} {
+  set names {}
+  foreach {match inst_name term_name} [regexp -all -inline {([^\s()]+)/([^\s()/]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend names [[$iterm getNet] getName]
+  }
+  return [lsort -unique $names]
+}
+
+set routed $touched
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} break
+  if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
+    error "detailed route failed: $message"
+  }
+  set blocked [blocked_nets $block $message]
+  if {[llength $blocked] == 0} {
+    error "DRT-1231 names no net of this block: $message"
+  }
+  puts "DRT-1231 on [join $blocked {, }]: their wires are taken off and the route runs again"
+  destroy_wires $block $blocked
+  foreach name $blocked {
+    dict set routed $name 1
+  }
+}
+
+# Wires kept
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ![info exists wire_before($name)] || [dict exists $routed $name]} continue
+  if {$wire_before($name) ne [wire_shape $net]} {
+    incr rewired
+  }
+}
+puts [format "%d nets routed by the ECO, %d other nets with changed wires" [dict size $routed] $rewired]
+
 check_antennas -report_file $out_dir/antenna.rpt
 write_db $out_dir/$design.odb
+
+# Extracted slack after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef -corner slow $out_dir/eco.spef
+read_spef -corner fast $out_dir/eco.spef
+lassign [extracted_slack] setup_worst hold_worst slews
+puts [format "after the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free, %d slew violations" \
+  $setup_worst $hold_worst $slews]

@@ -1,6 +1,7 @@
 # Global route and repair on its parasitics
 source flow/load.tcl
 source flow/backend.tcl
+source flow/regions.tcl
 set out_dir $::env(OUT_DIR)
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -27,7 +28,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $route_hold_margin -verbose
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
@@ -38,28 +39,50 @@ set_case_analysis 0 [get_ports scan_en]
 # repair into the ECO.
 repair_timing -setup -setup_margin $setup_margin -verbose
 global_connect
+assign_regions
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-# Setup and slew on the routes of the repaired nets
+# Setup, slew and hold on the routes of the repaired nets
 # Rerouting the repaired nets changed their estimate: on the first
 # three-lane block the output FIFO's write enables went from +5.3 ps at the
 # end of repair to -46.5 ps here, on a BUFx24 with 88 loads whose wire had
-# grown. Up to two more rounds repair on the new routes. They keep every
+# grown. Up to three more rounds repair on the new routes. They keep every
 # buffer, because removing them is how that BUFx24 came to 88 loads, and a
 # round of repair_design takes the slew of such a net back under the limit
 # (414 ps against 320 at sign-off).
-for {set round 0} {$round < 2} {incr round} {
+# Hold is repaired last in each round and judged only after the last
+# reroute. On run 019 the setup rounds took hold at FF from the margin of
+# 10 ps to 4.5 ps, and the detailed route started from there.
+set rounds 3
+for {set round 0} {1} {incr round} {
   estimate_parasitics -global_routing
-  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   set slews [sta::max_slew_violation_count]
-  puts [format "setup WNS %.1f ps at SS and %d slew violations after rerouting the repaired nets" $worst $slews]
-  if {$worst >= 0 && $slews == 0} break
+  unset_case_analysis [get_ports scan_en]
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "after rerouting the repaired nets: setup WNS %.1f ps at SS, %d slew violations, hold WNS %.1f ps at FF with scan_en free" \
+    $setup_worst $slews $hold_worst]
+  if {$setup_worst >= 0 && $slews == 0 && $hold_worst >= $route_hold_margin} break
+  if {$round == $rounds} {
+    puts "repair at global route ends short after $rounds rounds"
+    break
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  if {$setup_worst < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_dont_use {*_ASAP7_75t_SL}
+  repair_timing -hold -hold_margin $route_hold_margin -verbose
+  unset_dont_use {*_ASAP7_75t_SL}
+  set_dont_use $dont_use
+  set_case_analysis 0 [get_ports scan_en]
   global_connect
+  assign_regions
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_$round.rpt
