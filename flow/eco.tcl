@@ -64,21 +64,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  return "[$wire length] [$wire count]"
-}
-
 foreach inst [$block getInsts] {
   set placement([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set pins_before([$net getName]) [net_pins $net]
-  set wire_before([$net getName]) [wire_shape $net]
 }
 
 global_route -start_incremental
@@ -147,71 +138,97 @@ foreach net [$block getNets] {
   }
 }
 
-proc destroy_wires {block names} {
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Wires over the new cells
+# A wire on M2 or a V1/V2 via that ran over the gap where a new or moved
+# cell now stands blocks that cell's pins, and the router cannot move a held
+# wire. The nets of such wires are routed again too.
+set bin [expr {[$block getDbUnitsPerMicron]}]
+set cell_bins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && $placement($name) eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend cell_bins $x,$y $cell
     }
   }
 }
 
-destroy_wires $block [dict keys $touched]
-puts [format "%d nets touched by the ECO" [dict size $touched]]
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-
-# Detailed route of the touched nets
-# The router can stop with DRT-1231 on the pin of a net that was not
-# touched, whose access points the new cells took. That net's wires are
-# taken off too and the route is run again, up to three times.
-proc blocked_nets {block message} {
-  set names {}
-  foreach {match inst_name term_name} [regexp -all -inline {([^\s()]+)/([^\s()/]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend names [[$iterm getNet] getName]
+proc over_cells {cell_bins bin x0 y0 x1 y1} {
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $cell_bins $x,$y]} continue
+      foreach cell [dict get $cell_bins $x,$y] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+          return 1
+        }
+      }
+    }
   }
-  return [lsort -unique $names]
+  return 0
 }
 
-set routed $touched
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} break
-  if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
-    error "detailed route failed: $message"
-  }
-  set blocked [blocked_nets $block $message]
-  if {[llength $blocked] == 0} {
-    error "DRT-1231 names no net of this block: $message"
-  }
-  puts "DRT-1231 on [join $blocked {, }]: their wires are taken off and the route runs again"
-  destroy_wires $block $blocked
-  foreach name $blocked {
-    dict set routed $name 1
-  }
-}
-
-# Wires kept
-set rewired 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set over 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ![info exists wire_before($name)] || [dict exists $routed $name]} continue
-  if {$wire_before($name) ne [wire_shape $net]} {
-    incr rewired
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} continue
+      if {[over_cells $cell_bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] 1
+    incr over
   }
 }
-puts [format "%d nets routed by the ECO, %d other nets with changed wires" [dict size $routed] $rewired]
+puts [format "%d more nets with wires over new or moved cells" $over]
 
-check_antennas -report_file $out_dir/antenna.rpt
-write_db $out_dir/$design.odb
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+write_db $out_dir/1_repair.odb
+set listing [open $out_dir/eco.txt w]
+foreach name [dict keys $touched] {
+  puts $listing "net $name"
+}
+close $listing
+puts [format "%d nets touched by the ECO" [dict size $touched]]
 
-# Extracted slack after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-read_spef -corner slow $out_dir/eco.spef
-read_spef -corner fast $out_dir/eco.spef
-lassign [extracted_slack] setup_worst hold_worst slews
-puts [format "after the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free, %d slew violations" \
-  $setup_worst $hold_worst $slews]
+# Route the touched nets
+# The router, run on this database, routed every net again from its guides
+# over the existing wires, and had 866,155 markers a third of the way into
+# its first pass on run 019's block. So the touched nets are routed in a scratch session
+# where every other net is held as special wiring, and their wires are
+# spliced back. Every other net keeps the wire it had.
+exec openroad -python -exit flow/eco_route.py $out_dir/1_repair.odb $out_dir/eco.txt $out_dir/2_scratch.def \
+  $out_dir/2_scratch.odb $out_dir >& $out_dir/2_route.log
+exec openroad -python -exit flow/eco_splice.py $out_dir/1_repair.odb $out_dir/2_scratch.odb $out_dir/eco.txt \
+  $out_dir/3_splice.odb $out_dir/area.txt >& $out_dir/3_splice.log
+file rename -force $out_dir/3_splice.odb $out_dir/$design.odb
