@@ -64,8 +64,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc cell_placement {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 foreach inst [$block getInsts] {
-  set placement([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set placement([$inst getName]) [cell_placement $inst]
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -121,8 +125,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists placement($name)] && $placement($name) eq
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[info exists placement($name)] && $placement($name) eq [cell_placement $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -146,8 +149,7 @@ set bin [expr {[$block getDbUnitsPerMicron]}]
 set cell_bins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists placement($name)] && $placement($name) eq
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[info exists placement($name)] && $placement($name) eq [cell_placement $inst]} continue
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
