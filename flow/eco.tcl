@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 source flow/load.tcl
 source flow/backend.tcl
+source flow/regions.tcl
 set out_dir $::env(OUT_DIR)
 read_db $::env(ROUTE_DB)
 source flow/rc.tcl
@@ -25,39 +26,72 @@ read_sdc constraints/func.sdc
 # Extracted slack
 # Setup is judged in functional mode and hold with scan_en free, as in
 # the repair after the tree.
-set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-unset_case_analysis [get_ports scan_en]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set_case_analysis 0 [get_ports scan_en]
-set slews [sta::max_slew_violation_count]
-puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free (margin %.1f ps), %d slew violations" \
-  $setup_worst $hold_worst $eco_hold_margin $slews]
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0} {
-  puts "nothing to repair, the routed database passes through"
+proc extracted_slack {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $setup $hold [sta::max_slew_violation_count]]
+}
+
+lassign [extracted_slack] setup_worst hold_worst slews
+puts [format "before the ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF with scan_en free, %d slew violations" \
+  $setup_worst $hold_worst $slews]
+
+# Pass-through
+# A block that reads at least eco_hold_pass here is left as routed. This
+# reading is sign-off's: on run 019's ECO database it gave the same setup
+# at SS (13.5 ps) and hold at FF (3.1 ps in both modes). With scan_en free
+# it is no better than either mode, and the pass level keeps 1 ps over the
+# 7 ps of hold that the final block must have at FF.
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_pass && $slews == 0} {
+  puts [format "nothing to repair at a pass level of %.1f ps, the routed database passes through" $eco_hold_pass]
   file copy -force $::env(ROUTE_DB) $out_dir/$design.odb
   exit
 }
 
 set block [ord::get_db_block]
 
-# Slew on the extracted wires
-# Every signal wire is routed again below, and a net's far-end slew moves
-# with its new wires. A 75-load net read 307 ps here in run 016, under the
-# 320 ps limit, and 365 ps after the second route, with about the same wire
-# capacitance (20.2 and 21.0 fF). So every net is repaired to 20% under the
-# limit here, whether or not it fails now.
-set slew_margin 20
+# Placement and connectivity before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_placement {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+foreach inst [$block getInsts] {
+  set placement([$inst getName]) [cell_placement $inst]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+global_route -start_incremental
+
+# Slew
+# Only the nets that the ECO touches are routed again, and repair keeps
+# 10% under the limit on them, as at global route.
+set slew_margin 10
 repair_design -slew_margin $slew_margin
 puts [format "slew violations after repair: %d" [sta::max_slew_violation_count]]
 
 # Setup by sizing and swaps only
-# Without the router's incremental state, a swap crashed in the router's
-# database callback. With it, buffering moves stop on stale guides
-# (RSZ-0074), so only sizing, Vt and pin swaps are used.
+# Buffering moves stopped on stale guides (RSZ-0074) on this block.
 if {$setup_worst < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
+
+# Hold
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -65,31 +99,138 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+
+# Legalize new cells only
+# Every cell that kept its master is locked, so the new buffers fit around
+# it and its wires stay valid. A resized cell may move, and its nets are
+# then routed again below.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists placement($name)]} continue
+  if {[lindex $placement($name) 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 assign_regions
 detailed_placement
-check_placement -verbose
-if {$setup_worst < 0} {
-  global_route -end_incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Route again
-# An incremental route of the touched nets (global_route -start_incremental,
-# their wires destroyed, detailed_route) broke the connectivity of about
-# 12,000 untouched nets on this block and then crashed. Every signal wire
-# is taken off instead, and the block is routed again from a fresh global
-# route, which costs about as much as the first detailed route.
+# Touched nets
+# A net is routed again when its pins changed, or when one of its cells is
+# new, resized or moved.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && $placement($name) eq [cell_placement $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# Wires over the new cells
+# A wire on M2 or a V1/V2 via that ran over the gap where a new or moved
+# cell now stands blocks that cell's pins, and the router cannot move a held
+# wire. The nets of such wires are routed again too.
+set bin [expr {[$block getDbUnitsPerMicron]}]
+set cell_bins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)] && $placement($name) eq [cell_placement $inst]} continue
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend cell_bins $x,$y $cell
+    }
+  }
+}
+
+proc over_cells {cell_bins bin x0 y0 x1 y1} {
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $cell_bins $x,$y]} continue
+      foreach cell [dict get $cell_bins $x,$y] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set over 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} continue
+      if {[over_cells $cell_bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] 1
+    incr over
+  }
+}
+puts [format "%d more nets with wires over new or moved cells" $over]
+
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+write_db $out_dir/1_repair.odb
+set listing [open $out_dir/eco.txt w]
+foreach name [dict keys $touched] {
+  puts $listing "net $name"
 }
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $out_dir/antenna.rpt
-write_db $out_dir/$design.odb
+close $listing
+puts [format "%d nets touched by the ECO" [dict size $touched]]
+
+# Route the touched nets
+# The router, run on this database, routed every net again from its guides
+# over the existing wires, and had 866,155 markers a third of the way into
+# its first pass on run 019's block. So the touched nets are routed in a scratch session
+# where every other net is held as special wiring, and their wires are
+# spliced back. Every other net keeps the wire it had.
+exec openroad -python -exit flow/eco_route.py $out_dir/1_repair.odb $out_dir/eco.txt $out_dir/2_scratch.def \
+  $out_dir/2_scratch.odb $out_dir >& $out_dir/2_route.log
+exec openroad -python -exit flow/eco_splice.py $out_dir/1_repair.odb $out_dir/2_scratch.odb $out_dir/eco.txt \
+  $out_dir/3_splice.odb $out_dir/area.txt >& $out_dir/3_splice.log
+file rename -force $out_dir/3_splice.odb $out_dir/$design.odb
