@@ -30,28 +30,17 @@ signoff_step() {
   signoff run signoff/quartzite_puc.toml --out "$out" -j 8 "$@"
 }
 
-# release 1.2 on its patched copy
-flag_signoff() {
-  make config-flag-copy config-flag-synth && \
-    signoff run signoff/quartzite_puc_config_flag.toml --out build/signoff_ci_flag -j 4 --only lock,design,bench
-}
-
-flag_control() {
-  make config-flag-copy && BUILD_DIR=build/ctrl/config_flag build/eco/config_flag/tests/ctrl/run.sh
-}
-
 run tables python3 model/gen_tables.py --check
 run pacing python3 model/pacing.py --trials 100
 run rate_vectors python3 tests/gen_rate_vectors.py --check
 run rare_bins python3 tests/gen_rare_bins.py --check
+run config_vectors python3 tests/gen_config_vectors.py --check
 run lane make -C tests/lane
 run control tests/ctrl/run.sh
 run control_stream8 build/ctrl/stub/obj/Vtb_ctrl +test=stream8
 run four_state bash tests/xprop/run.sh
 run proofs tests/proofs/run.sh build/ci/proofs
 run signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
-run signoff_flag flag_signoff
-run control_flag flag_control
 run flow make ci-flow
 
 echo
