@@ -34,6 +34,14 @@ set route_end_iteration 64
 # Detailed routing moved hold at FF by about 1 ps on run 019, while setup
 # repair and rerouting took 5.5 ps after the repair.
 set route_hold_margin 12
+# Setup at global route keeps this much (ps). On run 020 the pending
+# configuration's paths between the two port strips read +5.4 ps at global
+# route and -22.8 ps routed and extracted.
+set route_setup_margin 30
+# Slew at global route keeps this much (%) under the limit. A 10% margin
+# left 27 slew misses on the routed block of run 020, and the ECO's slew
+# repair put a BUFx2 on a 147 um wire of the pending configuration's path.
+set route_slew_margin 20
 
 # Final
 # Fill comes in every flavour in use, because the filler placer matches

@@ -18,14 +18,14 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/congesti
 
 # Repair on global-route parasitics
 # scan_en is freed for hold repair only, as after the tree. Slew repair keeps
-# 10% under the limit, because repair judges the slow corner, while sign-off
-# read up to 5% more at the fast corner on one repair buffer's long net
-# (331 against 316 ps in run 012).
-set slew_margin 10
+# a margin under the limit, because repair judges the slow corner, while
+# sign-off read up to 5% more at the fast corner on one repair buffer's long
+# net (331 against 316 ps in run 012), and routing adds more on long nets.
+set slew_margin $route_slew_margin
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $route_hold_margin -verbose
@@ -37,7 +37,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The hold buffers took 37 ps of setup on run 006 (+6.9 to -30.6 ps at
 # global route), which left the routed block 1 ps short and sent setup
 # repair into the ECO.
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
 global_connect
 assign_regions
 detailed_placement
@@ -65,15 +65,15 @@ for {set round 0} {1} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   puts [format "after rerouting the repaired nets: setup WNS %.1f ps at SS, %d slew violations, hold WNS %.1f ps at FF with scan_en free" \
     $setup_worst $slews $hold_worst]
-  if {$setup_worst >= 0 && $slews == 0 && $hold_worst >= $route_hold_margin} break
+  if {$setup_worst >= $route_setup_margin && $slews == 0 && $hold_worst >= $route_hold_margin} break
   if {$round == $rounds} {
     puts "repair at global route ends short after $rounds rounds"
     break
   }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
-  if {$setup_worst < 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  if {$setup_worst < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -verbose
   }
   unset_case_analysis [get_ports scan_en]
   set_dont_use {*_ASAP7_75t_SL}

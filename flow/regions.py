@@ -13,7 +13,7 @@ UNIT_PATTERNS = [
     ("east", re.compile(r"^u_out_port\.|^out_")),
     ("lane", re.compile(r"^u_lane\[(\d+)\]\.")),
 ]
-CLONE = re.compile(r"^(.*)_clone\d+(_inverter)?$")
+CLONE = re.compile(r"^(.*)_clone_?\d+(_inverter)?$")
 
 # Nets wider than this (resets, enables, scan enable) say little about where
 # a gate belongs and are left out of the first neighbour count.

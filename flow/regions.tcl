@@ -23,7 +23,7 @@ proc assign_regions {} {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
-    if {[regexp {_clone[0-9]+(_inverter)?$} [$inst getName]]} {
+    if {[regexp {_clone_?[0-9]+(_inverter)?$} [$inst getName]]} {
       lappend clones $inst
       continue
     }

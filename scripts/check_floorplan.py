@@ -34,7 +34,7 @@ UNITS = [(re.compile(r"^(u_in_port|u_flow)\.|^in_"), "west"),
          (re.compile(r"^u_lane\[1\]\."), "lane1"),
          (re.compile(r"^u_lane\[2\]\."), "lane2"),
          (re.compile(r"^u_out_port\.|^out_"), "east")]
-CLONE = re.compile(r"_clone\d+(_inverter)?$")
+CLONE = re.compile(r"_clone_?\d+(_inverter)?$")
 
 failures = []
 passes = []
