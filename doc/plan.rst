@@ -611,6 +611,18 @@ block of run 017 reads 36.7 ps of skew and 286.3 ps of insertion at SS
 groups, which stay early even at the slowest driver size, and the latest
 groups at the far ends of the top tree's long first-level wires.
 
+In regions the same tree reads 67.7 ps of skew and 322.5 ps of insertion at
+SS on the routed block of run 020. A fourth attempt
+(``flow/clock_tree_delay.tcl``, built with ``make cts
+CLOCK_TREE=flow/clock_tree_delay.tcl``) keeps every local group inside one
+region, gives the top tree one first-level branch per region with the root
+midway between the farthest ones, and puts a delay cell (BUFx2, BUFx4,
+HB1xp67 to HB4xp67) ahead of every local driver, each taking the slowest
+step that lands its group at the latest of the drivers' fastest arrivals.
+On run 020's placement it reads 25.9 ps of skew at the tree stage, but
+326.3 ps of insertion, 37.0 ps of skew at FF, and 71.2 ps after the repair
+that follows the tree (``runs/020-regions.rst``). It is not the default.
+
 The history macros' clock pins hang on a branch through a tap buffer beside
 its source, about 50 ps earlier than the lane's registers at the fast
 corner, so their 50 ps hold is met by skew.
@@ -623,15 +635,29 @@ Hold margin
 ~~~~~~~~~~~
 
 Hold binds at FF, on short paths into scan inputs (SI) and on the port
-paths from ``in_data`` and ``scan_in``. The ECO on the routed block reads
-hold at FF with ``scan_en`` free, so that functional and shift paths are
-repaired in one pass, and repairs every path below 10 ps
-(``eco_hold_margin``). The routed block passes through unchanged only
-when setup is met and hold is at least that margin. After the repair
-every signal wire is taken off and the block is routed again, which moved
-the worst repaired path by about 5 ps in run 005 and by 2.1 ps on run
-013's block (10.0 ps estimated, 7.9 ps extracted). The 10 ps therefore
-leave a few ps at sign-off.
+paths from ``in_data`` and ``scan_in``. From release 1.3 hold is repaired
+before detailed routing. Global route repairs every path below 12 ps
+(``route_hold_margin``), with ``scan_en`` free so that functional and shift
+paths are repaired in one pass, and judges setup, slew and hold again after
+each reroute of the repaired nets, repairing up to three more rounds. In
+run 019 the setup rounds after the hold repair took the worst path from
+10 ps to 4.5 ps, and the detailed route started from there. The detailed
+route then moved hold at FF by about +1 ps (run 019: 4.5 ps at global
+route, 5.6 ps routed).
+
+The ECO on the routed block reads hold in the same way and passes the block
+through when setup is met, no slew limit is broken and hold is at least
+8 ps (``eco_hold_pass``), which keeps 1 ps over the 7 ps that the block must
+have at FF. Otherwise it repairs to 12 ps (``eco_hold_margin``) and routes
+only the nets that it touched, with every other net held as special wiring
+in a scratch session, as release 1.2's ECO did. Every cell that keeps its
+master is locked while the new buffers are legalized, a cell that moves or
+is resized counts its nets as touched, and so does a net with M2 or V1 and
+V2 wiring over a new cell. On run 019's routed block that route read +10.8
+ps at FF from a repair to 12 ps, with 2,488 nets routed again. Until
+release 1.2 the ECO routed every signal wire again after its repair, which
+moved a repaired path by about 5 ps in run 005 and by 2.1 ps on run 013's
+block, and took 7 ps back on the blocks with spare cells (runs 016, 017).
 
 The margin only holds if the ECO reads what sign-off reads. Both extract
 with the same rules and one RC corner, and apply the same derates and
@@ -650,11 +676,10 @@ With both corners in one session the pick must serve SS and FF together,
 where sign-off picks for each corner alone. On run 013 that left hold at
 FF 0.03 ps below sign-off's and setup at SS equal.
 
-The second route takes back more on the block with spare cells. In runs
-016 and 017 the ECO repaired 81 hold paths to 10 ps and sign-off then read
-+3.3 and +3.1 ps, where run 015 read +7.2 ps. The ECO also repairs every
-net to 20% under the 320 ps slew limit before the second route, after a
-75-load net went from 307 ps before it to 365 ps after it in run 016.
+The ECO also repaired every net to 20% under the 320 ps slew limit before
+the second route, after a 75-load net went from 307 ps before it to 365 ps
+after it in run 016. With only the touched nets routed again, the ECO keeps
+10% under the limit on them, as global route does.
 
 The flow's own reading of shift mode is partial. With ``scan_en`` held
 high, OpenSTA passes no rising edge through the kit's clock gates, so

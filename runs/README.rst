@@ -9,7 +9,9 @@ a clean clone, and run 013 rebuilds run 012 from its route stage on. Runs
 014 to 017 are ``make signoff`` on clean clones of the second RTL freeze,
 016 and 017 with spare cells. Run 018 is the release 1.2 ECO on run 017's
 database, and run 019 ``make signoff`` of release 1.1 and the 1.2 ECO on a
-clean clone of one commit. Run
+clean clone of one commit. Run 020 is the development build of release 1.3
+(the flag in the RTL, regions), with five placements in one build folder
+and the last one taken to the views. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
 to 009 and 011 to 019 give the ``signoff`` command's timing, the others
@@ -207,3 +209,12 @@ command (``make signoff SIGNOFF_ARGS=--record``).
      - 0 (global route)
      - 0
      - 12,852.5
+   * - `020 <020-regions.rst>`_
+     - f8d1506
+     - regions through placement (five attempts), then tree, route, ECO and views; flow's own timing, setup failed
+     - -66.5
+     - -2.8
+     - +7.6
+     - 0 (global route)
+     - 0
+     - 13,638.4
