@@ -28,9 +28,6 @@ ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).gds
 HANDOFF := $(BUILD)/handoff/$(DESIGN).lef
 
-# CLOCK_TREE=flow/clock_tree_delay.tcl builds the fourth attempt at the
-# skew target, with a delay cell ahead of every local driver.
-CLOCK_TREE ?= flow/clock_tree.tcl
 COMMON := flow/config.tcl flow/load.tcl flow/regions.tcl flow/flowdb.py
 INPUTS_synth := design.json $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script
 INPUTS_floorplan := $(SYNTH) $(COMMON) flow/floorplan.tcl flow/scan_swap.py flow/outline.tcl \
@@ -39,7 +36,7 @@ INPUTS_place := $(FLOORPLAN) $(COMMON) constraints/func.sdc flow/rc.tcl flow/reg
   flow/clone.py flow/spares.py flow/stitch.py flow/repair_place.tcl flow/detail_place.tcl \
   flow/timing_report.tcl flow/checks.tcl scripts/spare_report.py flow/image.py
 BACKEND := $(COMMON) flow/backend.tcl flow/rc.tcl flow/timing_summary.tcl constraints/func.sdc
-INPUTS_cts := $(PLACE) $(BACKEND) $(CLOCK_TREE) flow/macro_clock.tcl flow/clock_repair.tcl flow/checks.tcl
+INPUTS_cts := $(PLACE) $(BACKEND) flow/clock_tree.tcl flow/macro_clock.tcl flow/clock_repair.tcl flow/checks.tcl
 INPUTS_route := $(CTS) $(BACKEND) flow/global_route.tcl flow/detail_route.tcl
 INPUTS_eco := $(ROUTE) $(BACKEND) flow/eco.tcl flow/eco_route.py flow/eco_splice.py
 INPUTS_final := $(ECO) $(BACKEND) flow/final.tcl flow/final_timing.tcl flow/gds.py flow/route_image.py \
@@ -136,7 +133,7 @@ $(PLACE): $(BUILD)/place/inputs.sha
 # Clock tree: SRAM clocks off, tree, SRAM branch, repair, checks
 $(CTS): $(BUILD)/cts/inputs.sha
 	@rm -f $(@D)/time.txt
-	$(call step,$(@D),1_tree,OUT_DIR=$(@D) PLACE_DB=$(PLACE) $(OPENROAD) -no_init -exit $(CLOCK_TREE))
+	$(call step,$(@D),1_tree,OUT_DIR=$(@D) PLACE_DB=$(PLACE) $(OPENROAD) -no_init -exit flow/clock_tree.tcl)
 	$(call step,$(@D),2_macro_clock,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/macro_clock.tcl)
 	$(call step,$(@D),3_repair,OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/clock_repair.tcl)
 	$(call step,$(@D),4_checks,OUT_DIR=$(@D) DB=$(@D)/3_repair.odb $(OPENROAD) -no_init -exit flow/checks.tcl)

@@ -613,8 +613,7 @@ groups at the far ends of the top tree's long first-level wires.
 
 In regions the same tree reads 67.7 ps of skew and 322.5 ps of insertion at
 SS on the routed block of run 020. A fourth attempt
-(``flow/clock_tree_delay.tcl``, built with ``make cts
-CLOCK_TREE=flow/clock_tree_delay.tcl``) keeps every local group inside one
+(``clock_delay_cells`` set to 1 in ``flow/backend.tcl``) keeps every local group inside one
 region, gives the top tree one first-level branch per region with the root
 midway between the farthest ones, and puts a delay cell (BUFx2, BUFx4,
 HB1xp67 to HB4xp67) ahead of every local driver, each taking the slowest

@@ -37,8 +37,8 @@ What changed from 1.2:
   otherwise repairs to 12 ps and routes only the nets it touched, every
   other net held and every unchanged cell locked (specification, section
   Hold margin).
-- **A fourth clock-tree attempt**, kept as ``flow/clock_tree_delay.tcl``
-  and not the default (``runs/020-regions.rst``).
+- **A fourth clock-tree attempt** in ``flow/clock_tree.tcl``, built with
+  ``clock_delay_cells`` set to 1 and not the default (``runs/020-regions.rst``).
 
 Run 020, the development build, held the regions on the placed and final
 databases and hold at +7.6 ps at FF, but failed setup by 66.5 ps at SS on

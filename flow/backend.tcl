@@ -8,6 +8,11 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # 30 um.
 set clock_cluster_size 10
 set clock_cluster_diameter 30
+# 1 puts a delay cell ahead of every local driver and one first-level branch
+# on each region, the fourth attempt at the skew target (run 020: 25.9 ps
+# at the tree stage, 71.2 ps after repair, insertion over 300 ps). The
+# third attempt's tree (0) is the default.
+set clock_delay_cells 0
 
 # A register clock pin slower than this at SS with placement parasitics
 # gets a buffer of its own. The limit is the specification's TT bound.

@@ -39,6 +39,41 @@ set group_size 8
 set group_span [expr {30 * $dbu}]
 set group_minimum 1
 
+# Placement regions
+# With clock_delay_cells, the fourth attempt at the skew target, every
+# group and every branch of the tree below the root stays inside one
+# region, so the legalizer keeps each driver beside its flops. Otherwise,
+# and on a block without regions, the block is one part.
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc region_of {x y} {
+  global region_boxes
+  foreach box $region_boxes {
+    lassign $box name x_min y_min x_max y_max
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc region_parts {items} {
+  global region_boxes clock_delay_cells
+  if {!$clock_delay_cells || ![llength $region_boxes]} {
+    return [list $items]
+  }
+  set parts {}
+  foreach item $items {
+    dict lappend parts [region_of [lindex $item 1] [lindex $item 2]] $item
+  }
+  return [dict values $parts]
+}
+
 proc span_of {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -100,8 +135,10 @@ proc narrow {group} {
 proc branch_groups {sinks} {
   global group_size
   set groups {}
-  foreach group [partition $sinks [expr {max(1, round([llength $sinks] / double($group_size)))}]] {
-    lappend groups {*}[narrow $group]
+  foreach part [region_parts $sinks] {
+    foreach group [partition $part [expr {max(1, round([llength $part] / double($group_size)))}]] {
+      lappend groups {*}[narrow $group]
+    }
   }
   return $groups
 }
@@ -199,14 +236,26 @@ detailed_placement
 
 # Tree to the local drivers
 # The drivers' legalized positions are read back and cut into 4, 16 and
-# 128 regions of equal count. Each region gets a buffer at its children's
+# 128 parts of equal count. Each part gets a buffer at its children's
 # centroid, so every driver is exactly four buffers below the root and
 # every leaf drives 9 or 10 drivers.
-set tree_fanouts {4 4 8}
+# With delay cells and regions the root has one branch for each region instead, and a
+# region's drivers are cut into leaves of the same size under as many
+# second-level buffers as eights of leaves. The root then stands midway
+# between its farthest branches, so the longest first-level wires are equal.
+set tree_fanouts [expr {$clock_delay_cells && [llength $region_boxes] ? "regions" : {4 4 8}}]
+set drivers_per_leaf [expr {[llength $drivers] / 128.0}]
 set tree_masters {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc region_fanouts {count} {
+  global drivers_per_leaf
+  set leaves [expr {max(1, round($count / $drivers_per_leaf))}]
+  set middle [expr {max(1, round($leaves / 8.0))}]
+  return [list $middle [expr {max(1, round($leaves / double($middle)))}]]
 }
 
 proc build_branch {sinks fanouts level} {
@@ -218,7 +267,11 @@ proc build_branch {sinks fanouts level} {
   set net [odb::dbNet_create $block clock_branch_net_${level}_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  if {[llength $fanouts]} {
+  if {$fanouts eq "regions"} {
+    set children [lmap part [region_parts $sinks] {
+      build_branch $part [region_fanouts [llength $part]] [expr {$level + 1}]
+    }]
+  } elseif {[llength $fanouts]} {
     set fanout [lindex $fanouts 0]
     set parts [expr {$fanout == 4 ? [quarter $sinks] : [partition $sinks $fanout]}]
     set children [lmap part $parts {
@@ -228,7 +281,14 @@ proc build_branch {sinks fanouts level} {
     set children $sinks
   }
   move_sinks $children $net
-  lassign [centroid $children] x y
+  if {$fanouts eq "regions"} {
+    set xs [lmap child $children {lindex $child 1}]
+    set ys [lmap child $children {lindex $child 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  } else {
+    lassign [centroid $children] x y
+  }
   place_at $buffer $x $y
   return [list [$buffer findITerm A] $x $y]
 }
@@ -265,7 +325,7 @@ assign_regions
 detailed_placement
 
 # Leaves and drivers sized to their arrival
-# The equal-count regions leave the leaves' inputs apart by their wires,
+# The equal-count parts leave the leaves' inputs apart by their wires,
 # and a group of few or near flops is early behind its driver. Every leaf,
 # and then every driver, takes the size of its ladder that lands its latest
 # load nearest the latest one at SS, with clock pins under 50 ps of slew.
@@ -298,8 +358,8 @@ proc latest {pins} {
   return [list $time $slew]
 }
 
-proc size_to_arrival {items} {
-  global size_slew
+proc size_to_arrival {items {target ""}} {
+  global size_slew clock_delay_cells
   set ranks [llength [lindex $items 0 1]]
   set times {}
   for {set rank 0} {$rank < $ranks} {incr rank} {
@@ -311,9 +371,24 @@ proc size_to_arrival {items} {
       dict lappend times [lindex $item 0] [latest [lindex $item 2]]
     }
   }
-  set target 0.0
-  foreach item $items {
-    set target [expr {max($target, [lindex [dict get $times [lindex $item 0]] end 0])}]
+  if {$target eq "" && !$clock_delay_cells} {
+    set target 0.0
+    foreach item $items {
+      set target [expr {max($target, [lindex [dict get $times [lindex $item 0]] end 0])}]
+    }
+  } elseif {$target eq ""} {
+    set target 0.0
+    foreach item $items {
+      set item_times [dict get $times [lindex $item 0]]
+      set fastest [lindex $item_times end 0]
+      foreach entry $item_times {
+        lassign $entry time slew
+        if {$slew <= $size_slew} {
+          set fastest [expr {min($fastest, $time)}]
+        }
+      }
+      set target [expr {max($target, $fastest)}]
+    }
   }
   set chosen {}
   foreach item $items {
@@ -332,7 +407,7 @@ proc size_to_arrival {items} {
     dict incr chosen [lindex $ladder $best]
   }
   estimate_parasitics -placement
-  return [list $target $chosen]
+  return [list $target $chosen $times]
 }
 
 # A leaf is timed at its flops, because a weak leaf also slows its drivers
@@ -365,8 +440,100 @@ foreach driver $drivers {
 set report [open $out_dir/clock_drivers.txt a]
 # The second round corrects the leaves for the drivers' new input loads.
 foreach {name items} [list leaves $leaves drivers $sized leaves $leaves drivers $sized] {
-  lassign [size_to_arrival $items] target chosen
+  lassign [size_to_arrival $items] target chosen times
   puts $report [format "%s sized to %.1f ps at SS: %s" $name $target $chosen]
+}
+
+# Delay cells ahead of the drivers
+# A group of few or scattered flops, or one near its leaf, stays early even
+# at its slowest driver. Every driver therefore gets a cell of a delay
+# ladder between its leaf and its clock input, and each cell takes the
+# slowest step that still lands its flops at or below the target, with the
+# driver at its fastest size. The target is the latest of the drivers'
+# fastest arrivals. The drivers are then sized again, which can only slow
+# them, so they trim the ladder's steps of 3 to 12 ps at SS.
+# A cell goes ahead of every driver, and not only the early ones, so that
+# a leaf's load does not depend on which steps its cells take. With ICG
+# inputs on some leaves and delay cells on others, the leaves moved by up
+# to 10 ps as cells came and went, and the skew stayed near 40 ps.
+# The HB cells are on the flow's dont_use list (*xp*), and they are freed
+# here for the tree alone, because they are the kit's only delay cells.
+if {$clock_delay_cells} {
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set delay_ladder {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set delay_overshoot 0.5
+
+  proc fastest_rank {driver_times} {
+    global size_slew
+    set fastest [expr {[llength $driver_times] - 1}]
+    for {set rank 0} {$rank < [llength $driver_times]} {incr rank} {
+      lassign [lindex $driver_times $rank] time slew
+      if {$slew <= $size_slew && $time < [lindex $driver_times $fastest 0]} {
+        set fastest $rank
+      }
+    }
+    return $fastest
+  }
+
+  set delayed {}
+  set index 0
+  foreach item $sized {
+    lassign $item driver ladder pins
+    $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [fastest_rank [dict get $times $driver]]]]
+    set input [clock_input $driver]
+    set leaf_net [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_ladder 0]] clock_delay_$index]
+    set net [odb::dbNet_create $block clock_delay_net_$index]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $leaf_net
+    [$cell findITerm Y] connect $net
+    $input connect $net
+    lassign [$input getAvgXY] found x y
+    place_at $cell $x $y
+    lappend delayed [list $cell $pins]
+    incr index
+  }
+
+  set delay_times {}
+  for {set rank 0} {$rank < [llength $delay_ladder]} {incr rank} {
+    foreach item $delayed {
+      [lindex $item 0] swapMaster [[ord::get_db] findMaster [lindex $delay_ladder $rank]]
+    }
+    estimate_parasitics -placement
+    foreach item $delayed {
+      dict lappend delay_times [lindex $item 0] [lindex [latest [lindex $item 1]] 0]
+    }
+  }
+
+  set target 0.0
+  foreach item $delayed {
+    set target [expr {max($target, [tcl::mathfunc::min {*}[dict get $delay_times [lindex $item 0]]])}]
+  }
+  foreach item $delayed {
+    set cell [lindex $item 0]
+    set cell_times [dict get $delay_times $cell]
+    set best [lsearch -exact $cell_times [tcl::mathfunc::min {*}$cell_times]]
+    for {set rank 0} {$rank < [llength $delay_ladder]} {incr rank} {
+      set time [lindex $cell_times $rank]
+      if {$time <= $target + $delay_overshoot && $time > [lindex $cell_times $best]} {
+        set best $rank
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster [lindex $delay_ladder $best]]
+  }
+  estimate_parasitics -placement
+  lassign [size_to_arrival $sized $target] target chosen times
+  puts $report [format "drivers sized to %.1f ps at SS behind their delay cells: %s" $target $chosen]
+
+  set delay_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      dict incr delay_cells [[$inst getMaster] getName]
+    }
+  }
+  puts $report "delay cells: [tcl::mathop::+ 0 {*}[dict values $delay_cells]] $delay_cells"
 }
 close $report
 puts [exec cat $out_dir/clock_drivers.txt]

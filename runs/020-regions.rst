@@ -165,7 +165,7 @@ the block fails setup.
 The fourth attempt at the skew target
 -------------------------------------
 
-``make cts CLOCK_TREE=flow/clock_tree_delay.tcl`` (``flow/clock_tree_delay.tcl``)
+The fourth attempt (``clock_delay_cells`` set to 1 in ``flow/backend.tcl``)
 puts a delay cell ahead of every local driver, chosen from a ladder of
 BUFx2, BUFx4 and HB1xp67 to HB4xp67 so that each group lands at the latest
 of the drivers' fastest arrivals, and gives the top tree one first-level

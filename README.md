@@ -179,7 +179,6 @@ Flow stages, each rerun when the content of its inputs changes:
     make -f scripts/checks.mk check-proofs   # the token proof and the lane stub proof of tests/proofs
     make check-floorplan-final   # the floorplan check, regions included, on the final database
     make check-flag-mutants   # mutants of the flag line against the bench and the control unit test
-    make cts CLOCK_TREE=flow/clock_tree_delay.tcl   # the fourth clock-tree attempt, with delay cells
 
 `make signoff SIGNOFF_ARGS=--record RUN=0NN` also renews `runs/signoff.csv`,
 and `RUN` names the layout run in the manifest, the SDC headers and the
