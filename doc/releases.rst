@@ -44,8 +44,10 @@ Run 020, the development build, held the regions on the placed and final
 databases and hold at +7.6 ps at FF, but failed setup by 66.5 ps at SS on
 the pending configuration's paths between the two port strips, with 67.7
 ps of clock skew and 322.5 ps of insertion at SS. Its views were not
-committed. The margins of global route were raised after it; the run
-that follows from global route with them is recorded under ``runs/``.
+committed. Run 021 rebuilt it from global route with 30 ps of setup and
+20% of slew margin there, which took the routed block from -22.8 to -15.5
+ps, and the ECO then left -61.3 ps, because its slew repair put a BUFx2 on
+a 147 um wire of the same path (``runs/021-route-margins.rst``).
 
 
 Release 1.2

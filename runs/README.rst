@@ -11,7 +11,8 @@ a clean clone, and run 013 rebuilds run 012 from its route stage on. Runs
 database, and run 019 ``make signoff`` of release 1.1 and the 1.2 ECO on a
 clean clone of one commit. Run 020 is the development build of release 1.3
 (the flag in the RTL, regions), with five placements in one build folder
-and the last one taken to the views. Run
+and the last one taken to the views, and run 021 rebuilds it from global
+route with larger margins there. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
 to 009 and 011 to 019 give the ``signoff`` command's timing, the others
@@ -218,3 +219,12 @@ command (``make signoff SIGNOFF_ARGS=--record``).
      - 0 (global route)
      - 0
      - 13,638.4
+   * - `021 <021-route-margins.rst>`_
+     - f8d1506
+     - run 020 from global route with 30 ps of setup and 20% of slew margin there; flow's own timing, setup failed, 1 router marker in the ECO
+     - -61.3
+     - -2.08
+     - +11.8
+     - 0 (global route)
+     - 1 (ECO)
+     - 13,692.4

@@ -111,7 +111,12 @@ Open:
   logic in the east strip and back, and the gates that both ports share
   alternate between the strips, so the worst path crosses the core four
   times where two would do. Wire grew by half against run 019 (592,601 um
-  against 393,495 um routed).
+  against 393,495 um routed). Run 021 rebuilt it from global route with
+  30 ps of setup and 20% of slew margin there: routed -15.5 ps, and -61.3
+  ps after the ECO, whose slew repair put a BUFx2 on a 147 um wire of that
+  path and judged it on estimated wires. Its ECO route also left one M2
+  short, and its hold repair stopped at +6.5 ps on a clock gate's scan
+  enable (`runs/021-route-margins.rst`).
 - Clock skew at SS: the plan's 30 ps is missed after four attempts, best
   36.1 ps (run 014) and 36.7 ps in releases 1.1 and 1.2. The third
   attempt's tree reads 67.7 ps and 322.5 ps of insertion in regions (run
