@@ -6,8 +6,9 @@ the RTL with the rejection flag (f8d1506). Placement was built five times
 (A to E) before the regions held and the lanes' timing was near the
 target, and each attempt ended on a line of the tools that named its cause.
 Attempt E went on through the clock tree, global and detailed routing, the
-ECO, the final stage and the hand-off views, whose abstract and models are
-the committed views of release 1.3. Stages ran at 8 threads.
+ECO, the final stage and the hand-off views. Placement E and the clock tree
+ran from the files of be9219c, global route and the later stages from
+5685d11. Stages ran at 8 threads.
 
 Placement attempts
 ------------------

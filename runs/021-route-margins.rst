@@ -3,7 +3,7 @@ Run 021: run 020 from global route, with margins for the routed block
 
 Run 021 rebuilt run 020's block from its clock-tree database in a build
 folder of its own (8 threads), with global route keeping 30 ps of setup
-and 20% of slew margin (9037aaf). The margins answer run 020, where the
+and 20% of slew margin, from the files of 9037aaf. The margins answer run 020, where the
 pending configuration's paths read +5.4 ps at global route and -22.8 ps
 routed and extracted, and where 27 slew misses on the routed block sent the
 ECO's slew repair onto those paths.

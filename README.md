@@ -77,6 +77,11 @@ the release notes (`doc/releases.rst`), and every run has its record under
 
 ## Status
 
+Figures of release 1.3 come from the development runs 020 (files of
+be9219c to global route, 5685d11 after it) and 021 (9037aaf), read by the
+flow's own timing and the own checks named; the `signoff` command has not
+run on a layout of release 1.3.
+
 Closed:
 
 - Releases 1.0, 1.1 and 1.2, signed off by the `signoff` command from
