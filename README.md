@@ -80,7 +80,10 @@ the release notes (`doc/releases.rst`), and every run has its record under
 Figures of release 1.3 come from the development runs 020 (files of
 be9219c to global route, 5685d11 after it) and 021 (9037aaf), read by the
 flow's own timing and the own checks named; the `signoff` command has not
-run on a layout of release 1.3.
+run on a layout of release 1.3. CI passed on a clean clone of b84a813 with
+an empty HOME (`ci: 12 passed, 0 failed`), and its placement gave the same
+region densities as run 020's; the commits after it change records and
+documents only.
 
 Closed:
 
