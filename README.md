@@ -140,11 +140,14 @@ Open:
   itself does not count and sign-off's `routing` and `drc` passed; 198 of
   the 240 markers that the same check finds on the routed database are of
   that kind. Kept as a listed miss until the signing run.
-- The model read-back fails on run 022's views in shift mode at SS: the
-  hold slack of `scan_en` reads 34.68 ps from the model and 32.00 ps in the
-  flat block, over the 2 ps tolerance (the other 282 ports of every corner
-  and mode are within it). Not yet looked into; the integration notes'
-  generated tables are still run 017's, since the read-back stops first.
+- The model read-back: run 022's first views failed it in shift mode at
+  SS (hold of `scan_en` 34.68 ps from the model, 32.00 ps flat), because
+  the models gave each input one capacitance, the high end of the flat
+  load, which OpenSTA's hold reading takes at the low end. The models now
+  carry each input's capacitance range; on run 022's build every port of
+  both corners and modes reads within 0.46 ps of the flat block. The
+  integration notes' generated tables are still run 017's until the
+  signing run writes them.
 - Clock skew at SS: the plan's 30 ps is missed after four attempts, best
   36.1 ps (run 014) and 36.7 ps in releases 1.1 and 1.2; release 1.3's
   tree (the third attempt's) reads 45.5 ps at SS and 27.4 ps at FF on run
