@@ -248,6 +248,43 @@ proc markers {report} {
   return $found
 }
 
+# Untouched nets with wiring within a margin of a marker, by name. The
+# margin is in um; the marker's location reads "(x0, y0) - (x1, y1)".
+proc nets_near {block touched location margin} {
+  if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $location -> x0 y0 x1 y1]} {
+    error "marker location not read: $location"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+    expr {round($value * $dbu)}
+  }]
+  lassign $box bx0 by0 bx1 by1
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape xMax] >= $bx0 && [$shape xMin] <= $bx1 && [$shape yMax] >= $by0 && [$shape yMin] <= $by1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # Route the touched nets
 # In a session of its own (flow/eco_route.tcl), the touched nets are routed
 # against every other net's wiring as it stands. The router's own check then
@@ -257,7 +294,13 @@ proc markers {report} {
 # the rerouted database that the routed one has at the same place with the
 # same rule is not the ECO's. The nets of the ECO's markers lose their
 # wires and the route runs again, up to eco_route_attempts; markers that are
-# left join the router's report, which the router marker check reads.
+# left join the router's report, which the router marker check reads. The
+# route repeats exactly from the same nets: on run 022, attempt 3 gave
+# attempt 2's five markers on one routed net (net16743, two VIA23 8 nm
+# apart on M3). So when every net of the new markers is routed already,
+# the untouched nets with wiring within eco_marker_margin of a marker lose
+# their wires too, and when there is no such net either, the attempts end.
+set eco_marker_margin 0.5
 exec env DB=$::env(ROUTE_DB) OUT=$out_dir/check_routed.rpt openroad -no_init -exit flow/eco_check.tcl \
   >& $out_dir/3_check_routed.log
 set routed_markers {}
@@ -287,12 +330,28 @@ for {set attempt 1} {1} {incr attempt} {
   puts [format "ECO route attempt %d: %d router markers in its route, %d of the check's markers new, %d untouched nets in them" \
     $attempt [llength [markers $out_dir/drc.rpt]] [llength $new_markers] [llength $added]]
   if {[llength $new_markers] == 0 || $attempt >= $eco_route_attempts} break
+  if {[llength $added] == 0} {
+    foreach marker $new_markers {
+      foreach name [nets_near $block $touched [lindex $marker 2] $eco_marker_margin] {
+        if {$name ni $added} {
+          lappend added $name
+        }
+      }
+    }
+    puts [format "ECO route attempt %d: every net of its new markers is routed already; %d untouched nets within %.1f um of them: %s" \
+      $attempt [llength $added] $eco_marker_margin [join $added { }]]
+    if {[llength $added] == 0} {
+      puts "ECO route attempt $attempt: a further attempt would repeat this one, so the attempts end"
+      break
+    }
+  }
   foreach marker $new_markers {
     foreach name [lindex $marker 1] {
       dict set touched $name 1
     }
   }
   foreach name $added {
+    dict set touched $name 1
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
