@@ -660,8 +660,13 @@ V2 wiring over a new cell. The router's own check then runs over the whole
 routed and the whole rerouted database (``flow/eco_check.tcl``), and a
 marker of the rerouted one that the routed one lacks is the ECO's. The nets
 of the ECO's markers lose their wires and the route runs again, up to three
-times (``eco_route_attempts``); markers still left join the router's
-report, which the router marker check reads. Release 1.2's
+times (``eco_route_attempts``). The route repeats exactly from the same
+nets, so when every net of the new markers is routed already, the
+untouched nets with wiring within 0.5 um of a marker lose their wires too,
+and the attempts end when there is no net to add (run 022: five markers
+of one net, two VIA23 8 nm apart on M3, cleared with 18 neighbours in the
+third route). Markers still left join the router's report, which the
+router marker check reads. Release 1.2's
 method, every other net held as special wiring in a scratch session, left
 corner-spacing and end-of-line markers against the held wiring, which the
 router does not check there (run 022: 96 after one route, 49 after three).

@@ -218,3 +218,67 @@ recorded as 3.939e+05``); ``routing``, ``drc``, ``lvs``, ``slack``,
 hold_slack_ns=0.011805 power_mw=94.55 wire_length_um=4.1182e+05
 cell_area_um2=13293 synth_cells=95856 timed_endpoints=42534``. The signing
 run (``make signoff SIGNOFF_ARGS=--record``) renews the recorded figures.
+
+The timing models' input capacitance
+------------------------------------
+
+The read-back's miss above had one cause. In the top, the driver of
+``scan_en`` saw 9.25 fF (``scan_en (in)``, 19.67 ps) where the flat block's
+saw 7.81 fF (17.20 ps), both with the SDC's 4 fF. ``write_timing_model``
+wrote the pin's capacitance as 5.2498 fF, the high end of the flat load
+(``report_net scan_en``: ``Pin capacitance: 7.4158-8.8589``, ``Wire
+capacitance: 0.3909``), and OpenSTA's hold reading takes the low end of
+the ASAP7 pins' capacitance ranges (``BUFx16f_ASAP7_75t_R`` A:
+``rise_capacitance_range (1.54164, 2.1762)``). The two paths were the same
+cells with the same delays otherwise, in both modes.
+
+Fix (1240635): ``flow/handoff_model.tcl`` writes each input pin's flat
+range as ``rise_capacitance_range`` and ``fall_capacitance_range`` and
+stops if the high end is not the capacitance that ``write_timing_model``
+wrote. That stop fired once on its first version, which read a bus
+group's 0 fF as the capacitance of the pin before it (``in_data[0] has
+0.0000 fF from write_timing_model and 1.1360 fF flat``); bus groups are
+now skipped. The hand-off and the read-back run again on this build
+(``make handoff``, ``make model-check``): ``PASS model_check`` for all
+four corner and mode pairs, 0.46 ps at most over 282 ports (``scan_en``
+hold 31.93 ps against 32.00 ps flat), the five bad inputs failed as they
+must, and sign-off's ``rebuilt`` (``--only rebuilt``) passed on the new
+views.
+
+The ECO a fourth time: neighbours of a repeated marker
+------------------------------------------------------
+
+Since the route repeats exactly from the same nets, the ECO now routes
+the untouched nets within 0.5 um of a marker too when every net of its new
+markers is routed already, and ends its attempts when there is no net to
+add (7be6039). The ECO, final and hand-off stages ran again on this build,
+8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - repair
+     - as before: 567 nets touched, 172 hold buffers
+   * - route, attempts 1 and 2
+     - as before: 6 new markers and 1 untouched net in them, then ``net16743``'s five
+   * - neighbours
+     - ``every net of its new markers is routed already; 18 untouched nets within 0.5 um of them``, one of them ``clock_free_399``, a leaf net of the clock tree
+   * - route, attempt 3
+     - ``ECO route attempt 3: 0 router markers in its route, 0 of the check's markers new, 0 untouched nets in them``
+   * - summary
+     - ``router check: 240 markers on the routed database, 0 of the rerouted database's new``; ``eco_moved: 5 of 102179 untouched nets with changed wiring`` (``_000535_``, ``_014241_``, ``_017198_``, ``net16845``, ``_039067_``); 586 nets routed; 2,912 s
+   * - final (flow's own timing)
+     - setup +27.8 ps at SS, hold +11.7 ps at FF, as before
+   * - router marker check
+     - ``PASS check-route: no router marker in build/eco/drc.rpt``
+
+The views changed with the database and were committed again (7be6039).
+
+``signoff run signoff/quartzite_puc.toml --only
+routing,drc,lvs,slack,clocks,rebuilt,electrical`` (4 jobs) on that build:
+``SIGNOFF PARTIAL quartzite_puc (not signed off): 7 passed``, with
+``figures: wire_length_um=4.1181e+05 period_ns=0.941
+setup_slack_ns=0.027826 hold_slack_ns=0.011805``. The other checks were
+not run on it; the signing run 023 runs them all.

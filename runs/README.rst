@@ -13,8 +13,10 @@ clean clone of one commit. Run 020 is the development build of release 1.3
 (the flag in the RTL, regions), with five placements in one build folder
 and the last one taken to the views, and run 021 rebuilds it from global
 route with larger margins there. Run 022 is release 1.3's development
-build from an empty folder, its ECO run three times in the same folder,
-and run 023, its signing run, was stopped in the tree stage. Run
+build from an empty folder, its ECO run four times in the same folder
+and its hand-off views written again with the models' input capacitance,
+and run 023 is ``make signoff`` of release 1.3 on a clean clone of one
+commit (three earlier starts were stopped before the ECO stage). Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
 to 009 and 011 to 019 give the ``signoff`` command's timing, the others
@@ -232,10 +234,10 @@ command (``make signoff SIGNOFF_ARGS=--record``).
      - 13,692.4
    * - `022 <022-cone-regions.rst>`_
      - f8d1506
-     - regions with gates by the ends of their cones, synthesis to views, the ECO three times; the ``signoff`` command's timing on the last
+     - regions with gates by the ends of their cones, synthesis to views, the ECO four times; the ``signoff`` command's timing on the third and on the fourth
      - +27.8
      - 0
      - +11.8
      - 0 (global route)
-     - 0 (sign-off); 5 of the ECO's whole-die check on one net
+     - 0 (sign-off); after the third ECO 5 of its whole-die check on one net, after the fourth none
      - 13,293.4
