@@ -177,17 +177,17 @@ named by their plusargs (``test=reset``).
      - Regions that tile the core leave no legal site for a cell in no group: the placer keeps such cells out of every region (GPL-0301 in run 009).
      - serious
      - Every cell joins a region before global placement (unit members by name, gates of no unit by the ends of their cones or else by their loads, macros and taps where they stand) and before every legalization that follows a step that adds cells (``assign_regions``: new cells where they stand). Widths follow from run 019's final cell area at one common density (specification, section Floorplan and power).
-     - the floorplan check on the placed and the final database of run 022, release 1.3's development build (every cell in its own region, 0 of 10,556 unit members outside), which fails on a register moved out (``tests/cases/checks/region_member_out.txt``); release 1.3 is not signed off yet
+     - the floorplan check on the placed and the final database of run 023, release 1.3's signing run (every cell in its own region, 0 of 10,556 unit members outside, densities 52.3 to 54.6% placed and 56.0 to 58.4% final), which fails on a register moved out (``tests/cases/checks/region_member_out.txt``)
    * - G2
      - The shared reset register's clones belong to no single region, and held in the west strip they stand far from their loads.
      - serious
      - A clone joins the region of most of its loads, after the cells among its loads have their regions, and the floorplan check judges a clone by where its loads stand.
-     - the floorplan check's unit-member test on run 022's final database (921 clones, the tree's clock-gate clones among them), as on run 020's (179 placed, 911 final)
+     - the floorplan check's unit-member test on run 023's final database (921 clones, the tree's clock-gate clones among them), as on run 022's (921) and run 020's (179 placed, 911 final)
    * - G3
      - A route of the repaired nets alone still moves a repaired path, and an unlocked legalization moves held cells.
      - minor
      - Hold is repaired to 12 ps at global route and judged after the last reroute; the ECO repairs to 12 ps, locks every cell that keeps its master around legalization, counts the nets of a moved or resized cell as touched, and routes only its touched nets.
-     - hold at FF +11.8 ps in both modes by sign-off's ``slack`` on run 022's final database, with 568 nets routed by the ECO and 3 more moved by its router (``runs/022-cone-regions.rst``); a signed-off database of release 1.3 is still to come
+     - hold at FF +11.8 ps in both modes by sign-off's ``slack`` on run 023's final database, the signed-off one, with 586 nets routed by the ECO (18 of them neighbours of a repeated marker) and 5 more moved by its router (``runs/023-release-1.3.rst``)
    * - G4
      - A fourth skew figure would replace the best one in the pending row.
      - minor

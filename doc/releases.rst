@@ -6,13 +6,14 @@ releases table of the README names, with ``make signoff
 SIGNOFF_ARGS=--record RUN=0NN`` on a clean checkout. Figures are those of
 the release's signing run.
 
-Release 1.3 (not signed off)
-----------------------------
+Release 1.3
+-----------
 
 Release 1.3 is a respin of the same block in the same outline, at the same
 targets, with the rejection flag of release 1.2 in the RTL and the
-floorplan's regions held. The views on main come from run 022, its
-development build; its signing run has not run.
+floorplan's regions held. Its signing run is run 023, ``make signoff
+SIGNOFF_ARGS=--record RUN=023`` on a clean clone of 7be6039
+(``runs/023-release-1.3.rst``): its ``signoff`` step ended ``SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record``, and ``signoff run signoff/quartzite_puc.toml --release`` on the same build with the locked limits gave ``SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults``.
 
 What changed from 1.2:
 
@@ -43,7 +44,12 @@ What changed from 1.2:
   otherwise repairs to 12 ps, locks every unchanged cell, and routes only
   the nets it touched against every other net's wiring, then checks the
   whole database with the router's own check and routes the nets of any
-  new marker again (specification, section Hold margin).
+  new marker again, with their neighbours when the marker's nets are
+  routed already (specification, section Hold margin).
+- **Timing models.** Each input pin of the models carries the flat
+  block's capacitance range, so that a top's driver sees at hold the load
+  that it sees in the flat block (integration notes, section Model
+  read-back).
 - **A fourth clock-tree attempt** in ``flow/clock_tree.tcl``, built with
   ``clock_delay_cells`` set to 1 and not the default (``runs/020-regions.rst``).
   Release 1.3 keeps the third attempt's tree.
@@ -55,14 +61,24 @@ of their loads. Run 021 rebuilt it from global route with larger margins
 there and the ECO's slew repair then left -61.3 ps
 (``runs/021-route-margins.rst``). Run 022 placed those gates by the ends of
 their cones and kept weak buffers out of the ECO's slew repair: +27.8 ps
-of setup at SS and +11.7 ps of hold at FF in the flow's final timing,
-411,687 um of wire (``runs/022-cone-regions.rst``). The ``signoff`` command
-on that build found the ECO's database broken (extraction in the ECO's own
-session had reordered every wire) and, once that was fixed, corner-spacing
-markers against the wiring that the scratch route held; the ECO now
-extracts apart and routes against regular wiring. Release 1.3 is not
-signed off yet.
+of setup at SS and +11.7 ps of hold at FF in the flow's final timing
+(``runs/022-cone-regions.rst``). The ``signoff`` command on that build
+found the ECO's database broken (extraction in the ECO's own session had
+reordered every wire) and, once that was fixed, corner-spacing markers
+against the wiring that the scratch route held; the ECO now extracts apart
+and routes against regular wiring. The same build then showed the models'
+single input capacitance (hold of ``scan_en`` 2.68 ps better from the model
+than flat) and a marker that the ECO's route repeated on one net; both
+were fixed before the signing run.
 
+Figures of run 023 (sign-off unless named): setup +27.8 ps at SS, hold
++11.8 ps at FF in both modes, clock slew 34.0 ps at TT, port skew 16.9 ps,
+IR drop 0.65%, power 94.55 mW at TT, 411,810 um of wire, 103,458 cells
+and 13,293.4 um2, 95,856 cells after synthesis; the own clock report 45.4
+ps of skew and 291.4 ps of insertion at SS, 27.3 and 181.8 ps at FF; the
+own floorplan check 0 of 10,556 unit members outside their regions; the
+ECO 172 hold buffers and 586 nets routed; the models within 0.46 ps of the
+flat block.
 
 Release 1.2
 -----------

@@ -19,17 +19,17 @@ and run 023 is ``make signoff`` of release 1.3 on a clean clone of one
 commit (three earlier starts were stopped before the ECO stage). Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009 and 011 to 019 give the ``signoff`` command's timing, the others
+to 009, 011 to 019, 022 and 023 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
 At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
-``signoff.csv`` holds the main figures of both configurations,
-``quartzite_puc`` from run 017 (run 019 matched them) and
-``quartzite_puc_config_flag`` from run 019, written by the ``signoff``
-command (``make signoff SIGNOFF_ARGS=--record``).
+``signoff.csv`` holds the main figures written by the ``signoff`` command
+(``make signoff SIGNOFF_ARGS=--record``): ``quartzite_puc`` from run 023
+(release 1.3), and ``quartzite_puc_config_flag`` from run 019 (release
+1.2, whose configuration is in 323d0da).
 
 .. list-table::
    :header-rows: 1
@@ -240,4 +240,13 @@ command (``make signoff SIGNOFF_ARGS=--record``).
      - +11.8
      - 0 (global route)
      - 0 (sign-off); after the third ECO 5 of its whole-die check on one net, after the fourth none
+     - 13,293.4
+   * - `023 <023-release-1.3.rst>`_
+     - f8d1506
+     - make signoff on a clean clone of 7be6039, release 1.3 signed off; the ``signoff`` command's timing
+     - +27.8
+     - 0
+     - +11.8
+     - 0 (global route)
+     - 0 (sign-off, router check)
      - 13,293.4

@@ -13,58 +13,54 @@ cycles after it arrived. Configuration beats leave with the rejection flag
 in bit 127. The block is one flat level, `quartzite_puc`, on ASAP7 at
 1.0625 GHz (941 ps).
 
-![routed block of release 1.3's development build, run 022](runs/022-route.png)
+![routed block of release 1.3, signing run 023](runs/023-route.png)
 
-The routed block of release 1.3's development build (run 022): the input
-port and `puc_flow` in the west strip, the three lanes in columns under
-their history SRAMs along the north edge, the output port in the east
-strip.
+The routed block of release 1.3 (signing run 023): the input port and
+`puc_flow` in the west strip, the three lanes in columns under their
+history SRAMs along the north edge, the output port in the east strip.
 
 ## Targets and results
 
-The latest signed-off release is 1.2. Every figure below comes from its
-signing run 019, on the ECO database (commit 323d0da), unless the row says
-otherwise; the own checks named in the table are those of that commit.
+The latest signed-off release is 1.3. Every figure below comes from its
+signing run 023 on a clean clone of commit 7be6039, by the `signoff`
+command or by the own checks that `make signoff` runs after it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +13.5 ps, routed, extracted | sign-off `slack` |
-| hold at FF, both modes | no violation | hold slack +3.1 ps | sign-off `slack` |
-| rejection flag in bit 127 of every forwarded configuration beat | 1 for N = 0 or d outside 1 to 64, whatever the host sent | every configuration beat of 12 bench runs, and the flag test's 14 beats in five places each | bench `test=config +flag` under sign-off, `check-flag-mutants` (9 of 9 caught) |
-| bin latency, port registers included | fixed, at most 20 cycles (release 1.2: exactly 20) | 20 cycles for every beat of the workload | bench `test=workload` under sign-off, `goals` |
-| group throughput | 16,384 cycles (release 1.2: exactly) | 16,384 cycles | bench `test=workload`, `goals` |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +27.8 ps, routed, extracted | sign-off `slack` |
+| hold at FF, both modes | no violation; release 1.3: at least +7 ps | hold slack +11.8 ps in functional and +11.8 ps in shift mode | sign-off `slack` |
+| rejection flag in bit 127 of every forwarded configuration beat | 1 for N = 0 or d outside 1 to 64, whatever the host sent | every configuration beat of 12 bench runs, each against the reference model's forwarded beat | bench `test=config` under sign-off, `check-flag-mutants` (9 of 9 caught) |
+| bin latency, port registers included | fixed, at most 20 cycles (goal: at least 20) | 20 cycles for every beat of the workload | bench `test=workload` under sign-off, `goals` |
+| group throughput | 16,384 cycles (goal: at least 16,384) | 16,384 cycles | bench `test=workload`, `goals` |
 | bit-exact against the reference model | every bin | every bin of 12 bench runs, on RTL and both netlists | sign-off `bench`, `gatesim` |
-| ECO netlist against the patched RTL's synthesis | equal | proved | sign-off `equiv` |
-| final netlist against the patched RTL | equal | every register, output and SRAM input paired and equal | sign-off `rtl` |
-| metal only (goals) | no cell added, removed, moved or resized | 0 added, 0 removed, 0 moved, 0 resized | sign-off `frozen`, `goals` |
-| nets routed again (goal) | at most the 4 that the ECO touches | 4 | sign-off `frozen`, `goals` |
-| held from the base | base layers, ports, pins, pin order, outline, clock tree, M8, M9 and the vias V7 to V9 | unchanged | sign-off `frozen` |
-| spares used | from the groups near the change | `spare_095_invx2`, 0.8 um from the driver it takes; every register still within 14.8 um of a whole group | own spare ECO check |
-| paths through the touched nets | positive | setup +147.7 ps at SS, hold +67.1 ps at FF at worst | own path check |
-| DRC along the new wires | no new marker | none at 309 new wire shapes | own area DRC |
+| final netlist against the RTL | equal | every register, output and SRAM input paired and equal | sign-off `rtl`, `equiv` |
+| regions (floorplan) | every unit in its region | 0 of 10,556 unit members outside (921 clones judged by their loads), densities 56.0 to 58.4% | own floorplan check, final database |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| every loop and output stage, setup at SS | positive | worst loop stage loop14 +13.5 ps, out1 +303.4 ps | own stage slack script |
+| every loop and output stage, setup at SS | positive | worst loop stage loop0 +46.9 ps, out1 +124.7 ps | own stage slack script |
 | size | about 50,000 cells, corrected to 97,000 at three lanes | 95,856 cells after synthesis | sign-off `size` |
 | outline (goal) | die at most 27,996 um2 | 235.656 x 118.800 um (27,995.9 um2) | sign-off `goals` |
-| spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.32%) in 122 groups, 121 whole after the ECO | own spare report (base), own spare ECO check |
-| clock skew at SS (plan target) | 30 ps | 36.7 ps (open) | own script |
-| clock insertion at SS (plan target) | 300 ps | 286.3 ps | own script |
-| clock slew at TT | at most 60 ps | 35.5 ps | sign-off `clocks` |
-| port skew | at most 47 ps | 15.5 ps at SS | sign-off `clocks` |
-| slew at every corner | at most 320 ps | 253 ps at worst | sign-off `electrical` |
-| static IR drop per rail | within 2% | 0.58% | sign-off `ir` |
-| power at the workload | recorded | 93.7 mW at TT | sign-off `power` |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.30%) in 122 groups, 122 whole; every register within 14.9 um of one | own spare report |
+| fan-out of a register | at most 32 cell inputs | 32 at most | own fan-out check |
+| SLVT share | at most 28% | 2.0% of the standard cells | own Vt check |
+| clock skew at SS (plan target) | 30 ps | 45.4 ps (open, `signoff/pending`); FF 27.3 ps | own script |
+| clock insertion at SS (plan target) | 300 ps | 291.4 ps; FF 181.8 ps | own script |
+| clock slew at TT | at most 60 ps | 34.0 ps | sign-off `clocks` |
+| port skew | at most 47 ps | 16.9 ps at SS | sign-off `clocks` |
+| slew at every corner | at most 320 ps | passed | sign-off `electrical` |
+| static IR drop per rail | within 2% | 0.65% | sign-off `ir` |
+| power at the workload | recorded | 94.55 mW at TT | sign-off `power` |
+| DRC and LVS | clean | clean; the deck ran on 58 of the die's 288 windows, and 69,679 markers in 16 rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | sign-off `drc`, `lvs`, `routing` |
+| router markers | none | none in the route's report and none new in the ECO's whole-die check | own router marker check |
 | lines and branches covered | at least 90% | 98.4% and 97.7% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor in control logic is release 1.1's, proved equivalent (`tests/proofs`) | sign-off `mutants` |
-| committed views equal the build | equal | abstract and four Liberty models of `views/config_flag` equal | sign-off `rebuilt` |
-| timing models against the flat block | within 2 ps, every port, both modes | 1.50 ps at most over 282 ports, SS and FF, both modes | own read-back (`make model-check-config-flag`) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| committed views equal the build | equal | abstract and four Liberty models equal | sign-off `rebuilt` |
+| timing models against the flat block | within 2 ps, every port, both modes | 0.46 ps at most over 282 ports, SS and FF, both modes | own read-back (`make model-check`) |
 
 ## Releases
 
 | release | signing run | commit that rebuilds it | RTL | verdict of the signing run |
 |---|---|---|---|---|
-| 1.3 | not signed off yet | main (work in progress, see Status) | f8d1506 (the flag in `puc_in_port`) | none yet; the `signoff` command on run 022, the development build, without `--record`: SIGNOFF FAIL, 29 passed, failed `record` only (the recorded figures are still release 1.1's) |
+| 1.3 | run 023 | 7be6039 | f8d1506 (the flag in `puc_in_port`) | SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record; `--release` with the lock: SIGNOFF PASS, 30 passed |
 | 1.2 | run 019 | 323d0da | 1636aed with the patches of `eco/config_flag` | SIGNOFF PASS, 29 passed; `--release` with the lock: 31 passed |
 | 1.1 | run 017 | 323d0da (run 019 rebuilt it equal to run 017) | 1636aed | SIGNOFF PASS, 28 passed; `--release` with the lock: 30 passed |
 | 1.0 | run 015 | 082ade7 | 1636aed | SIGNOFF PASS, 27 passed; `--release` with the lock: 29 passed |
@@ -78,32 +74,24 @@ the release notes (`doc/releases.rst`), and every run has its record under
 
 ## Status
 
-Release 1.3 is not signed off. Its development build is run 022, from the
-files of c87c2a7 up to global route and of 582d172 for the ECO and the
-stages after it; the views in `views/` come from it (6a0d583). The
-`signoff` command ran on that build with the locked limits left out and
-without `--record`: `SIGNOFF FAIL quartzite_puc (not signed off): 29
-passed; failed: record`, where `record` compares with the figures of run
-017 in `runs/signoff.csv` (cell area 13,293 against 12,852 um2, wire
-411,820 against 393,895 um). Its `slack` read +27.8 ps of setup at SS and
-+11.8 ps of hold at FF in both modes, its `routing`, `drc` and `lvs`
-passed, power 94.55 mW at TT. CI passed on a clean clone of 582d172 with an
-empty HOME (`ci: 12 passed, 0 failed`), and its placed database is byte
-for byte run 022's; the commits after it change views, records and
-documents only.
+Release 1.3 is signed off. Its signing run 023, `make signoff
+SIGNOFF_ARGS=--record RUN=023` on a clean clone of 7be6039, ended its
+`signoff` step with `SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, and `signoff run
+signoff/quartzite_puc.toml --release` on the same build with the locked
+limits gave `SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults`. `make signoff` as a whole exits 1 on the own clock check alone (`sign-off failed: check-clock`, skew at SS, open below). CI passed on a clean clone of
+7be6039 with an empty HOME (`ci: 12 passed, 0 failed`); the commits after
+it change records and documents only.
 
 Closed:
 
-- Releases 1.0, 1.1 and 1.2, signed off by the `signoff` command from
-  clean checkouts (runs 015, 017 and 019).
+- Releases 1.0 to 1.3, signed off by the `signoff` command from clean
+  checkouts (runs 015, 017, 019 and 023).
 - Release 1.3, RTL and tests: the rejection flag is part of `puc_in_port`,
   with the model, the top-level testbench and the control unit test
   (specification, section Changes). The control unit test sends N = 1, and
   every bench run compares every forwarded configuration beat with 2,120
   beats forwarded by the reference model (`tests/gen_config_vectors.py`).
-  The flag line's 9 mutants are all caught. On this RTL, sign-off's
-  design, bench, coverage (98.4% lines, 97.7% branches) and mutants (29 of
-  30, 19 of 20) pass, as do the control, lane, four-state and proof tests.
+  The flag line's 9 mutants are all caught.
 - Release 1.3, regions: the input port and `puc_flow` in a west strip
   (320 sites, 17.280 um), a column per lane under its macros (1,075, 1,076
   and 1,070 sites) and the output port in an east strip (663 sites,
@@ -111,50 +99,34 @@ Closed:
   (specification, section Floorplan and power). Every cell is in a region
   before global placement and before every legalization; a gate of no unit
   stands where its cones begin and end, if they share one region. The
-  floorplan check found 0 of 10,556 unit members outside their regions on
-  run 022's final database (921 clones judged by their loads), and it
-  fails on a register moved out.
-- Release 1.3, timing on run 022 (sign-off's `slack`): setup met at SS
-  (+27.8 ps, against -61.3 ps in the flow's reading of run 021), since the
-  pending configuration's paths no longer cross between the port strips;
-  hold +11.8 ps at FF in both modes (target +7 ps); wire 411,820 um (run
-  019: 393,895 um); clock insertion 291.4 ps at SS.
+  floorplan check found 0 of 10,556 unit members outside their regions (921 clones judged by their loads), densities 56.0 to 58.4% on run 023's final database, and it fails
+  on a register moved out.
+- Release 1.3, timing: setup +27.8 ps at SS and hold +11.8 ps at FF in
+  both modes (target +7 ps), against +13.5 and +3.1 ps in release 1.2; wire
+  411,810 um.
 - Release 1.3, the ECO: it extracts in a session of its own, routes only
-  the nets it touched (568 on run 022) against every other net's wiring,
-  and lists the neighbours that its router moved (3); sign-off's `routing`,
-  `drc` and `lvs` passed on its database.
+  the nets it touched against every other net's wiring, routes the nets of
+  any new marker of the router's whole-die check again, with their
+  neighbours within 0.5 um when those nets are routed already, and lists
+  the neighbours that its router moved. In run 023: 172 hold buffers, 586 nets routed, 0 new markers after the third route, 5 neighbours moved.
+- The timing models carry each input's capacitance range, and the model
+  read-back passes (0.46 ps at most over 282 ports).
 - Release 1.2's ECO, its configuration and views left main; they stay in
   323d0da.
 
 Open:
 
-- The signing run of release 1.3 (`make signoff SIGNOFF_ARGS=--record
-  RUN=023` on a clean clone of one commit, then `--release` with the lock)
-  has not run; run 023 was started at 5f9b6d8 and stopped in its tree
-  stage, because run 022's sign-off had found the ECO's fault below.
-  `runs/signoff.csv` still holds run 017's and run 019's figures, so
-  `record` fails on a build of main until the signing run renews it.
-- The own router marker check fails on run 022: the ECO's whole-die check
-  of the router found 5 markers on one net that it routed, `net16743`
-  (end of line and spacing on M3 at (209.48, 48.19) um), which the router
-  itself does not count and sign-off's `routing` and `drc` passed; 198 of
-  the 240 markers that the same check finds on the routed database are of
-  that kind. Kept as a listed miss until the signing run.
-- The model read-back: run 022's first views failed it in shift mode at
-  SS (hold of `scan_en` 34.68 ps from the model, 32.00 ps flat), because
-  the models gave each input one capacitance, the high end of the flat
-  load, which OpenSTA's hold reading takes at the low end. The models now
-  carry each input's capacitance range; on run 022's build every port of
-  both corners and modes reads within 0.46 ps of the flat block. The
-  integration notes' generated tables are still run 017's until the
-  signing run writes them.
 - Clock skew at SS: the plan's 30 ps is missed after four attempts, best
-  36.1 ps (run 014) and 36.7 ps in releases 1.1 and 1.2; release 1.3's
-  tree (the third attempt's) reads 45.5 ps at SS and 27.4 ps at FF on run
-  022's final database. Listed in `signoff/pending`.
+  36.1 ps (run 014) and 36.7 ps in releases 1.1 and 1.2; release 1.3 keeps
+  the third attempt's tree, 45.4 ps at SS and 27.3 ps at FF in run
+  023 (own clock report), listed in `signoff/pending`. `make signoff`
+  therefore exits 1 on the own clock check.
 - The order tokens' paths still pass between the port strips more than
   once (a gate that reads both strips and feeds both stays with its
-  loads); they meet timing in run 022.
+  loads); they meet timing in run 023.
+- The neighbour rule of the ECO routed one leaf net of the clock tree
+  again in run 023 (`clock_free_399`, within 0.5 um of a marker); the
+  rule does not leave clock nets out. Sign-off's `clocks` passed.
 - Hold at FF in releases 1.1 and 1.2 is +3.1 ps.
 - The fixed latency is promised for groups of whole bin rows. Around a row
   that a group cuts short, beats can leave one or two cycles late, and the
@@ -231,5 +203,5 @@ scripts/spare_power.tcl` gives the spares' own power.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | tests/ | unit tests, generated test inputs in tests/cases |
 | doc/ | specification, interface, integration notes, design review, release notes |
-| views/ | the abstract, timing models and manifest of release 1.3's development build (run 022), generated by make handoff and copied by make views (release 1.1's are in views/ and release 1.2's in views/config_flag of 323d0da) |
+| views/ | the abstract, timing models and manifest of release 1.3, generated by make handoff on run 022's build and copied by make views, and rebuilt equal by its signing run 023 (release 1.1's are in views/ and release 1.2's in views/config_flag of 323d0da) |
 | runs/ | run table, run records and layout pictures |
