@@ -110,8 +110,8 @@ output stream is the input stream, beat for beat, in the same order.
 The host computes R = min(2^24 - 1, round(2^(24+k) / N)), with k the position
 of N's leading one. A configuration with N = 0 or with d outside 1 to 64 is
 forwarded and not applied. A configuration applies from the next data beat
-that opens a group. Until the first one is applied the block uses N = 1,
-R = 2^24 - 1 and d = 1.
+that opens a group. Until the first one after a reset is applied the block
+uses N = 1, R = 2^24 - 1 and d = 1.
 
 Rejection flag
 --------------
@@ -185,9 +185,10 @@ never faster than this rule, and keeps at most 4 outstanding.
 
 East link. The block raises ``out_valid`` for one cycle for each beat and
 sends only while it holds a credit. The peak detector pulses ``out_credit``
-once for each beat that it can take. The block counts up to 15 credits held;
-the peak detector must not grant more than 15 beyond the beats it has
-received.
+once for each beat that it can take. ``out_credit`` high at n edges grants n credits. The block counts up to 15
+credits held; the peak detector must not grant more than 15 beyond the
+beats it has received (a beat counts as received from the edge at which
+``out_valid`` carries it).
 
 Configuration beats belong between groups: after a type 2 beat and before
 the next type 1 beat. One sent inside a group is forwarded in its place, but
@@ -204,9 +205,12 @@ configuration beats alike.
 
 The readout does not pause while it sends at the lanes' rate: every beat
 2 or 3 cycles after the one before and exactly 8 cycles after the one three
-before, so that the gaps repeat 2, 3, 3 in some phase. Configuration beats
-between groups take their place in that pattern like data beats. The peak
-detector does not pause while the block holds a credit at every due edge.
+before, so that the gaps repeat 2, 3, 3 in some phase. A readout that
+answers every credit within 8 cycles does not pause, even while the block
+holds credits back. Configuration beats between groups take their place in
+that pattern like data beats. The peak detector does not pause while every
+due edge t + 20 finds an unused credit that the block sampled on
+``out_credit`` at edge t + 18 or earlier.
 
 The guarantee is for groups of whole bin rows, six beats to a row, as every
 group of 6144 beats is. A group that ends inside a row (a type 2 beat that is
@@ -214,7 +218,7 @@ not the last of a row, or a type 1 or type 3 beat that arrives inside a
 row) cuts the row. The cut row costs the lanes a slot of nulls, and the
 next group's first straddling slot can then wait for its beat. While the
 lanes wait, every bin in flight waits with them, so beats in flight around a
-cut row can leave one or two cycles after their due edge.
+cut row can leave at most two cycles after their due edge.
 
 A pause or a cut row delays the beats in flight, and the block then holds
 back credits until it has caught up. Beats sampled once both links have kept
@@ -224,8 +228,8 @@ groups are 16,384 cycles apart.
 
 If the readout stops inside a group, the block drains once no slot has
 been ready for 64 cycles, and every beat that it has received leaves within
-130 cycles of the last one (a beat that arrived while an earlier drain was
-running waits for its 32 nulls first), except a beat whose last slot straddles into the
+130 cycles of the last one (within 162 cycles for a beat that arrived while
+an earlier drain was running), except a beat whose last slot straddles into the
 next beat (bin rows of 48 items do not fall on beat boundaries: the beats at
 positions 0, 1, 3 and 4 of the six in a row straddle). Such a beat leaves
 once the next beat arrives or the group is closed.

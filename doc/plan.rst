@@ -88,9 +88,14 @@ and a carry vector, until the one carry-propagate add of the next stage.
    S(0) = 0, and S(b+1) = S(b) + r(b) - r(b-d), with r(b-d) = 0 for b < d.
    The sum is exact, so S never leaves 0 to 64 * 0xFFFF.
 
-The worst error of r against -ln(1 - h/N * exp(S)) in double precision was
-below one unit of 2^-14 over 200,000 random draws (model run of
-``model/puc_model.py`` on the committed tables).
+Against -ln(1 - x), x = h/N * exp(S), in double precision, r is within one
+unit of 2^-14 for x below 0.95 and within about 3 units near full scale,
+where 1/(1 - x) magnifies the errors of the tables and of log2(e).
+``model/accuracy.py`` gives, over 200,000 draws of x uniform below the
+saturation point (0.9817), at most 0.74 units for x below 0.9, 0.97 units
+from 0.9 to 0.95 and 1.69 units above, and 2.38 units over 200,000 draws
+above 0.95. The largest errors known are 2.98 units at h = 1, N = 54519,
+S = 178354 and 2.56 units at h = 2, N = 41846, S = 162664 (x near 0.98).
 
 Piecewise-quadratic tables
 --------------------------
@@ -110,8 +115,10 @@ log2(1 + (i + tau)/16) at the three Chebyshev nodes of [0, 1] and are
 rounded to the nearest integer. The generator ``model/gen_tables.py`` writes
 both the model's table module and the RTL package ``puc_tables_pkg``; the
 generated files say so and CI checks that they are current. Over every
-argument the exponential is within 8 units of 2^-23 and the logarithm within
-154 units of 2^-25 of the exact function.
+argument the exponential is within 8 units of 2^-23 of the exact function
+(7.54 at most), and the logarithm within 116 units of 2^-25 of log2 of its
+argument, the mantissa with its three lowest fraction bits cleared (115.67
+at most; 154.06 against log2 of the full mantissa), by ``model/accuracy.py``.
 
 Data order
 ----------
@@ -257,7 +264,7 @@ d outside 1 to 64 is forwarded and changes nothing. Every configuration beat
 leaves with the rejection flag in bit 127, which is 1 for such a beat and 0
 for one whose values are taken, whatever the host sent in that bit. Its
 other 129 bits leave unchanged. When a data beat opens a group, the pending
-values become the group's. Until the first configuration
+values become the group's. Until the first configuration after a reset
 the block uses N = 1 (R = 2^24 - 1, k = 0) and d = 1. The block computes k
 from N.
 

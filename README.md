@@ -27,8 +27,8 @@ command or by the own checks that `make signoff` runs after it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +27.8 ps, routed, extracted | sign-off `slack` |
-| hold at FF, both modes | no violation; release 1.3: at least +7 ps | hold slack +11.8 ps in functional and +11.8 ps in shift mode | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +27.8 ps, routed, extracted (estimate) | sign-off `slack` |
+| hold at FF, both modes | no violation; release 1.3: at least +7 ps | hold slack +11.8 ps in functional and +11.8 ps in shift mode (estimate) | sign-off `slack` |
 | rejection flag in bit 127 of every forwarded configuration beat | 1 for N = 0 or d outside 1 to 64, whatever the host sent | every configuration beat of 12 bench runs, each against the reference model's forwarded beat | bench `test=config` under sign-off, `check-flag-mutants` (9 of 9 caught) |
 | bin latency, port registers included | fixed, at most 20 cycles (goal: at least 20) | 20 cycles for every beat of the workload | bench `test=workload` under sign-off, `goals` |
 | group throughput | 16,384 cycles (goal: at least 16,384) | 16,384 cycles | bench `test=workload`, `goals` |
@@ -36,7 +36,7 @@ command or by the own checks that `make signoff` runs after it.
 | final netlist against the RTL | equal | every register, output and SRAM input paired and equal | sign-off `rtl`, `equiv` |
 | regions (floorplan) | every unit in its region | 0 of 10,556 unit members outside (921 clones judged by their loads), densities 56.0 to 58.4% | own floorplan check, final database |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| every loop and output stage, setup at SS | positive | worst loop stage loop0 +46.9 ps, out1 +124.7 ps | own stage slack script |
+| every loop and output stage, setup at SS | positive | worst loop stage loop0 +46.9 ps, out1 +124.7 ps (estimate) | own stage slack script |
 | size | about 50,000 cells, corrected to 97,000 at three lanes | 95,856 cells after synthesis | sign-off `size` |
 | outline (goal) | die at most 27,996 um2 | 235.656 x 118.800 um (27,995.9 um2) | sign-off `goals` |
 | spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.30%) in 122 groups, 122 whole; every register within 14.9 um of one | own spare report |
@@ -47,14 +47,18 @@ command or by the own checks that `make signoff` runs after it.
 | clock slew at TT | at most 60 ps | 34.0 ps | sign-off `clocks` |
 | port skew | at most 47 ps | 16.9 ps at SS | sign-off `clocks` |
 | slew at every corner | at most 320 ps | passed | sign-off `electrical` |
-| static IR drop per rail | within 2% | 0.65% | sign-off `ir` |
-| power at the workload | recorded | 94.55 mW at TT | sign-off `power` |
+| static IR drop per rail | within 2% | 0.65% (estimate) | sign-off `ir` |
+| power at the workload | recorded | 94.55 mW at TT (estimate) | sign-off `power` |
 | DRC and LVS | clean | clean; the deck ran on 58 of the die's 288 windows, and 69,679 markers in 16 rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | sign-off `drc`, `lvs`, `routing` |
 | router markers | none | none in the route's report and none new in the ECO's whole-die check | own router marker check |
 | lines and branches covered | at least 90% | 98.4% and 97.7% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 | committed views equal the build | equal | abstract and four Liberty models equal | sign-off `rebuilt` |
 | timing models against the flat block | within 2 ps, every port, both modes | 0.46 ps at most over 282 ports, SS and FF, both modes | own read-back (`make model-check`) |
+
+Figures marked (estimate) rest on the history SRAM's typical-only Liberty
+view, which stands in at every corner (integration notes, section SRAMs).
+They stay estimates until the SRAM has views of its own at SS and FF.
 
 ## Releases
 
