@@ -15,9 +15,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The history SRAM has only a typical view, which stands in at SS and FF,
-# so its own arcs carry 10% either way.
+# so its own arcs carry 10% either way: its delays 10% shorter for hold and
+# 10% longer for setup, and its setup and hold checks both 10% longer.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Test mode
 # Functional mode holds scan_en low, so every scan flop takes D and every

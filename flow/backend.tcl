@@ -21,9 +21,9 @@ set clock_sink_buffer BUFx4_ASAP7_75t_L
 
 # SRAM clock branch
 # The pins lead the lane's registers by this much at FF, which covers the
-# SRAM's own hold time.
+# SRAM's own hold time of 50 ps with the SDC's 10% derate on its checks.
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_lead 50.0
+set macro_clock_lead 55.0
 
 # Repair after the tree (ps)
 # The hold margin covers the few ps by which routed and extracted hold came

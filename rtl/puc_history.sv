@@ -3,6 +3,8 @@
 // the word and position[1:0] the 16-bit field. The read of r(b-d) is launched at the loop2 edge
 // from the entry2 registers and used in the loop3 cycle, and r(b) is written at the loop12 edge,
 // so a bin reads before its own write and six advances after the write of its pixel's last bin.
+// The field read is kept in a register from the edge after the launch until loop3 takes it, so
+// no result depends on the macro's read data while its read enable is low.
 
 module puc_history (
   input  logic        clk,
@@ -101,6 +103,25 @@ module puc_history (
     endcase
   end
 
-  assign leaving_rate = loop2_read_enable ? field_data : 16'd0;
+  // read data hold
+  // The macro's read data is defined only in the cycle after a launched read.
+  // The selected field is taken into a register at the first edge after the
+  // launch, so that loop3 gets the same operand however long the engine
+  // stalls before it takes it, whatever the macro's read port then shows.
+  logic        read_fresh;
+  logic [15:0] held_field;
+
+  always_ff @(posedge clk) begin
+    read_fresh <= port_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_fresh)
+      held_field <= field_data;
+  end
+
+  assign leaving_rate = !loop2_read_enable ? 16'd0
+                      : read_fresh         ? field_data
+                      :                      held_field;
 
 endmodule

@@ -5,8 +5,9 @@
 // update the pending values and go to the output port's bypass queue. Credits
 // are paced at the lanes' beat rate of three beats in eight cycles.
 module puc_in_port #(
-  parameter int DEPTH       = 7,
-  parameter int TOKEN_DEPTH = 16
+  parameter int DEPTH        = 7,
+  parameter int BYPASS_DEPTH = 12,
+  parameter int TOKEN_DEPTH  = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
@@ -15,7 +16,7 @@ module puc_in_port #(
   input  logic                  in_valid,
   input  logic [129:0]          in_data,
   output logic                  in_credit,
-  output logic                  beat_five_ago,
+  output logic                  beat_six_ago,
 
   input  logic                  advance,
   input  logic                  item_valid,
@@ -32,7 +33,7 @@ module puc_in_port #(
   output logic                  config_pop,
   input  logic                  overdue,
 
-  input  logic [2:0]            bypass_count,
+  input  logic [3:0]            bypass_count,
   input  logic [4:0]            token_count,
   output logic                  token_push,
   output logic [1:0]            token_type,
@@ -281,42 +282,72 @@ module puc_in_port #(
   logic [2:0] outstanding;
   logic [2:0] in_flight;
   logic [3:0] held;
-  logic [4:0] recent;
-  logic [3:0] young;
+  logic [5:0] recent;
   logic       overdue_q;
   logic       behind;
   logic       credit_ok;
 
-  // beats sampled in the last five edges
+  // beats sampled in the last six edges
   // The oldest of them also feeds the output port's due line, which needs
-  // the same five stages first.
-  assign beat_five_ago = recent[4];
+  // the same six stages first.
+  assign beat_six_ago = recent[5];
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       recent    <= '0;
       overdue_q <= 1'b0;
     end else begin
-      recent    <= {recent[3:0], port_valid};
+      recent    <= {recent[4:0], port_valid};
       overdue_q <= overdue;
     end
   end
 
-  // A held beat sampled six or more edges ago leaves its last slot too late
-  // for its due edge, which is what behind means for the lanes. With one
-  // beat held it is only waiting for the next, and credits must go on.
-  assign young     = 4'(port_valid) + 4'(recent[0]) + 4'(recent[1]) + 4'(recent[2]) + 4'(recent[3])
-                   + 4'(recent[4]);
-  assign in_flight = outstanding - 3'(port_valid);
-  assign held      = fifo_count + 4'(port_valid);
-  assign behind    = (held > young && held >= 4'd2) || overdue_q;
+  // While the lanes keep up with the readout, a beat leaves the FIFO with
+  // its last slot at most five edges after it was sampled, so a held beat
+  // sampled k >= 5 edges ago means that the lanes decide at least k - 4
+  // cycles later than the beats allow. A lag of one or two cycles costs no
+  // beat its due edge by itself, but a group start can need the latency's
+  // spare cycle too, so we win it back a cycle at a time: credits stop for
+  // exactly one cycle, and the test rests until every beat already asked
+  // for has been sampled and passed the FIFO. Holding longer would leave the
+  // lanes waiting for a beat inside a group, which stops every item in
+  // flight. A lag of three or more comes only with a pause or a stall, and
+  // credits stop until it is down to two. With one beat held it is only
+  // waiting for the next, and credits must go on.
+  localparam int SETTLE_CYCLES = 15;
+
+  logic [3:0] young_five;
+  logic [3:0] young_seven;
+  logic       lag_one;
+  logic       lag_three;
+  logic       trim;
+  logic [3:0] settle_count;
+
+  assign young_five  = 4'(port_valid) + 4'(recent[0]) + 4'(recent[1]) + 4'(recent[2]) + 4'(recent[3]);
+  assign young_seven = young_five + 4'(recent[4]) + 4'(recent[5]);
+  assign in_flight   = outstanding - 3'(port_valid);
+  assign held        = fifo_count + 4'(port_valid);
+  assign lag_one     = held > young_five && held >= 4'd2;
+  assign lag_three   = held > young_seven && held >= 4'd2;
+  assign trim        = lag_one && settle_count == 4'd0;
+  assign behind      = lag_three || trim || overdue_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      settle_count <= '0;
+    else if (trim)
+      settle_count <= 4'(SETTLE_CYCLES);
+    else if (settle_count != 4'd0)
+      settle_count <= settle_count - 4'd1;
+  end
+
   assign credit_ok = wake_count == 3'd5
                   && pace >= 4'd8
                   && !in_credit
                   && !behind
                   && in_flight < 3'(CREDITS)
                   && held + 4'(in_flight) < 4'(DEPTH)
-                  && 5'(bypass_count) + 5'(config_count) + 5'(port_config) + 5'(in_flight) < 5'(DEPTH);
+                  && 5'(bypass_count) + 5'(config_count) + 5'(port_config) + 5'(in_flight) < 5'(BYPASS_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin

@@ -6,10 +6,10 @@
 // due, 20 edges after the port register sampled it, and a credit is held.
 module puc_out_port #(
   parameter int TOKEN_DEPTH  = 16,
-  parameter int BYPASS_DEPTH = 7,
+  parameter int BYPASS_DEPTH = 12,
   parameter int OUT_DEPTH    = 8,
   parameter int PACK_DEPTH   = 4,
-  parameter int DUE_STAGES   = 14
+  parameter int DUE_STAGES   = 13
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
@@ -20,12 +20,12 @@ module puc_out_port #(
   input  logic [2:0]       loop11_phase,
   input  logic [2:0][15:0] loop11_rate,
 
-  input  logic             beat_five_ago,
+  input  logic             beat_six_ago,
   input  logic             token_push,
   input  logic [1:0]       token_type,
   input  logic             config_pop,
   input  logic [129:0]     bypass_beat,
-  output logic [2:0]       bypass_count,
+  output logic [3:0]       bypass_count,
   output logic [2:0]       pack_load,
   output logic [4:0]       token_count,
   output logic             overdue,
@@ -135,26 +135,39 @@ module puc_out_port #(
   // bypass queue
   // The wide queues read through one-hot selects, one copy for each 26-bit
   // slice of the word, so that no select flop drives more than 32 inputs.
+  // Every entry holds a configuration beat, so the type code is not kept,
+  // and each entry loads through a clock gate of its own, which costs far
+  // fewer cells than a load enable on each of its 128 flops.
   localparam int SLICE  = 26;
   localparam int COPIES = (130 + SLICE - 1) / SLICE;
 
-  logic [129:0]                   bypass_fifo [BYPASS_DEPTH];
+  logic [127:0]                   bypass_fifo [BYPASS_DEPTH];
   logic [COPIES*BYPASS_DEPTH-1:0] bypass_select;
   logic [BYPASS_DEPTH-1:0]        bypass_write;
   logic                           bypass_pop;
-  logic [129:0]                   bypass_head;
+  logic [127:0]                   bypass_head;
 
   always_comb begin
     bypass_head = '0;
     for (int entry = 0; entry < BYPASS_DEPTH; entry++)
-      for (int position = 0; position < 130; position++)
+      for (int position = 0; position < 128; position++)
         bypass_head[position] |= bypass_fifo[entry][position] & bypass_select[position / SLICE * BYPASS_DEPTH + entry];
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < BYPASS_DEPTH; entry++)
-      if (config_pop && bypass_write[entry])
-        bypass_fifo[entry] <= bypass_beat;
+  for (genvar entry = 0; entry < BYPASS_DEPTH; entry++) begin : g_bypass_entry
+    logic         entry_clk;
+    logic [127:0] beat;
+
+    puc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (config_pop && bypass_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) beat <= bypass_beat[127:0];
+
+    assign bypass_fifo[entry] = beat;
   end
 
   always_ff @(posedge clk) begin
@@ -169,7 +182,7 @@ module puc_out_port #(
         for (int copy = 0; copy < COPIES; copy++)
           bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH] <= {bypass_select[copy * BYPASS_DEPTH +: BYPASS_DEPTH - 1],
                                                                  bypass_select[copy * BYPASS_DEPTH + BYPASS_DEPTH - 1]};
-      bypass_count <= bypass_count + 3'(config_pop) - 3'(bypass_pop);
+      bypass_count <= bypass_count + 4'(config_pop) - 4'(bypass_pop);
     end
   end
 
@@ -220,8 +233,8 @@ module puc_out_port #(
   // due line
   // A one enters for every beat that the port register samples and leaves
   // 19 edges later, so the beat is due at the edge after it leaves. The
-  // first five stages are the input port's record of recent beats, and the
-  // last 14 are here.
+  // first six stages are the input port's record of recent beats, and the
+  // last 13 are here.
   logic [DUE_STAGES-1:0] due_line;
   logic [5:0]            due_count;
   logic                  due;
@@ -247,7 +260,7 @@ module puc_out_port #(
   assign move_data    = token_count != 5'd0 && token_head != CONFIG && data_ready && out_space;
   assign move_config  = token_count != 5'd0 && token_head == CONFIG && out_space;
   assign packer_valid = move_data || move_config;
-  assign packer_beat  = move_config ? bypass_head : {token_head, data_beat};
+  assign packer_beat  = move_config ? {CONFIG, bypass_head} : {token_head, data_beat};
   assign pack_push    = pack_data && !(move_data && pack_count == 3'd0);
   assign pack_pop     = move_data && pack_count != 3'd0;
   assign token_pop    = packer_valid;
@@ -307,7 +320,7 @@ module puc_out_port #(
       due_count <= '0;
       overdue   <= 1'b0;
     end else begin
-      due_line  <= {due_line[DUE_STAGES-2:0], beat_five_ago};
+      due_line  <= {due_line[DUE_STAGES-2:0], beat_six_ago};
       due_count <= due_count + 6'(due_line[DUE_STAGES-1]) - 6'(send);
       overdue   <= due_count != 6'd0 && out_count != 4'd0;
     end

@@ -69,11 +69,11 @@ module quartzite_puc (
   );
 
   // input port
-  logic                   beat_five_ago;
+  logic                   beat_six_ago;
   logic                   overdue;
   logic [1:0]             token_type;
   logic [129:0]           bypass_beat;
-  logic [2:0]             bypass_count;
+  logic [3:0]             bypass_count;
   logic [LANES-1:0]       bus_valid;
   logic [LANES-1:0][15:0] bus_h;
   logic [23:0]            bus_recip;
@@ -89,7 +89,7 @@ module quartzite_puc (
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_credit      (in_credit),
-    .beat_five_ago  (beat_five_ago),
+    .beat_six_ago   (beat_six_ago),
     .advance        (advance),
     .item_valid     (item_valid),
     .item_lanes     (item_lanes),
@@ -152,7 +152,7 @@ module quartzite_puc (
     .loop11_valid (loop11_valid[0]),
     .loop11_phase (loop11_slot[0][2:0]),
     .loop11_rate  (loop11_rate),
-    .beat_five_ago (beat_five_ago),
+    .beat_six_ago (beat_six_ago),
     .token_push   (token_push),
     .token_type   (token_type),
     .config_pop   (config_pop),

@@ -14,10 +14,15 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
-  // read port holds its data while ren_in is low
+  // The macro's views say nothing of rdata_out after an edge with ren_in low,
+  // so this model gives other data there: the last word rotated by one bit
+  // and inverted in every other bit, new at each such edge. The design must
+  // give the same results as with a read port that holds.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {rdata_out[0], rdata_out[63:1]} ^ 64'h5555_5555_5555_5555;
     end
   end
 
