@@ -149,12 +149,14 @@ module quartzite_puc_tb;
   int readout_pause_pct;
   int readout_gap_pct;
   int readout_hoard;
+  int readout_answer;
   bit break_done;
 
   // west port
   longint west_credits;
   longint west_beats;
   longint credit_edges [3];
+  longint held_credits [$];
   longint beat_edges [3];
   int west_run;
   longint west_since;
@@ -169,6 +171,10 @@ module quartzite_puc_tb;
   longint last_beat_edge;
   longint first_credit_edge;
   longint first_beat_edge;
+  longint stretch_start;
+  longint credit_breaks;
+  longint credit_break_mark;
+  string first_credit_break;
 
   // peak detector and east port
   bit credit_driven;
@@ -664,6 +670,18 @@ module quartzite_puc_tb;
     endcase
   endfunction
 
+  // A readout with a fixed answer time sends a beat exactly `edges` edges after each credit
+  // that it registers (2 is the earliest), while it has beats to send and no saved credit.
+  // 0 returns to answers of 2 edges plus the profile's random extra.
+  function automatic void set_answer(int edges);
+    readout_answer = edges;
+  endfunction
+
+  // edges from a credit to the beat that answers it, as the west port judges a pause
+  function automatic int answer_edges();
+    return (readout_answer > 0) ? readout_answer : 2;
+  endfunction
+
   // beat j + k no earlier than floor(8k/3) edges after beat j
   function automatic int rule_edges(int k);
     return (8 * k) / 3;
@@ -868,6 +886,8 @@ module quartzite_puc_tb;
     if (west_credits - (credit_edges[0] == edge_at - 1 ? 1 : 0) - west_beats < 1) fail("in_valid without a credit held");
     west_beats++;
     beats_in++;
+    if (held_credits.size() > 0) void'(held_credits.pop_front());
+    if (stretch_start == NEVER) stretch_start = edge_at;
 
     // a run at the lanes' rate has gaps of 2 or 3 edges and 8 edges over three beats
     if (west_run > 0 && edge_at - beat_edges[0] <= 3 && (west_run < 3 || edge_at - beat_edges[2] == rule_edges(3))) begin
@@ -903,13 +923,13 @@ module quartzite_puc_tb;
     flight[flight.size() - 1].timed = flight[flight.size() - 1].settled && edge_at - cut_since >= STEADY_EDGES;
   endfunction
 
-  // The readout has paused once a beat of its run is overdue while it holds a credit. Inside a
-  // group that holds up every beat in flight, because a straddling slot waits for the next beat.
-  // A readout without a credit waits for the block's catch-up and has not paused, as long as it
-  // sends within 3 edges of holding a credit again.
+  // The readout has paused once a beat of its run is overdue while it holds a credit that it
+  // has had for its answer time. Inside a group that holds up every beat in flight, because a
+  // straddling slot waits for the next beat. A readout without such a credit waits for the
+  // block's catch-up and has not paused, as long as it sends within 3 edges of holding one again.
   function automatic void west_idle(longint edge_at);
     bit usable;
-    usable = west_credits - (credit_edges[0] == edge_at - 1 ? 1 : 0) - west_beats > 0;
+    usable = held_credits.size() > 0 && held_credits[0] <= edge_at - answer_edges();
     if (west_starved) begin
       if (usable && edge_at >= pacing_earliest()) west_waited++;
       if (west_waited < RESUME_EDGES) return;
@@ -929,21 +949,35 @@ module quartzite_puc_tb;
   endfunction
 
   function automatic void west_credit(longint edge_at);
+    bit hungry;
     if (edge_at < release_edge + FIRST_CREDIT_EDGE)
       fail($sformatf("in_credit registered at E%0d, before E%0d", edge_at - release_edge, FIRST_CREDIT_EDGE));
     for (int k = 1; k <= 3; k++)
       if (edge_at - credit_edges[k - 1] < rule_edges(k))
         fail($sformatf("in_credit %0d edges after the one %0d before it, faster than the readout may send",
                        edge_at - credit_edges[k - 1], k));
+
+    // Once a stretch has begun, credits must keep the 2, 3, 3 pattern while the readout has
+    // more beats to send than credits.
+    hungry = plans.size() > 0 || send_queue.size() > west_credits - west_beats;
+    if (hungry && credit_edges[0] > stretch_start
+        && (edge_at - credit_edges[0] > 3 || (credit_edges[2] > stretch_start && edge_at - credit_edges[2] != rule_edges(3)))) begin
+      if (credit_breaks == credit_break_mark)
+        first_credit_break = $sformatf("at edge %0d, %0d edges after the credit before and %0d after the one 3 before",
+                                       edge_at, edge_at - credit_edges[0], edge_at - credit_edges[2]);
+      credit_breaks++;
+    end
+
     credit_edges[2] = credit_edges[1];
     credit_edges[1] = credit_edges[0];
     credit_edges[0] = edge_at;
+    held_credits.push_back(edge_at);
     if (first_credit_edge == NEVER) first_credit_edge = edge_at;
     west_credits++;
     if (west_credits - west_beats > WEST_OUTSTANDING)
       fail($sformatf("%0d west credits outstanding", west_credits - west_beats));
     if (edge_at + 1 >= readout_release)
-      credit_ready.push_back(edge_at + 2 + random_range(0, readout_extra_max));
+      credit_ready.push_back(edge_at + ((readout_answer > 0) ? readout_answer : 2 + random_range(0, readout_extra_max)));
   endfunction
 
   // East port assertions. A beat leaves only on a held credit, and the detector never grants
@@ -1079,6 +1113,7 @@ module quartzite_puc_tb;
     send_queue.delete();
     flight.delete();
     credit_ready.delete();
+    held_credits.delete();
     beat_driven = 0;
     credit_driven = 0;
     for (int k = 0; k < 3; k++) begin
@@ -1102,6 +1137,7 @@ module quartzite_puc_tb;
     last_beat_edge = -NEVER;
     first_credit_edge = NEVER;
     first_beat_edge = NEVER;
+    stretch_start = NEVER;
     east_credits = 0;
     east_beats = 0;
     east_beats_lag = 0;
@@ -1167,10 +1203,12 @@ module quartzite_puc_tb;
     timed_mark = timed_beats;
     out_mark = beats_out;
     starved_mark = starved_gaps;
+    stretch_start = NEVER;
+    credit_break_mark = credit_breaks;
   endfunction
 
   // Every beat since the mark must have met the fixed latency with neither link pausing and no
-  // row cut, and the block must not have held credits back.
+  // row cut, and the block must not have held credits back or left the 2, 3, 3 pattern.
   function automatic void check_all_timed(string what);
     $display("%s: %0d of %0d beats at the fixed latency", what, timed_beats - timed_mark, beats_out - out_mark);
     if (beats_out == out_mark) fail($sformatf("%s: no beat came out", what));
@@ -1179,6 +1217,9 @@ module quartzite_puc_tb;
                      timed_beats - timed_mark, beats_out - out_mark));
     if (starved_gaps != starved_mark)
       fail($sformatf("%s: the readout waited %0d times for a credit held back", what, starved_gaps - starved_mark));
+    if (credit_breaks != credit_break_mark)
+      fail($sformatf("%s: in_credit left the 2, 3, 3 pattern %0d times with beats waiting, first %s", what,
+                     credit_breaks - credit_break_mark, first_credit_break));
   endfunction
 
   // at least `expected` beats since the mark must have met the fixed latency
@@ -1239,6 +1280,8 @@ module quartzite_puc_tb;
   // block with the credits that it saved. Every group is whole rows, and group boundaries of
   // every kind and configurations between groups come in the one stream.
   task automatic test_phases();
+    int planned;
+    int pad;
     for (int phase = 0; phase < 3; phase++) begin
       run_edges(60);
       if (west_credits - west_beats != WEST_OUTSTANDING)
@@ -1265,6 +1308,47 @@ module quartzite_puc_tb;
       check_all_timed($sformatf("phase %0d", phase));
     end
     readout_phase = -1;
+
+    // Runs of configurations between groups, from reset with every credit answered a fixed
+    // time after it. A configuration waits in the bypass queue until the data beat ahead of it
+    // has left the lanes, about 18 edges, so long runs fill that queue.
+    set_answer(8);
+    assert_reset();
+    release_reset(2, 0, 0, FIRST_CREDIT_EDGE);
+    mark_stretch();
+    plan_config(random_range(1, 65535), random_range(1, 64));
+    plan_group(ROW_BEATS * 20, BINS_RANDOM);
+    repeat (5) plan_config(random_range(1, 65535), random_range(1, 64));
+    plan_group(ROW_BEATS * 20, BINS_RANDOM);
+    run_until_idle();
+    check_all_timed("five configurations between groups, answer 8");
+
+    // Every run length at every answer time, each run starting once in each phase of the
+    // pattern. A group of one row after one or two configurations moves the next run there.
+    for (int answer = 2; answer <= 8; answer++) begin
+      set_answer(answer);
+      assert_reset();
+      release_reset(2, 0, 0, FIRST_CREDIT_EDGE);
+      mark_stretch();
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(ROW_BEATS * 3, BINS_RANDOM);
+      planned = 1 + ROW_BEATS * 3;
+      for (int phase = 0; phase < 3; phase++)
+        for (int run = 1; run <= 16; run++) begin
+          pad = (phase - planned % 3 + 3) % 3;
+          if (pad > 0) begin
+            repeat (pad) plan_config(random_range(1, 65535), random_range(1, 64));
+            plan_group(ROW_BEATS, BINS_RANDOM);
+            planned += pad + ROW_BEATS;
+          end
+          repeat (run) plan_config(random_range(1, 65535), random_range(1, 64));
+          plan_group(ROW_BEATS * 3, BINS_RANDOM);
+          planned += run + ROW_BEATS * 3;
+        end
+      run_until_idle();
+      check_all_timed($sformatf("configuration runs of 1 to 16, answer %0d", answer));
+    end
+    set_answer(0);
   endtask
 
   // Rows cut at every kind of group end in each phase, then whole rows with neither link
@@ -1324,6 +1408,46 @@ module quartzite_puc_tb;
       end
     end
     readout_phase = -1;
+
+    // A row cut after each position, 20 whole rows, then none to two configurations and the
+    // next group, from reset with every credit answered 2 edges after it. The last rows are
+    // sampled more than 256 edges after the cut, so they and the next group must leave at the
+    // due edge although the group start needs the lanes' spare cycle.
+    set_answer(2);
+    late = STEADY_EDGES * 3 / 8 + 2;
+    for (int cut = 1; cut < ROW_BEATS; cut++)
+      for (int configs = 0; configs <= 2; configs++) begin
+        assert_reset();
+        release_reset(2, 0, 0, FIRST_CREDIT_EDGE);
+        mark_stretch();
+        plan_config(30000, 4);
+        plan_group(ROW_BEATS * 10, BINS_RANDOM);
+        plan_group(cut, BINS_RANDOM);
+        plan_group(ROW_BEATS * 20, BINS_RANDOM);
+        repeat (configs) plan_config(30000, 4);
+        plan_group(ROW_BEATS * 2, BINS_RANDOM);
+        run_until_idle();
+        check_some_timed($sformatf("cut after position %0d, %0d configurations before the next group", cut - 1, configs),
+                         ROW_BEATS * 22 + configs - late);
+      end
+
+    // A cut row, 56 whole rows, then four cuts close together with credits answered in 7
+    // edges. The beats around the later cuts may leave at most 2 edges late.
+    set_answer(7);
+    assert_reset();
+    release_reset(2, 0, 0, FIRST_CREDIT_EDGE);
+    mark_stretch();
+    plan_config(30000, 4);
+    plan_group(ROW_BEATS * 10 + 2, BINS_RANDOM, 0);
+    plan_group(ROW_BEATS * 56 + 5, BINS_RANDOM, 0);
+    plan_group(ROW_BEATS * 3 + 5, BINS_RANDOM);
+    plan_group(1, BINS_RANDOM, 0);
+    plan_group(8, BINS_RANDOM, 0);
+    plan_config(30000, 4);
+    plan_group(ROW_BEATS * 20, BINS_RANDOM);
+    run_until_idle();
+    check_some_timed("four cuts after 56 rows", ROW_BEATS * 20 - late);
+    set_answer(0);
   endtask
 
   // Stretches with random pauses on either link and groups of any length alternate with steady
@@ -1735,6 +1859,9 @@ module quartzite_puc_tb;
     hold_bus = 0;
     stop_now = 0;
     readout_phase = -1;
+    readout_answer = 0;
+    credit_breaks = 0;
+    credit_break_mark = 0;
     break_done = 0;
     reset_low = 0;
     armed = 0;
@@ -1795,7 +1922,7 @@ module quartzite_puc_tb;
       end
       engine();
       begin
-        #(real'(low_ps + high_ps) / 1000.0 * ((test_name == "workload" || test_name == "wrap") ? 60000.0 : 40000.0));
+        #(real'(low_ps + high_ps) / 1000.0 * ((test_name == "workload" || test_name == "wrap" || test_name == "phases") ? 60000.0 : 40000.0));
         fail("watchdog");
         finish_run();
       end

@@ -7,6 +7,9 @@ module tb_ctrl;
 
   localparam int LATENCY = 20;
   localparam int GROUP_BEATS = 6144;
+  localparam int STEADY = 256;
+  localparam int CUT_LATE = 2;
+  localparam int NEVER = 1 << 30;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -52,14 +55,19 @@ module tb_ctrl;
 
   // edge count and reset edges
   int edge_number = 0;
+  int watchdog_edges = 1_000_000;
   int first_high_edge = -1;
   int fall_edges = 0;
   bit in_reset = 1'b1;
 
   // stimulus and scoreboard
+  // answer and east_stall act when the beat is sent: a new credit answer time from then on,
+  // and no east credit for that many cycles
   typedef struct {
     logic [129:0] beat;
     int           pause;
+    int           answer;
+    int           east_stall;
   } stimulus_t;
 
   typedef struct {
@@ -67,6 +75,12 @@ module tb_ctrl;
     logic [129:0] source;
     int           sample_edge;
     bit           check_latency;
+    bit           soak;
+    bit           quiet;
+    bit           cut_free;
+    int           index;
+    int           position;
+    int           since;
   } expect_t;
 
   stimulus_t stimulus[$];
@@ -85,6 +99,24 @@ module tb_ctrl;
   int  latency_max = 0;
   int  beats_in = 0;
   int  beats_out = 0;
+
+  // soak: beats sampled STEADY cycles after the last cut or pause leave at the due edge
+  bit  soak_checked = 1'b0;
+  int  disturbances_open = 0;
+  int  quiet_from = 0;
+  int  last_quiet_end = 0;
+  int  cut_from = 0;
+  int  last_cut = 0;
+  int  answer_epoch = 0;
+  bit  answer_pending = 1'b0;
+  int  east_hold_until = 0;
+  int  soak_exact = 0;
+  int  soak_near = 0;
+  int  soak_near_max = 0;
+
+  // credit pattern while the readout waits for credits
+  bit  pattern_checked = 1'b0;
+  int  credit_breaks = 0;
 
   // group model in arrival order
   logic [23:0] model_pending_recip, model_group_recip;
@@ -179,10 +211,13 @@ module tb_ctrl;
     return forwarded;
   endfunction
 
-  task automatic push_beat(input logic [129:0] beat, input int pause = 0);
+  task automatic push_beat(input logic [129:0] beat, input int pause = 0, input int answer = 0,
+                           input int east_stall = 0);
     stimulus_t entry;
-    entry.beat  = beat;
-    entry.pause = pause;
+    entry.beat       = beat;
+    entry.pause      = pause;
+    entry.answer     = answer;
+    entry.east_stall = east_stall;
     stimulus.push_back(entry);
   endtask
 
@@ -199,6 +234,7 @@ module tb_ctrl;
 
   // west readout
   int credit_ready[$];
+  int credit_epoch[$];
   int last_send_edge = -100;
   int credits_seen = 0;
   int beats_driven = 0;
@@ -247,6 +283,31 @@ module tb_ctrl;
     return gap == ((((readout_run - 1) + 3 - readout_phase) % 3 == 0) ? 2 : 3);
   endfunction
 
+  // A pause releases every beat in flight from the soak checks and a cut releases them from the
+  // exact check. Beats sampled before STEADY cycles have passed since its end are released too.
+  function automatic void pause_begins();
+    disturbances_open++;
+    foreach (expected[index])
+      expected[index].quiet = 1'b0;
+  endfunction
+
+  function automatic void pause_ends(input int at);
+    if (disturbances_open == 0)
+      return;
+    disturbances_open--;
+    if (disturbances_open == 0) begin
+      last_quiet_end = at;
+      quiet_from     = at + STEADY;
+    end
+  endfunction
+
+  function automatic void row_cut(input int at);
+    last_cut = at;
+    cut_from = at + STEADY;
+    foreach (expected[index])
+      expected[index].cut_free = 1'b0;
+  endfunction
+
   // east peak detector
   int  granted = 0;
   bit  east_paused = 1'b0;
@@ -280,7 +341,7 @@ module tb_ctrl;
 
   always @(posedge clk) begin
     edge_number <= edge_number + 1;
-    if (edge_number > 1_000_000)
+    if (edge_number > watchdog_edges)
       $fatal(1, "FAIL: watchdog at edge %0d with %0d errors", edge_number, errors);
 
     // reset edges
@@ -307,6 +368,7 @@ module tb_ctrl;
       in_data    <= data_beat(2'd1);
       out_credit <= 1'($urandom_range(0, 1));
       credit_ready.delete();
+      credit_epoch.delete();
       send_edges.delete();
       credit_edges.delete();
       sample_edges.delete();
@@ -319,11 +381,20 @@ module tb_ctrl;
       if (in_credit) begin
         if (last_credit_edge == edge_number - 2)
           fail("in_credit on consecutive edges");
+        if (pattern_checked && stimulus.size() > credits_seen - beats_driven && credit_edges.size() != 0
+            && (edge_number - 1 - credit_edges[credit_edges.size() - 1] > 3
+                || (credit_edges.size() == 3 && edge_number - 1 - credit_edges[0] != 8))) begin
+          credit_breaks++;
+          fail($sformatf("in_credit %0d cycles after the one before and %0d after the one 3 before, with beats waiting",
+                         edge_number - 1 - credit_edges[credit_edges.size() - 1],
+                         edge_number - 1 - credit_edges[0]));
+        end
         last_credit_edge = edge_number - 1;
         if (!lanes_rate(credit_edges, edge_number - 1))
           fail("in_credit faster than the lanes' rate");
         credits_seen++;
         credit_ready.push_back(edge_number + $urandom_range(readout_extra_min, readout_extra_max));
+        credit_epoch.push_back(answer_epoch);
       end
       if (in_valid && !lanes_rate(sample_edges, edge_number - 1))
         fail("beat sampled faster than the lanes' rate");
@@ -337,8 +408,12 @@ module tb_ctrl;
           && edge_number >= last_send_edge + 2 + stimulus[0].pause && rate_allows(edge_number)
           && in_phase(edge_number)) begin
         stimulus_t next;
+        bit        cut;
+        int        epoch;
+        int        position;
         next = stimulus.pop_front();
         void'(credit_ready.pop_front());
+        epoch = credit_epoch.pop_front();
         in_valid <= 1'b1;
         in_data  <= next.beat;
         readout_run = (edge_number - last_send_edge <= 3) ? readout_run + 1 : 1;
@@ -350,15 +425,61 @@ module tb_ctrl;
         beats_in++;
         if (next.beat[129:128] != 2'd3)
           last_data_sample = edge_number + 1;
+
+        // a group that ends inside a row cuts it
+        cut = (next.beat[129:128] == 2'd2 && (!model_open || model_index % 6 != 5))
+           || ((next.beat[129:128] == 2'd1 || next.beat[129:128] == 2'd3) && model_open && model_index % 6 != 0);
+        position = next.beat[129:128] == 2'd3 ? -1
+                 : (!model_open || next.beat[129:128] == 2'd1) ? 0 : model_index % 6;
+        if (soak_checked) begin
+          if (answer_pending && epoch == answer_epoch) begin
+            answer_pending = 1'b0;
+            pause_ends(edge_number + 1);
+          end
+          if (next.pause > 0)
+            pause_ends(edge_number + 1);
+          if (cut)
+            row_cut(edge_number + 1);
+        end
+
         begin
           expect_t entry;
           entry.beat          = model_beat(next.beat);
           entry.source        = next.beat;
           entry.sample_edge   = edge_number + 1;
           entry.check_latency = latency_checked;
+          entry.soak          = soak_checked;
+          entry.quiet         = disturbances_open == 0 && edge_number + 1 >= quiet_from;
+          entry.cut_free      = edge_number + 1 >= cut_from;
+          entry.index         = beats_in;
+          entry.position      = position;
+          entry.since         = edge_number + 1 - (last_cut > last_quiet_end ? last_cut : last_quiet_end);
           expected.push_back(entry);
         end
+
+        // disturbances that begin with this beat; a stop begins once the beat before it is sent
+        if (soak_checked) begin
+          if (next.answer > 0) begin
+            if (answer_pending)
+              pause_ends(edge_number + 1);
+            readout_extra_min = next.answer - 2;
+            readout_extra_max = next.answer - 2;
+            answer_epoch++;
+            answer_pending = 1'b1;
+            pause_begins();
+          end
+          if (next.east_stall > 0) begin
+            if (edge_number < east_hold_until)
+              pause_ends(edge_number);
+            east_hold_until = edge_number + next.east_stall;
+            pause_begins();
+          end
+          if (stimulus.size() != 0 && stimulus[0].pause > 0)
+            pause_begins();
+        end
       end
+      if (soak_checked && edge_number == east_hold_until)
+        pause_ends(edge_number);
 
       // east receive
       if (out_valid) begin
@@ -396,12 +517,36 @@ module tb_ctrl;
             if (latency != LATENCY)
               late_beats++;
           end
+          if (head.soak && latency < LATENCY)
+            fail($sformatf("beat %0d left %0d cycles after it was sampled", head.index, latency));
+          if (head.soak && head.quiet) begin
+            string next_types;
+            next_types = "";
+            for (int ahead = 0; ahead < 3 && ahead < expected.size(); ahead++)
+              next_types = {next_types, $sformatf(" %0d", expected[ahead].beat[129:128])};
+            if (head.cut_free) begin
+              soak_exact++;
+              if (latency != LATENCY)
+                fail($sformatf("beat %0d (type %0d, row position %0d, sampled at edge %0d, %0d cycles after the last cut or pause, next types%s) left after %0d cycles, not %0d",
+                               head.index, head.beat[129:128], head.position, head.sample_edge, head.since,
+                               next_types, latency, LATENCY));
+            end else begin
+              soak_near++;
+              if (latency > soak_near_max)
+                soak_near_max = latency;
+              if (latency > LATENCY + CUT_LATE)
+                fail($sformatf("beat %0d (type %0d, row position %0d, sampled at edge %0d) left after %0d cycles near a cut row, more than %0d",
+                               head.index, head.beat[129:128], head.position, head.sample_edge, latency,
+                               LATENCY + CUT_LATE));
+            end
+          end
           if (head.check_latency) begin
             latency_beats++;
             if (latency < latency_min) latency_min = latency;
             if (latency > latency_max) latency_max = latency;
             if (latency != LATENCY)
-              fail($sformatf("latency %0d", latency));
+              fail($sformatf("latency %0d (beat %0d, type %0d, sampled at edge %0d)", latency, head.index,
+                             head.beat[129:128], head.sample_edge));
           end
           if (verbose)
             $display("out edge %0d type %0d latency %0d", edge_number - 1, out_data[129:128], latency);
@@ -414,7 +559,8 @@ module tb_ctrl;
         east_paused = !east_paused;
       if (east_pause_percent == 0)
         east_paused = 1'b0;
-      if (edge_number >= first_high_edge + 7 && granted < 15 && !east_paused && !east_hold) begin
+      if (edge_number >= first_high_edge + 7 && granted < 15 && !east_paused && !east_hold
+          && edge_number >= east_hold_until) begin
         out_credit <= 1'b1;
         granted++;
       end
@@ -455,7 +601,7 @@ module tb_ctrl;
     // internal limits
     if (!in_reset) begin
       if (dut.u_in_port.fifo_count > 7)      fail("input FIFO overflow");
-      if (dut.u_out_port.bypass_count > 7)   fail("bypass queue overflow");
+      if (dut.u_out_port.bypass_count > dut.u_out_port.BYPASS_DEPTH) fail("bypass queue overflow");
       if (dut.u_out_port.token_count > 16)   fail("token FIFO overflow");
       if (dut.u_out_port.out_count > 8)      fail("output FIFO overflow");
       if (dut.u_in_port.take && (dut.u_in_port.fifo_empty || dut.u_in_port.head_type == 2'd3))
@@ -744,6 +890,162 @@ module tb_ctrl;
       max_token = peak_before;
   endtask
 
+  // Whole-row groups with up to two configurations between them, for about `cycles` cycles at
+  // the lanes' rate.
+  task automatic push_rows(input int cycles);
+    int rows = (cycles * 3 / 8 + 5) / 6;
+    while (rows > 0) begin
+      int group_rows = $urandom_range(1, rows < 40 ? rows : 40);
+      repeat ($urandom_range(0, 2))
+        push_beat(config_beat($urandom_range(1, 65535), $urandom_range(1, 64)));
+      push_group(6 * group_rows);
+      rows -= group_rows;
+    end
+  endtask
+
+  // Each episode is one readout stop, east stall, change of the credit answer time or stream of
+  // cut rows, then a stretch of whole rows at full rate. The stream runs on from one episode to
+  // the next without a reset, and the lanes' catch-up gaps are not pauses.
+  task automatic phase_soak(input int episodes);
+    int errors_before = errors;
+    int kinds[4] = '{0, 0, 0, 0};
+    soak_checked = 1'b1;
+    disturbances_open = 0;
+    quiet_from = NEVER;
+    cut_from = 0;
+    soak_exact = 0;
+    soak_near = 0;
+    soak_near_max = 0;
+    push_beat(config_beat(30000, 4), 0, $urandom_range(2, 8));
+    push_rows(600);
+
+    for (int episode = 0; episode < episodes; episode++) begin
+      int kind = $urandom_range(0, 3);
+      kinds[kind]++;
+      if (kind < 3) begin
+        int rows = $urandom_range(2, 12);
+        int at = $urandom_range(0, 6 * rows - 1);
+        for (int index = 0; index < 6 * rows; index++) begin
+          logic [1:0] beat_type = index == 0 ? 2'd1 : index == 6 * rows - 1 ? 2'd2 : 2'd0;
+          if (index != at)
+            push_beat(data_beat(beat_type));
+          else if (kind == 0)
+            push_beat(data_beat(beat_type), $urandom_range(1, 200));
+          else if (kind == 1)
+            push_beat(data_beat(beat_type), 0, 0, $urandom_range(1, 300));
+          else
+            push_beat(data_beat(beat_type), 0, $urandom_range(2, 8));
+        end
+      end else begin
+        // rows cut by a type 2, a type 1 or a configuration after positions 0 to 4, some
+        // close together and some far apart
+        repeat ($urandom_range(2, 5)) begin
+          int rows = $urandom_range(0, 1) ? $urandom_range(0, 3) : $urandom_range(10, 60);
+          int tail = $urandom_range(1, 5);
+          case ($urandom_range(0, 2))
+            0: push_group(6 * rows + tail);
+            1: push_group(6 * rows + tail, 1'b0);
+            default: begin
+              push_group(6 * rows + tail, 1'b0);
+              push_beat(config_beat($urandom_range(1, 65535), $urandom_range(1, 64)));
+            end
+          endcase
+        end
+      end
+      push_rows($urandom_range(300, 1500));
+    end
+
+    wait_done("soak", 4000 * episodes + 4000);
+    soak_checked = 1'b0;
+    readout_extra_min = 0;
+    readout_extra_max = 0;
+    $display("soak: %0d episodes (%0d readout stops, %0d east stalls, %0d answer changes, %0d cut streams), %0d beats at the due edge, %0d near a cut up to %0d cycles, %0d errors",
+             episodes, kinds[0], kinds[1], kinds[2], kinds[3], soak_exact, soak_near, soak_near_max,
+             errors - errors_before);
+  endtask
+
+  // From reset with credits answered in 2 cycles: 10 rows, a row cut after each position, 20
+  // rows, none to two configurations and the next group. The last rows are sampled more than
+  // 256 cycles after the cut and must leave at the due edge although the group start needs the
+  // lanes' spare cycle.
+  task automatic phase_cut_lag();
+    int errors_before = errors;
+    soak_exact = 0;
+    soak_near = 0;
+    soak_near_max = 0;
+    readout_extra_min = 0;
+    readout_extra_max = 0;
+    answer_pending = 1'b0;
+    for (int cut = 1; cut <= 5; cut++)
+      for (int configs = 0; configs <= 2; configs++) begin
+        apply_reset(2);
+        soak_checked = 1'b1;
+        disturbances_open = 0;
+        quiet_from = 0;
+        cut_from = 0;
+        last_cut = 0;
+        last_quiet_end = 0;
+        push_beat(config_beat(30000, 4));
+        push_group(60);
+        push_group(cut);
+        push_group(120);
+        repeat (configs) push_beat(config_beat(30000, 4));
+        push_group(12);
+        wait_done("cut lag", 2000);
+        soak_checked = 1'b0;
+      end
+    $display("cut lag: %0d beats at the due edge, %0d near a cut up to %0d cycles, %0d errors", soak_exact, soak_near,
+             soak_near_max, errors - errors_before);
+  endtask
+
+  // Runs of 1 to 16 configurations between groups of three rows, at every credit answer time,
+  // each from reset so that every beat answers its credit at that time. One to three
+  // configurations ahead of the first group start the run in each phase of the pattern.
+  task automatic phase_config_runs();
+    int errors_before = errors;
+    int worst = 0;
+    int peak_before = max_bypass;
+    max_bypass = 0;
+    for (int answer = 2; answer <= 8; answer++) begin
+      string broken = "";
+      for (int run = 1; run <= 16; run++) begin
+        int failures = 0;
+        for (int lead = 1; lead <= 3; lead++) begin
+          int case_errors = errors;
+          apply_reset(2);
+          readout_extra_min = answer - 2;
+          readout_extra_max = answer - 2;
+          latency_checked = 1'b1;
+          pattern_checked = 1'b1;
+          latency_min = 1 << 30;
+          latency_max = 0;
+          repeat (lead) push_beat(config_beat($urandom_range(1, 65535), $urandom_range(1, 64)));
+          push_group(18);
+          repeat (run) push_beat(config_beat($urandom_range(1, 65535), $urandom_range(1, 64)));
+          push_group(18);
+          wait_done("configuration runs", 2000);
+          if (latency_max > worst)
+            worst = latency_max;
+          if (errors != case_errors)
+            failures++;
+        end
+        if (failures != 0)
+          broken = {broken, $sformatf(" %0d", run)};
+      end
+      $display("configuration runs, credit answered in %0d cycles: %s", answer,
+               broken == "" ? "every run of 1 to 16 in every phase at 20 cycles and 2, 3, 3 credits"
+                            : {"broken at runs of", broken});
+    end
+    latency_checked = 1'b0;
+    pattern_checked = 1'b0;
+    readout_extra_min = 0;
+    readout_extra_max = 0;
+    $display("configuration runs: latency up to %0d, bypass queue peak %0d of %0d, %0d errors", worst, max_bypass,
+             dut.u_out_port.BYPASS_DEPTH, errors - errors_before);
+    if (peak_before > max_bypass)
+      max_bypass = peak_before;
+  endtask
+
   task automatic phase_wrap();
     int errors_before = errors;
     push_group(GROUP_BEATS + 40, 1'b0);
@@ -754,11 +1056,16 @@ module tb_ctrl;
 
   initial begin
     string test_name;
+    int    episodes;
     real_lane = $test$plusargs("real_lane");
     verbose   = $test$plusargs("verbose");
     trace     = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "all";
+    if (!$value$plusargs("episodes=%d", episodes))
+      episodes = 400;
+    if (test_name == "soak")
+      watchdog_edges = 100_000 + 5000 * episodes;
     model_reset();
     repeat (3) @(posedge clk);
     #0.2 rst_n = 1'b1;
@@ -775,6 +1082,10 @@ module tb_ctrl;
     if (test_name == "all" || test_name == "tokens") phase_tokens();
     if (test_name == "all" || test_name == "random") phase_random(20000, 1'b1, 8, 4);
     if (test_name == "all" || test_name == "storm")  phase_random(20000, 1'b0, 400, 10);
+    if (test_name == "all" || test_name == "cut_lag") phase_cut_lag();
+    if (test_name == "all" || test_name == "config_runs") phase_config_runs();
+    if (test_name == "all") phase_soak(12);
+    if (test_name == "soak") phase_soak(episodes);
     // readout answering at the interface's 8-cycle limit
     if (test_name == "stream8") phase_stream(6);
     if (test_name == "smoke") begin
