@@ -71,8 +71,8 @@ named by their plusargs (``test=reset``).
    * - R10
      - Back-to-back configuration beats mid-group behind a one-entry bypass freeze the engine.
      - minor
-     - The bypass queue is as deep as the input FIFO, and credits count both, so a configuration never blocks the data behind it.
-     - bench ``test=framing``
+     - The bypass queue holds 12 configuration beats, enough for those that arrive at the lanes' rate while the data beat ahead of them crosses the lanes together with the outstanding credits, and credits count both, so a configuration never blocks the data behind it (specification, section Credits).
+     - bench ``test=framing`` and ``test=phases`` (runs of configuration beats between groups at every answer time), control unit test (runs of 1 to 16)
    * - R11
      - The south edge needs 19 pins, and M5 and M7 are vertical, so lane buses cannot run east-west on them.
      - minor

@@ -187,8 +187,9 @@ whole beat, so every input beat still gives exactly one output beat. The
 cut costs the lanes part of a slot, so a stream with cut rows needs more
 advances than beats at the lanes' rate can give, and the first straddling
 slot of the next group may have to wait. Every item in flight waits with
-it, so the fixed latency is promised only for groups of whole rows; the
-catch-up rule (section Credits) restores it after a cut.
+it, so the fixed latency is promised only for groups of whole rows. The
+lanes are then one cycle or more behind the beats, and the catch-up rule
+(section Credits) holds credits back until they are level again.
 
 Flow control
 ------------
@@ -284,8 +285,8 @@ Configuration beats never enter the lanes. Each beat pushes an order token
 (its type code) into a 16-entry token FIFO in the output port when it leaves
 the input FIFO: a data beat when its last slot is taken, a configuration
 beat when it reaches the FIFO head and no slot is taken in that cycle. A
-configuration beat is then parked in a bypass queue as deep as the input
-FIFO (review R10). The packer pops tokens in order: for a data token it
+configuration beat is then parked in a 12-entry bypass queue (review R10,
+sized in section Credits). The packer pops tokens in order: for a data token it
 waits for the beat from the lanes, for a configuration token it moves the
 head of the bypass queue. A configuration beat therefore leaves right after
 the data beat that preceded it, in its own place in the stream. The input
@@ -363,9 +364,16 @@ precedes the next bin's read of the same pixel by 6 advances (d = 1 reads
 the rate just written). A read and a write at one edge therefore always
 belong to different pixels and so to different words. Bins with b < d read
 nothing and subtract zero, so the history is never cleared. Both enables are
-gated by ``advance`` and are off during reset. While the read enable is low
-the macro holds its last read data, which keeps the loop3 operand across a
-stall.
+gated by ``advance`` and are off during reset.
+
+The macro's read data is defined only in the cycle after a read, and the
+engine can stall between the loop2 edge and the loop3 edge. The history
+unit therefore takes the selected field into a 16-bit register at the first
+edge after each launched read, on the free clock, and loop3 subtracts the
+macro's data in the cycle right after the read and that register's copy
+after a stall. No result depends on what the macro drives while its read
+enable is low, and the testbench's model of the macro drives other data
+there.
 
 Output port
 -----------
@@ -395,9 +403,9 @@ A 19-stage due line carries a one for every beat sampled at the input port
 register, configuration beats included, from the west strip to the east
 strip. It is fed from the port register's valid, so its first stage takes
 the one at edge 1 and its last at edge 19, and the port register loads the
-beat at edge 20. Its first five stages are the input port's record of the
+beat at edge 20. Its first six stages are the input port's record of the
 beats sampled in the last five edges (the catch-up rule's count of young
-beats), and the other 14 sit in the output port, so that no two registers
+beats), and the other 13 sit in the output port, so that no two registers
 hold the same value. The output port keeps a due count of the beats that are due and have
 not left. A beat is sent only while the due count, with the one leaving the
 due line in this cycle, is above zero and a credit is held, and each beat
@@ -446,20 +454,47 @@ E10. A credit is also held back while:
   in the FIFO and port register and the outstanding credits would not
   leave a free bypass entry,
 - the lanes are behind: a beat that the port register or the FIFO still
-  holds was sampled 6 or more edges ago, and at least 2 beats are held,
+  holds was sampled 5 or more edges ago, at least 2 beats are held, and
+  this test has not held a credit back in the last 15 cycles (it holds
+  back for one cycle),
+- the lanes are far behind: such a beat was sampled 7 or more edges ago
+  (with at least 2 held, as long as it lasts),
 - the east link is behind: a beat that is due waits in the output FIFO.
 
-The last two conditions are the catch-up rule, and while either holds the
-pacing count does not gain either.
+The last three conditions are the catch-up rule, and while any of them
+holds the pacing count does not gain either.
 
 At full rate a beat is held from the edge that samples it until the edge at
 which its last slot leaves the FIFO, at most five edges later (section
-Latency ledger). A beat still held at its sixth edge will miss its due
-edge, because the lanes are behind the readout, after a stall of the lanes
-or a row that was cut short. With only that beat held, it is waiting for
-the next one to complete a straddling slot, and credits must go on. The
-input port keeps the sampled valid of the last five edges to count the
-young beats, so the test is a comparison of two small counts.
+Latency ledger). A beat sampled k edges ago and still held was decided at
+least k - 4 cycles late, because the lanes are behind the readout, after a
+stall of the lanes, a pause or a row that was cut short. With only that
+beat held, it is waiting for the next one to complete a straddling slot,
+and credits must go on. The input port keeps the sampled valid of the last
+six edges to count the young beats, so each test is a comparison of two
+small counts.
+
+A lag of one cycle costs no beat its due edge by itself, because the
+latency has one spare cycle, but a group start can need that cycle too.
+When a group opens right after a configuration beat, its first straddling
+slot can wait a cycle for its second beat, and every item in flight waits
+with it. The block therefore wins every lag back. The lanes are at full
+rate exactly as fast as the readout, so only a gap in the beats lets them
+catch up, and the gap must be no longer than the lag: the engine cannot
+take single nulls inside a group, so a lane that runs dry stops, and every
+item in flight then leaves a cycle late. So a lag holds credits back for
+exactly one cycle, which moves every later credit, and so every later beat
+of a readout with a steady answer time, one cycle later. The beats asked
+for before that cycle still arrive on the old pattern and are still
+behind, so the test rests for 15 cycles, enough for the last of them to be
+sampled (8 cycles at most) and to leave the FIFO (5 more), and then looks
+again, so a lag of two cycles takes two rounds. A lag of three cycles or
+more comes only with a pause or a stall of the lanes, and then credits stop
+for as long as it lasts: holding them back that long overshoots by up to
+a round trip, but around a pause beats may leave late anyway. Stopping
+credits for as long as a lag of two lasts overshoots after cut rows close
+together, and beats there then leave up to 4 cycles late (the cycle model
+with ``--late-age 6``).
 
 A due beat that waits in the output FIFO means that the east link is
 behind, after a pause of the peak detector. Once the lanes run at the rate
@@ -474,17 +509,27 @@ Holding the credits back in either case, and letting the pacing count lose
 that time, makes the readout leave a gap, the lanes and the output catch
 up, and the beats after the gap have the fixed latency again.
 
-The cycle model ``model/pacing.py`` checks this loop with round trips of 2
-to 8 cycles, a readout that keeps to the rule, and the slowest peak
-detector that the interface allows (it frees a place three times in eight
-cycles). Over 400 random mixes of lane stalls and pauses of either
-link of up to 120 cycles, every beat sampled more than 137 cycles after the
-last disturbance left exactly at its due edge, and after runs of short groups
-with cut rows every beat from 19 cycles into the following whole rows did.
-The interface promises 256. The model also shows why each part is there:
-without the overdue condition the output stayed behind for good after an
-east pause, and with a due time of 19 a lag of one cycle was never absorbed
-(``--without-overdue`` and ``--due 19`` fail).
+The cycle model ``model/pacing.py`` follows the input port, the flow, the
+lanes' places and the output port's queues register by register. On 150
+random streams of cut rows and configurations, without pauses, at round
+trips of 2 to 8 cycles, it gave every beat the latency that the control
+testbench measured on the RTL. It checks this loop with a readout that keeps
+to the rule and the slowest peak detector that the interface allows (it
+frees a place three times in eight cycles). In its default run every phase
+at full rate has the last slot on the lane bus at most 5 edges after
+sampling, runs of 1 to 12 configuration beats keep the full rate and the
+due edge, a cut row followed by 21 whole rows, a configuration and a group
+leaves every beat after the cut at its due edge, beats near cut rows in 100
+streams of short groups and 300 bursts of groups of 1 to 4 beats leave at
+most 2 cycles late, and over 400 random mixes of pauses of either link, cut
+rows and configurations the last late beat was sampled 85 cycles after the
+last cut or pause (93 cycles over 2,000 mixes). The interface promises
+256. The model also shows why each part is there: ``--without-trim`` keeps
+the lag of the cut row until the group start, ``--late-age 6`` leaves beats
+up to 4 cycles late after cut rows close together, ``--without-overdue``
+leaves the output behind for good after an east pause, ``--bypass-depth 7``
+breaks the credit pattern from runs of 4 configuration beats, and
+``--due 19`` fails almost everywhere.
 
 Round trip on the west: a pulse registered at edge c is seen by the readout
 at edge c + 1, and a readout that registers the pulse and sends at once has
@@ -493,7 +538,17 @@ to 8 cycles. In eight cycles the pacing count issues at most three credits,
 and the beat that returns a credit is sampled at the same edge at which the
 block decides its next one, so 4 outstanding credits cover the round trip.
 With at most two beats held and 4 outstanding, a 7-beat input FIFO always
-has a free entry, and the bypass queue has the same depth.
+has a free entry.
+
+A configuration beat stays much longer in the bypass queue: it leaves only
+after the data beat ahead of it has come through the lanes, about 18
+cycles after the configuration beat arrived, and up to 7 configuration
+beats arrive at the lanes' rate in that time. The credit test counts each
+of the 4 outstanding credits as a possible configuration beat, so the queue
+has 12 entries, and a run of configuration beats between groups of any
+length then keeps the 2, 3, 3 pattern and the fixed latency. Each entry
+holds 128 bits (the type code is always 3) and loads through a clock gate
+of its own.
 
 The readout rule keeps beats from piling up: beat j + k may be sampled no
 earlier than floor(8k/3) cycles after beat j, which for k = 1, 2 and 3 is 2,
@@ -555,10 +610,11 @@ advance later than that, but never later than edge 5 on the lane bus
 The worst phase, with beats 3, 2 and 3 cycles apart, has the first beat's
 straddling slot wait for the second beat, which is sampled at edge 3 and
 so reaches the lane bus at edge 5. The fixed latency is therefore set to
-20 cycles, one more than the worst phase needs. That spare cycle is what
-lets the block return to the fixed latency after a pause: a lag of one
-cycle is absorbed, and a longer one holds three beats in the FIFO and
-triggers the catch-up rule (section Credits). The specification's limit is
+20 cycles, one more than the worst phase needs. The spare cycle belongs to
+group starts, whose first straddling slot can stop every item in flight
+for a cycle (section Credits). A last slot on the lane bus at edge 6 or
+later means that the lanes are behind, and the catch-up rule holds credits
+back until they are level again. The specification's limit is
 20, so no repeater register can be added to the lane buses without a change
 of the pipeline. ``latency_cycles`` is measured by the testbench as the edge
 at which ``out_valid`` carries the beat minus edge 0.
@@ -763,11 +819,9 @@ lane count is set to the one that comes nearest the planned size, so the
 block has three lanes and six SRAMs, and a frame loads it at 94.7% of its
 capacity. The function is neither cut nor padded to reach a count.
 
-Synthesis of the RTL of the second freeze (1636aed) gives the counts below.
-``make size`` synthesizes each unit alone with the same script; the flat
-count is that of runs 014 and 015 (sign-off's ``size`` check counts
-95,874, six fewer). The
-first freeze (623f7af) gave 96,924 flat.
+Synthesis of the RTL of release 1.4 (63d5832) gives the counts below
+(``make size``, which synthesizes each unit alone with the same script as
+the flat run).
 
 .. list-table::
    :header-rows: 1
@@ -776,35 +830,38 @@ first freeze (623f7af) gave 96,924 flat.
      - cells
      - flops
    * - ``quartzite_puc``, flat
-     - 95,880
-     - 9,602
+     - 95,857
+     - 10,298
    * - ``puc_lane``, each of three
-     - 25,535
-     - 1,785
+     - 25,663
+     - 1,802
    * - ``puc_in_port``
-     - 6,087
-     - 1,267
+     - 6,240
+     - 1,272
    * - ``puc_out_port``
-     - 14,323
-     - 2,912
+     - 14,038
+     - 3,568
    * - ``puc_flow``
      - 443
      - 73
 
-The flat count is 1,578 cells below the sum of the units. Flat synthesis
+The flat count is 1,853 cells below the sum of the units. Flat synthesis
 keeps one reset register for all units (5 flops fewer) and optimizes
 across the units' ports; the rest of the difference has not been broken
 down.
 
-The plan's 50,000 cells cannot hold this function. A lane is 25,500 cells
+The plan's 50,000 cells cannot hold this function. A lane is 25,700 cells
 whatever the lane count, because its recursion needs eight multipliers and
 two table interpolations in carry-save form to close in 16 stages at
-941 ps, and three lanes alone are 76,600 cells. The ports hold about 20,900
-more, most of them in the 130-bit queues: the input FIFO and the bypass
-queue of 7 beats each, the 4-beat pack queue and the 8-beat output FIFO,
-26 beats or 3,380 flops with their read multiplexers. The planned size is
-therefore corrected to 97,000 cells at three lanes, within the
-specification's ceiling of 100,000.
+941 ps, and three lanes alone are 77,000 cells. The ports hold about 20,700
+more, most of them in the wide queues: the 7-beat input FIFO, the 12-beat
+bypass queue, the 4-beat pack queue and the 8-beat output FIFO, 31 beats or
+3,990 flops with their read multiplexers. The bypass entries load through
+clock gates, one an entry, rather than through a load enable on each flop,
+which with the queue at 12 beats cost about 3,900 cells more in a trial
+synthesis (100,385 cells against 96,468) and took the block over the
+specification's ceiling of 100,000. The planned
+size is corrected to 97,000 cells at three lanes, within that ceiling.
 
 Floorplan and power
 -------------------
@@ -1016,7 +1073,7 @@ Timing budget
    * - uncertainty
      - 28 ps setup, 8 ps hold
    * - derates
-     - 5% early and late on cells and nets, 10% on the macros (typical view only)
+     - 5% early and late on cells and nets; on the macros (typical view only) 10% on their delays either way and 10% longer setup and hold checks
    * - west interface
      - 375 ps outside, about 520 ps left from pin to the port register
    * - east interface
@@ -1059,3 +1116,15 @@ Changes
    * - Bit 127 of every forwarded configuration beat carries the rejection flag (section Configuration), where release 1.1 forwarded the host's bit.
      - Introduced in release 1.2 by a metal-only change, part of the RTL from release 1.3.
      - It is the function of release 1.2, which was signed off in run 019.
+   * - The catch-up rule trims a lag of one or two cycles by a one-cycle hold with a 15-cycle rest, and holds continuously from a lag of three (section Credits); the input port keeps six recent-beat flags and the due line 13 stages in the output port.
+     - Release 1.4.
+     - A lag of one cycle left by a cut row stayed until a group start needed the spare cycle, and a beat 317 cycles after the cut left after 21 cycles.
+   * - The bypass queue has 12 entries, each loaded through its own clock gate (section Credits).
+     - Release 1.4.
+     - Runs of four or more configuration beats between groups broke the 2, 3, 3 credit pattern and the fixed latency.
+   * - The history unit keeps the read field in a register across a stall (section Window history).
+     - Release 1.4.
+     - The result depended on the macro's read data while its read enable was low, which its views leave open.
+   * - The SDCs derate the SRAM's setup and hold checks by 10% as well as its delays (section Timing budget).
+     - Release 1.4.
+     - The margin that the timing budget gives the typical-only view reached only its delay arcs.

@@ -78,6 +78,12 @@ the release notes (`doc/releases.rst`), and every run has its record under
 
 ## Status
 
+Main carries the RTL, constraints and tests of release 1.4 (from commit
+63d5832), which mend three faults of release 1.3 and apply the SRAM's
+margin to its checks (specification, section Changes). Release 1.4 is not
+laid out and signed off yet, so the targets table above and the views are
+still those of release 1.3.
+
 Release 1.3 is signed off. Its signing run 023, `make signoff
 SIGNOFF_ARGS=--record RUN=023` on a clean clone of 7be6039, ended its
 `signoff` step with `SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, and `signoff run
@@ -166,12 +172,15 @@ The test command, which CI runs through `.ci/run`:
 
     bash scripts/ci.sh
 
-It checks the generated tables and test vectors, runs the model of the
-credit loop, the lane and control unit tests, the four-state simulation and
-the proofs, runs `signoff` on lock, design, bench, coverage and mutants,
-and runs the flow through placement (regions, spare cells and their report
-included) with the floorplan check, its bad input and the early sign-off.
-It ends with a line `ci: N passed, N failed`.
+It checks the generated tables and test vectors, runs the cycle model of
+the credit loop, the lane and control unit tests with the control test's
+long soak, the four-state simulation and the proofs, runs `signoff` on
+lock, design, bench, coverage and mutants, runs every bench run again with
+an SRAM model whose read port holds its data (`scripts/bench_hold.sh`; the
+sign-off's model gives other data while the read enable is low), and runs
+the flow through placement (regions, spare cells and their report included)
+with the floorplan check, its bad input and the early sign-off. It ends
+with a line `ci: N passed, N failed`.
 
 Flow stages, each rerun when the content of its inputs changes:
 
