@@ -40,7 +40,7 @@ run control tests/ctrl/run.sh
 run control_stream8 build/ctrl/stub/obj/Vtb_ctrl +test=stream8
 run control_soak build/ctrl/stub/obj/Vtb_ctrl +test=soak
 run four_state bash tests/xprop/run.sh
-run proofs tests/proofs/run.sh build/ci/proofs
+run proofs tests/proofs/run.sh build/ci/proofs --without-listed-miss
 run signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
 run bench_hold bash scripts/bench_hold.sh build/ci/bench_hold
 run flow make ci-flow

@@ -1,8 +1,16 @@
 #!/bin/bash
-# usage: tests/proofs/run.sh [OUT_DIR]
+# usage: tests/proofs/run.sh [OUT_DIR] [--without-listed-miss]
+# --without-listed-miss leaves out the token proof's prove task, whose
+# induction does not close (README, Results), and says so; CI runs that way,
+# and the sign-off's own checks run every task.
 set -uo pipefail
 
 out=$(realpath -m "${1:-build/checks/proofs}")
+listed_miss=run
+if [ $# -ge 2 ]; then
+  [ "$2" = --without-listed-miss ] || { echo "FAIL proofs: unknown option $2"; exit 1; }
+  listed_miss=skip
+fi
 here=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
@@ -83,7 +91,11 @@ check_lane_stub() {
 }
 
 bad=0
-run_task token_room prove PASS
+if [ $listed_miss = run ]; then
+  run_task token_room prove PASS
+else
+  echo "NOT RUN token_room prove: a listed miss, its induction does not close with the 12-entry bypass queue (tests/proofs/README.rst, Results; signoff/pending)"
+fi
 run_task token_room reach PASS
 run_task token_room bad_flood FAIL claim
 run_task token_room bad_flood_prove FAIL

@@ -277,7 +277,7 @@ module token_room (
         assert (dut.u_out_port.fresh == 1'b0);
         assert (dut.token_count == 5'd0);
         assert (dut.u_out_port.token_read == dut.u_out_port.token_write);
-        assert (dut.bypass_count == 3'd0);
+        assert (dut.bypass_count == 4'd0);
         assert (dut.u_out_port.pack_count == 3'd0);
         assert (dut.u_out_port.out_count == 4'd0);
         assert (dut.u_out_port.due_line == 14'd0);
@@ -299,7 +299,7 @@ module token_room (
         assert (5'(dut.u_in_port.outstanding) == 5'(readout_credits) + 5'(dut.in_credit) + 5'(dut.u_in_port.port_valid));
         assert (dut.u_in_port.outstanding <= 3'd4);
         assert (5'(dut.u_in_port.fifo_count) + 5'(dut.u_in_port.outstanding) <= 5'd7);
-        assert (5'(dut.bypass_count) + 5'(dut.u_in_port.config_count) + 5'(dut.u_in_port.port_config) + 5'(in_flight) <= 5'd7);
+        assert (5'(dut.bypass_count) + 5'(dut.u_in_port.config_count) + 5'(dut.u_in_port.port_config) + 5'(in_flight) <= 5'd12);
         assert (dut.u_in_port.config_count == 3'(queued_configs));
 
         // readout pacing, as seen in the sampled beats
@@ -348,7 +348,7 @@ module token_room (
         assert (dut.token_count == 5'(dut.bypass_count) + 5'(dut.u_out_port.pack_count) + lane_tokens);
         assert (4'(dut.u_out_port.pack_count) + 4'(dut.u_out_port.advance_q) + 4'(dut.u_out_port.fresh) + 4'(dut.advance) <= 4'd4);
         assert (dut.u_out_port.out_count <= 4'd8);
-        assert (dut.bypass_count <= 3'd7);
+        assert (dut.bypass_count <= 4'd12);
 
         // beats in the block and credits out
         assert (5'(dut.u_in_port.fifo_count) + dut.token_count + 5'(dut.u_out_port.out_count)
