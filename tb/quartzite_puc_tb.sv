@@ -1657,6 +1657,21 @@ module quartzite_puc_tb;
   task automatic test_reset();
     int readout_after;
     int detector_after;
+
+    // reset at each of eight consecutive edges of a steady stream, so that some reset meets a
+    // beat that is due with a credit held in the cycle after its first edge
+    for (int offset = 0; offset < 8; offset++) begin
+      set_readout(PROFILE_STEADY);
+      set_detector(PROFILE_STEADY);
+      plan_config(random_range(1, 65535), random_range(1, 64));
+      plan_group(ROW_BEATS * 20, BINS_RANDOM);
+      run_edges(120 + offset);
+      check_restart();
+      assert_reset();
+      release_reset(2, 0, 0, FIRST_CREDIT_EDGE);
+      run_edges(1);
+    end
+
     for (int round = 0; round < 7; round++) begin
       set_readout(round == 2 ? PROFILE_JITTER : PROFILE_STEADY);
       set_detector(round == 3 ? PROFILE_JITTER : PROFILE_STEADY);
