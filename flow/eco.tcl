@@ -307,9 +307,58 @@ set routed_markers {}
 foreach marker [markers $out_dir/check_routed.rpt] {
   dict set routed_markers [list [lindex $marker 0] [lindex $marker 2]] 1
 }
+# A pin to which the router finds no access point (DRT-1231) stops the
+# route, on a net that the ECO did not touch: on run 024 the SE pin of a
+# bypass queue flop beside the new cells. Its net loses its wire as well,
+# and the route runs again, up to eco_access_retries times an attempt.
+set eco_access_retries 4
+proc route_touched {attempt} {
+  global out_dir block touched eco_access_retries
+  for {set retry 1} {1} {incr retry} {
+    set log $out_dir/2_route_$attempt.log
+    if {![catch {exec env DB=$out_dir/1_repair.odb TARGET=$out_dir/2_route.odb OUT_DIR=$out_dir \
+                   openroad -no_init -exit flow/eco_route.tcl >& $log}]} {
+      return
+    }
+    set listing [open $log]
+    set text [read $listing]
+    close $listing
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 || $retry > $eco_access_retries} {
+      error "ECO route attempt $attempt stopped (see $log)"
+    }
+    file rename -force $log $out_dir/2_route_${attempt}_access_$retry.log
+    set added {}
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO route: no instance for the pin $pin of DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+        error "ECO route: the pin $pin of DRT-1231 is on no untouched signal net"
+      }
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend added "[$net getName] ($pin)"
+    }
+    puts [format "ECO route attempt %d: no access point to %d pins, their nets routed again: %s" \
+      $attempt [llength $added] [join $added { }]]
+    write_db $out_dir/1_repair.odb
+    set listing [open $out_dir/eco.txt w]
+    foreach name [dict keys $touched] {
+      puts $listing "net $name"
+    }
+    close $listing
+  }
+}
+
 for {set attempt 1} {1} {incr attempt} {
-  exec env DB=$out_dir/1_repair.odb TARGET=$out_dir/2_route.odb OUT_DIR=$out_dir \
-    openroad -no_init -exit flow/eco_route.tcl >& $out_dir/2_route_$attempt.log
+  route_touched $attempt
   exec env DB=$out_dir/2_route.odb OUT=$out_dir/check_eco_$attempt.rpt openroad -no_init -exit flow/eco_check.tcl \
     >& $out_dir/3_check_eco_$attempt.log
   set new_markers {}
