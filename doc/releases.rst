@@ -6,6 +6,47 @@ releases table of the README names, with ``make signoff
 SIGNOFF_ARGS=--record RUN=0NN`` on a clean checkout. Figures are those of
 the release's signing run.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the same block in the same outline, at the
+same targets, with three faults of release 1.3 mended and the SRAM's margin
+applied to its checks (specification, section Changes). Its signing run is
+run 024 (``runs/024-release-1.4.rst``): ``make signoff
+SIGNOFF_ARGS=--record RUN=024`` on a clean clone of 2c451d1 stopped in the
+ECO on a pin without access point, and after the clone was fast-forwarded
+to e65fa54, which adds the ECO's retry, ``make handoff`` and ``make
+signoff-checks`` continued from its routed database. ``signoff run
+signoff/quartzite_puc.toml --release`` on that build, with the locked limits
+and the renewed ``runs/signoff.csv``, gave ``SIGNOFF PASS quartzite_puc: 30
+passed; not applicable: frozen, antenna, levels, faults``.
+
+What changed from 1.3:
+
+- **Fixed latency after cuts and pauses.** The catch-up rule (specification,
+  section Credits) trims a lag of one or two cycles by a one-cycle hold with
+  a 15-cycle rest and holds continuously from a lag of three, so beats sampled 256
+  cycles after the last cut or pause leave at their due edge, and beats
+  around a cut at most two cycles late (bench ``test=cuts``, control test
+  ``cut_lag`` and its soak).
+- **Runs of configuration beats.** The bypass queue of ``puc_out_port`` holds
+  12 beats, each loaded through its own clock gate, so runs of 1 to 16
+  configuration beats between groups keep the full rate and the 20 cycles
+  (bench ``test=phases``, control test ``config_runs``).
+- **History read.** ``puc_history`` holds the read field in a register of
+  its own from the edge after the read, so no result depends on the SRAM's
+  read data while its read enable is low; the bench's SRAM model gives
+  other data there, and every bench run is repeated with a holding model.
+- **SRAM margin.** Both SDCs derate the SRAM's setup and hold checks by 10%
+  (``-cell_check``), 55 ps at SS and FF; timing is met with them (setup
+  +24.7 ps at SS, hold +10.4 ps at FF).
+- **ECO.** A route that stops on a pin without access point gives that
+  pin's net to the touched nets and routes again.
+
+Open: the clock skew at SS (51.0 ps against the plan's 30 ps) and the token
+proof, which does not close with the 12-entry bypass queue (both in
+``signoff/pending``).
+
 Release 1.3
 -----------
 

@@ -16,10 +16,12 @@ route with larger margins there. Run 022 is release 1.3's development
 build from an empty folder, its ECO run four times in the same folder
 and its hand-off views written again with the models' input capacitance,
 and run 023 is ``make signoff`` of release 1.3 on a clean clone of one
-commit (three earlier starts were stopped before the ECO stage). Run
+commit (three earlier starts were stopped before the ECO stage). Run 024
+is make signoff of release 1.4 on a clean clone of one commit, stopped in
+the ECO and continued from its routed database one commit later. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009, 011 to 019, 022 and 023 give the ``signoff`` command's timing, the others
+to 009, 011 to 019 and 022 to 024 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
@@ -27,8 +29,8 @@ At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
 ``signoff.csv`` holds the main figures written by the ``signoff`` command
-(``make signoff SIGNOFF_ARGS=--record``): ``quartzite_puc`` from run 023
-(release 1.3), and ``quartzite_puc_config_flag`` from run 019 (release
+(``make signoff SIGNOFF_ARGS=--record``): ``quartzite_puc`` from run 024
+(release 1.4), and ``quartzite_puc_config_flag`` from run 019 (release
 1.2, whose configuration is in 323d0da).
 
 .. list-table::
@@ -250,3 +252,12 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0 (sign-off, router check)
      - 13,293.4
+   * - `024 <024-release-1.4.rst>`_
+     - 63d5832
+     - make signoff on a clean clone of 2c451d1, stopped in the ECO and continued from the routed database at e65fa54; release 1.4 signed off; the ``signoff`` command's timing
+     - +24.7
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0 (sign-off, router check)
+     - 13,643

@@ -13,48 +13,50 @@ cycles after it arrived. Configuration beats leave with the rejection flag
 in bit 127. The block is one flat level, `quartzite_puc`, on ASAP7 at
 1.0625 GHz (941 ps).
 
-![routed block of release 1.3, signing run 023](runs/023-route.png)
+![routed block of release 1.4, signing run 024](runs/024-route.png)
 
-The routed block of release 1.3 (signing run 023): the input port and
+The routed block of release 1.4 (signing run 024): the input port and
 `puc_flow` in the west strip, the three lanes in columns under their
 history SRAMs along the north edge, the output port in the east strip.
 
 ## Targets and results
 
-The latest signed-off release is 1.3. Every figure below comes from its
-signing run 023 on a clean clone of commit 7be6039, by the `signoff`
-command or by the own checks that `make signoff` runs after it.
+The latest signed-off release is 1.4. Every figure below comes from its
+signing run 024 (clean clone of 2c451d1, continued at e65fa54 from its
+routed database; `runs/024-release-1.4.rst`), by the `signoff` command or
+by the own checks that `make signoff` runs after it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +27.8 ps, routed, extracted (estimate) | sign-off `slack` |
-| hold at FF, both modes | no violation; release 1.3: at least +7 ps | hold slack +11.8 ps in functional and +11.8 ps in shift mode (estimate) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +24.7 ps, routed, extracted (estimate) | sign-off `slack` |
+| hold at FF, both modes | no violation; at least +7 ps kept | hold slack +10.4 ps in functional and +10.4 ps in shift mode (estimate) | sign-off `slack` |
+| SRAM setup and hold checks | the typical view's 50 ps derated by 10% | 55 ps checked at SS and FF, both modes | SDCs (`-cell_check`), sign-off `slack` |
 | rejection flag in bit 127 of every forwarded configuration beat | 1 for N = 0 or d outside 1 to 64, whatever the host sent | every configuration beat of 12 bench runs, each against the reference model's forwarded beat | bench `test=config` under sign-off, `check-flag-mutants` (9 of 9 caught) |
-| bin latency, port registers included | fixed, at most 20 cycles (goal: at least 20) | 20 cycles for every beat of the workload | bench `test=workload` under sign-off, `goals` |
+| bin latency, port registers included | fixed, at most 20 cycles (goal: at least 20) | 20 cycles for every beat of the workload, and after cut rows and runs of 1 to 16 configuration beats | bench `test=workload`, `test=cuts`, `test=phases` under sign-off, `goals`; control test soak |
 | group throughput | 16,384 cycles (goal: at least 16,384) | 16,384 cycles | bench `test=workload`, `goals` |
-| bit-exact against the reference model | every bin | every bin of 12 bench runs, on RTL and both netlists | sign-off `bench`, `gatesim` |
+| bit-exact against the reference model | every bin | every bin of 12 bench runs, on RTL and both netlists, with an SRAM model that gives other data while its read enable is low; the 12 runs again with a holding model on RTL | sign-off `bench`, `gatesim`; `scripts/bench_hold.sh` |
 | final netlist against the RTL | equal | every register, output and SRAM input paired and equal | sign-off `rtl`, `equiv` |
-| regions (floorplan) | every unit in its region | 0 of 10,556 unit members outside (921 clones judged by their loads), densities 56.0 to 58.4% | own floorplan check, final database |
+| regions (floorplan) | every unit in its region | 0 of 11,457 unit members outside (1,114 clones judged by their loads), densities 56.1 to 66.2% | own floorplan check, final database |
 | recursion | closes in 16 cycles | 16 stages (loop0 to loop15) | RTL |
-| every loop and output stage, setup at SS | positive | worst loop stage loop0 +46.9 ps, out1 +124.7 ps (estimate) | own stage slack script |
-| size | about 50,000 cells, corrected to 97,000 at three lanes | 95,856 cells after synthesis | sign-off `size` |
+| every loop and output stage, setup at SS | positive | worst loop stage loop0 +50.6 ps, out1 +44.1 ps (estimate) | own stage slack script |
+| size | about 50,000 cells, corrected to 97,000 at three lanes; ceiling 100,000 | 95,851 cells after synthesis | sign-off `size` |
 | outline (goal) | die at most 27,996 um2 | 235.656 x 118.800 um (27,995.9 um2) | sign-off `goals` |
-| spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.30%) in 122 groups, 122 whole; every register within 14.9 um of one | own spare report |
+| spare cells | at least 1% of the cells, every register within 20 um of a whole group | 1,342 (1.28%) in 122 groups, 122 whole; every register within 14.6 um of one | own spare report |
 | fan-out of a register | at most 32 cell inputs | 32 at most | own fan-out check |
-| SLVT share | at most 28% | 2.0% of the standard cells | own Vt check |
-| clock skew at SS (plan target) | 30 ps | 45.4 ps (open, `signoff/pending`); FF 27.3 ps | own script |
-| clock insertion at SS (plan target) | 300 ps | 291.4 ps; FF 181.8 ps | own script |
-| clock slew at TT | at most 60 ps | 34.0 ps | sign-off `clocks` |
-| port skew | at most 47 ps | 16.9 ps at SS | sign-off `clocks` |
+| SLVT share | at most 28% | 1.9% of the standard cells | own Vt check |
+| clock skew at SS (plan target) | 30 ps | 51.0 ps (open, `signoff/pending`); FF 34.5 ps | own script |
+| clock insertion at SS (plan target) | 300 ps | 299.9 ps; FF 191.0 ps | own script |
+| clock slew at TT | at most 60 ps | 35.9 ps | sign-off `clocks` |
+| port skew | at most 47 ps | 19.5 ps | sign-off `clocks` |
 | slew at every corner | at most 320 ps | passed | sign-off `electrical` |
-| static IR drop per rail | within 2% | 0.65% (estimate) | sign-off `ir` |
-| power at the workload | recorded | 94.55 mW at TT (estimate) | sign-off `power` |
-| DRC and LVS | clean | clean; the deck ran on 58 of the die's 288 windows, and 69,679 markers in 16 rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | sign-off `drc`, `lvs`, `routing` |
+| static IR drop per rail | within 2% | 0.61% (estimate) | sign-off `ir` |
+| power at the workload | recorded | 93.67 mW at TT (estimate) | sign-off `power` |
+| DRC and LVS | clean | clean; 70,365 markers in 15 rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | sign-off `drc`, `lvs`, `routing` |
 | router markers | none | none in the route's report and none new in the ECO's whole-die check | own router marker check |
-| lines and branches covered | at least 90% | 98.4% and 97.7% | sign-off `coverage` |
+| lines and branches covered | at least 90% | 98.4% and 97.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| committed views equal the build | equal | abstract and four Liberty models equal | sign-off `rebuilt` |
-| timing models against the flat block | within 2 ps, every port, both modes | 0.46 ps at most over 282 ports, SS and FF, both modes | own read-back (`make model-check`) |
+| committed views equal the build | equal | abstract and four Liberty models equal | sign-off `rebuilt` (`--release`) |
+| timing models against the flat block | within 2 ps, every port, both modes | 282 ports within 2 ps at SS and FF, both modes | own read-back (`make model-check`) |
 
 Figures marked (estimate) rest on the history SRAM's typical-only Liberty
 view, which stands in at every corner (integration notes, section SRAMs).
@@ -64,6 +66,7 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 
 | release | signing run | commit that rebuilds it | RTL | verdict of the signing run |
 |---|---|---|---|---|
+| 1.4 | run 024 | e80af46 (flow inputs equal to 2c451d1's but the ECO's DRT-1231 retry, e65fa54) | 63d5832 | `signoff` step of make signoff (`--record`): 27 passed, `rebuilt` failed against release 1.3's views, which its own views then replaced; `--release` with the lock: SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults |
 | 1.3 | run 023 | 7be6039 | f8d1506 (the flag in `puc_in_port`) | SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record; `--release` with the lock: SIGNOFF PASS, 30 passed |
 | 1.2 | run 019 | 323d0da | 1636aed with the patches of `eco/config_flag` | SIGNOFF PASS, 29 passed; `--release` with the lock: 31 passed |
 | 1.1 | run 017 | 323d0da (run 019 rebuilt it equal to run 017) | 1636aed | SIGNOFF PASS, 28 passed; `--release` with the lock: 30 passed |
@@ -78,77 +81,90 @@ the release notes (`doc/releases.rst`), and every run has its record under
 
 ## Status
 
-Main carries the RTL, constraints and tests of release 1.4 (from commit
-63d5832), which mend three faults of release 1.3 and apply the SRAM's
-margin to its checks (specification, section Changes). Release 1.4 is not
-laid out and signed off yet, so the targets table above and the views are
-still those of release 1.3.
-
-Release 1.3 is signed off. Its signing run 023, `make signoff
-SIGNOFF_ARGS=--record RUN=023` on a clean clone of 7be6039, ended its
-`signoff` step with `SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, and `signoff run
-signoff/quartzite_puc.toml --release` on the same build with the locked
-limits gave `SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults`. `make signoff` as a whole exits 1 on the own clock check alone (`sign-off failed: check-clock`, skew at SS, open below). CI passed on a clean clone of
-7be6039 with an empty HOME (`ci: 12 passed, 0 failed`); the commits after
-it change records and documents only.
+Release 1.4 is signed off. It mends three faults of release 1.3 and
+applies the SRAM's margin to its checks (specification, section Changes):
+the catch-up rule wins back a lag of one or two cycles a cycle at a time,
+the bypass queue holds 12 configuration beats, the history unit keeps its
+own copy of the read field across a stall, and both SDCs derate the SRAM's
+setup and hold checks. Its signing run 024 started as `make signoff
+SIGNOFF_ARGS=--record RUN=024` on a clean clone of 2c451d1 and stopped in
+the ECO on a pin without access point (DRT-1231); the clone was
+fast-forwarded to e65fa54, which adds the ECO's retry, and `make handoff
+RUN=024` and `make signoff-checks SIGNOFF_ARGS=--record RUN=024` continued
+from its routed database, so release 1.4 has not been rebuilt from an empty
+folder at one commit. The `signoff` step gave `SIGNOFF FAIL quartzite_puc
+(not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen,
+antenna, levels, faults, record`: `rebuilt` ran before `make views` had put
+the build's views in place of release 1.3's. `signoff run
+signoff/quartzite_puc.toml --release` from this repository with the lock,
+on the same build with those views committed, gave `SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults`. `make
+signoff` exits 1 on the own clock and proof checks (both in
+`signoff/pending`) and, in the run, on the bad input of the stage slack
+check, whose expected line named a count of clones that changed (fixed in
+e80af46 and passed when run again). CI passed on a clean clone of f062c97
+with an empty HOME (`ci: 14 passed, 0 failed`); the commit after it changes
+only that bad input's expected line, and the later ones records and
+documents.
 
 Closed:
 
-- Releases 1.0 to 1.3, signed off by the `signoff` command from clean
-  checkouts (runs 015, 017, 019 and 023).
-- Release 1.3, RTL and tests: the rejection flag is part of `puc_in_port`,
-  with the model, the top-level testbench and the control unit test
-  (specification, section Changes). The control unit test sends N = 1, and
-  every bench run compares every forwarded configuration beat with 2,120
-  beats forwarded by the reference model (`tests/gen_config_vectors.py`).
-  The flag line's 9 mutants are all caught.
-- Release 1.3, regions: the input port and `puc_flow` in a west strip
-  (320 sites, 17.280 um), a column per lane under its macros (1,075, 1,076
-  and 1,070 sites) and the output port in an east strip (663 sites,
-  35.802 um), widths from run 019's final cell area at one common density
-  (specification, section Floorplan and power). Every cell is in a region
-  before global placement and before every legalization; a gate of no unit
-  stands where its cones begin and end, if they share one region. The
-  floorplan check found 0 of 10,556 unit members outside their regions (921 clones judged by their loads), densities 56.0 to 58.4% on run 023's final database, and it fails
-  on a register moved out.
-- Release 1.3, timing: setup +27.8 ps at SS and hold +11.8 ps at FF in
-  both modes (target +7 ps), against +13.5 and +3.1 ps in release 1.2; wire
-  411,810 um.
-- Release 1.3, the ECO: it extracts in a session of its own, routes only
-  the nets it touched against every other net's wiring, routes the nets of
-  any new marker of the router's whole-die check again, with their
-  neighbours within 0.5 um when those nets are routed already, and lists
-  the neighbours that its router moved. In run 023: 172 hold buffers, 586 nets routed, 0 new markers after the third route, 5 neighbours moved.
-- The timing models carry each input's capacitance range, and the model
-  read-back passes (0.46 ps at most over 282 ports).
-- Release 1.2's ECO, its configuration and views left main; they stay in
-  323d0da.
+- Releases 1.0 to 1.4, signed off by the `signoff` command (runs 015, 017,
+  019, 023 and 024; for 1.4 see above).
+- Release 1.4, fixed latency: a lag left by a cut row or by pauses is won
+  back, so beats sampled 256 cycles after the last cut or pause leave at
+  their due edge whatever follows, and beats near a cut leave at most two
+  cycles late (bench `test=cuts`, control test `cut_lag` and its 400-episode
+  soak with seeds 1 to 12, the cycle model). The reported stream leaves its
+  beat at E512.
+- Release 1.4, configuration runs: runs of 1 to 16 configuration beats
+  between groups keep credits 2, 3 and 3 cycles apart and every beat at 20
+  cycles at answer times of 2 to 8 cycles (bench `test=phases`, control test
+  `config_runs`). Each bypass entry loads through its own clock gate, which
+  keeps synthesis at 95,851 cells, under the specification's ceiling.
+- Release 1.4, history read: no result depends on the SRAM's read data
+  while its read enable is low; the sign-off's SRAM model gives other data
+  there, on which release 1.3's RTL fails `test=pauses +seed=1`, and CI also
+  runs every bench run with a model that holds.
+- Release 1.4, SRAM margin: the checks are 55 ps at SS and FF in both modes,
+  and timing is met with them (setup +24.7 ps, hold +10.4 ps).
+- Release 1.4, tests: each of the four changes has a test that fails on
+  release 1.3 and passes now (tb/README.rst, tests/ctrl/README.rst), and the
+  out_valid reset mutant that survived on the new RTL is caught by
+  `test=reset`. The ECO retries a route that stops on a pin without access
+  point with that pin's net.
+- Earlier releases: the rejection flag (1.2, in the RTL from 1.3), regions,
+  the ECO's neighbour rule and the models' input capacitance ranges (1.3).
+  No script or patch of an earlier ECO is left in main; release 1.2's stay
+  in 323d0da.
 
 Open:
 
-- Clock skew at SS: the plan's 30 ps is missed after four attempts, best
-  36.1 ps (run 014) and 36.7 ps in releases 1.1 and 1.2; release 1.3 keeps
-  the third attempt's tree, 45.4 ps at SS and 27.3 ps at FF in run
-  023 (own clock report), listed in `signoff/pending`. `make signoff`
-  therefore exits 1 on the own clock check.
-- The order tokens' paths still pass between the port strips more than
-  once (a gate that reads both strips and feeds both stays with its
-  loads); they meet timing in run 023.
-- The neighbour rule of the ECO routed one leaf net of the clock tree
-  again in run 023 (`clock_free_399`, within 0.5 um of a marker); the
-  rule does not leave clock nets out. Sign-off's `clocks` passed.
-- Hold at FF in releases 1.1 and 1.2 is +3.1 ps.
-- The fixed latency is promised for groups of whole bin rows. Around a row
-  that a group cuts short, beats can leave one or two cycles late, and the
-  block returns to the due edge within 256 cycles (interface, section
-  Latency and throughput).
+- Clock skew at SS: the plan's 30 ps is missed, 51.0 ps at SS and 34.5 ps
+  at FF in run 024 (own clock report; best 36.1 ps in run 014), listed in
+  `signoff/pending`. `make signoff` exits 1 on the own clock check.
+- The token FIFO proof does not close with the 12-entry bypass queue, so
+  the configuration-pop guard is not shown to be redundant (its mutant
+  survives); listed in `signoff/pending`, run in full by `make signoff`
+  (`check-proofs` fails) and reported as not run in CI
+  (`tests/proofs/README.rst`, Results).
+- Release 1.4 was continued from its routed database after the ECO fix
+  and not rebuilt from an empty folder at e80af46 (see above).
+- The east strip is the densest region, 66.2% on the final database
+  against 56.1 to 57.8% elsewhere; its width still follows run 019's areas.
+- The order tokens' paths pass between the port strips more than once; they
+  meet timing in run 024.
+- The ECO's neighbour rule does not leave clock nets out (run 024 routed
+  `clock_free_333` and a bypass entry's clock clone again); sign-off's
+  `clocks` passed.
+- The fixed latency is promised for groups of whole bin rows; around a cut
+  row beats can leave up to two cycles late (interface, section Latency
+  and throughput).
 - The flow's own reading of shift mode is partial (OpenSTA passes no rising
   edge through the kit's clock gates with their test enable high), so the
   flow judges shift hold with `scan_en` free and the shift models are
   written that way; sign-off times both modes in full.
 - The token proof models the three control units with their clock gates
-  ungated (argued by reading), resets at clock edges only, and functional
-  mode only (`tests/proofs/README.rst`).
+  ungated, resets at clock edges only, and functional mode only.
 - The `rst_n` arc of the models holds only under the hand-off SDC's
   `set_max_delay -ignore_clock_latency`; the assertion edge is not timed
   by either reading (integration notes, section Reset).
@@ -216,5 +232,5 @@ scripts/spare_power.tcl` gives the spares' own power.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | tests/ | unit tests, generated test inputs in tests/cases |
 | doc/ | specification, interface, integration notes, design review, release notes |
-| views/ | the abstract, timing models and manifest of release 1.3, generated by make handoff on run 022's build and copied by make views, and rebuilt equal by its signing run 023 (release 1.1's are in views/ and release 1.2's in views/config_flag of 323d0da) |
+| views/ | the abstract, timing models and manifest of release 1.4, generated by make handoff on run 024's build and copied by make views (release 1.3's are in views/ of 278c3f4, release 1.2's in views/config_flag of 323d0da) |
 | runs/ | run table, run records and layout pictures |
