@@ -206,8 +206,8 @@ configuration beats alike.
 The readout does not pause while it sends at the lanes' rate: every beat
 2 or 3 cycles after the one before and exactly 8 cycles after the one three
 before, so that the gaps repeat 2, 3, 3 in some phase. A readout that
-answers every credit within 8 cycles does not pause, even while the block
-holds credits back. Configuration beats between groups take their place in
+answers every credit after the same number of cycles, at most 8, does not
+pause, even while the block holds credits back. Configuration beats between groups take their place in
 that pattern like data beats. The peak detector does not pause while every
 due edge t + 20 finds an unused credit that the block sampled on
 ``out_credit`` at edge t + 18 or earlier.

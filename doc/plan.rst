@@ -88,14 +88,17 @@ and a carry vector, until the one carry-propagate add of the next stage.
    S(0) = 0, and S(b+1) = S(b) + r(b) - r(b-d), with r(b-d) = 0 for b < d.
    The sum is exact, so S never leaves 0 to 64 * 0xFFFF.
 
-Against -ln(1 - x), x = h/N * exp(S), in double precision, r is within one
-unit of 2^-14 for x below 0.95 and within about 3 units near full scale,
-where 1/(1 - x) magnifies the errors of the tables and of log2(e).
-``model/accuracy.py`` gives, over 200,000 draws of x uniform below the
-saturation point (0.9817), at most 0.74 units for x below 0.9, 0.97 units
-from 0.9 to 0.95 and 1.69 units above, and 2.38 units over 200,000 draws
-above 0.95. The largest errors known are 2.98 units at h = 1, N = 54519,
-S = 178354 and 2.56 units at h = 2, N = 41846, S = 162664 (x near 0.98).
+Against -ln(1 - x), x = h/N * exp(S), in double precision, the largest
+errors of r found are about 1.1 units of 2^-14 for x below 0.9, 1.7 units
+from 0.9 to 0.95 and 3.7 units near full scale, where 1/(1 - x) magnifies
+the errors of the tables and of log2(e). These are the largest found, not
+proven bounds. ``model/accuracy.py --search 4`` takes every bin with h = 1
+to 4, every N and every S with x from 0.5 to the saturation point (0.9817);
+its worst are 1.06 units at h = 1, N = 64666, S = 179750 (x = 0.8995),
+1.68 units at h = 1, N = 63981, S = 180469 (x = 0.9499) and 3.74 units at
+h = 1, N = 61744, S = 180424 (x = 0.9816). Below x = 0.5 only random draws
+were run: 0.55 units at most over 200,000 draws of x uniform below the
+saturation point.
 
 Piecewise-quadratic tables
 --------------------------

@@ -3,10 +3,13 @@
 
     python3 model/accuracy.py              random draws of r, and both tables exhaustively
     python3 model/accuracy.py --draws N    N random draws a set (default 200,000), seed 1
+    python3 model/accuracy.py --search H   every bin with h = 1 to H, every N and every S
+                                           with x from 0.5 to the saturation point
 """
 
 import argparse
 import math
+import multiprocessing
 import os
 import random
 
@@ -44,6 +47,41 @@ def draw(generator, low=0.0):
             return h, n, s
 
 
+def search_chunk(task):
+    """Worst error in each band at or above 0.5 for h, over N of one chunk and every S."""
+    h, first, last = task
+    worst = [(0.0, None) for _ in BANDS]
+    for n in range(first, last):
+        recip, k = reciprocal(n)
+        s_low = max(0, math.ceil(UNIT * math.log(0.5 * n / h))) if 0.5 * n > h else 0
+        s_high = min(64 * RATE_MAX, math.floor(UNIT * math.log(X_SATURATION * n / h)) + 1) if X_SATURATION * n > h else -1
+        for s in range(s_low, s_high + 1):
+            x = exact_x(h, n, s)
+            if x < 0.5 or x >= X_SATURATION:
+                continue
+            error = abs(rate(h, recip, k, s) - UNIT * -math.log1p(-x))
+            for index, (low, high) in enumerate(BANDS):
+                if low <= x < high and error > worst[index][0]:
+                    worst[index] = (error, (h, n, s, x))
+    return worst
+
+
+def search(largest_h, jobs):
+    """Every bin with h = 1 to largest_h, every N and every S with x from 0.5 to saturation."""
+    tasks = [(h, first, min(first + 512, 65536)) for h in range(1, largest_h + 1) for first in range(1, 65536, 512)]
+    worst = [(0.0, None) for _ in BANDS]
+    with multiprocessing.Pool(jobs) as pool:
+        for chunk in pool.imap_unordered(search_chunk, tasks):
+            for index, item in enumerate(chunk):
+                if item[1] is not None and item[0] > worst[index][0]:
+                    worst[index] = item
+    print(f"r against -ln(1 - h/N * exp(S)), every bin with h 1 to {largest_h}, N 1 to 65535 "
+          f"and x from 0.50 to {X_SATURATION:.5f}")
+    for (low, high), (error, case) in zip(BANDS, worst):
+        if case is not None:
+            print(f"  x in [{low:.2f}, {high:.4f}): worst {error:.2f} units of 2^-14 (h %d N %d S %d x %.4f)" % case)
+
+
 def table_errors():
     """Worst errors of both tables over every argument, in their output units."""
     exp_worst = 0.0
@@ -64,7 +102,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--draws", type=int, default=200000)
     parser.add_argument("--skip-tables", action="store_true")
+    parser.add_argument("--search", type=int, default=0, metavar="H")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+
+    if args.search:
+        search(args.search, args.jobs)
+        return
 
     # every band once from x uniform over the whole range, and the top band
     # again with every draw in it, where 1/(1 - x) magnifies the table errors
