@@ -101,10 +101,8 @@ on the same build with those views committed, gave `SIGNOFF PASS quartzite_puc: 
 signoff` exits 1 on the own clock and proof checks (both in
 `signoff/pending`) and, in the run, on the bad input of the stage slack
 check, whose expected line named a count of clones that changed (fixed in
-e80af46 and passed when run again). CI passed on a clean clone of f062c97
-with an empty HOME (`ci: 14 passed, 0 failed`); the commit after it changes
-only that bad input's expected line, and the later ones records and
-documents.
+e80af46 and passed when run again). CI passed on a clean clone of fa91fd6 with an empty HOME (`ci: 14 passed,
+0 failed`).
 
 Closed:
 
@@ -132,6 +130,12 @@ Closed:
   out_valid reset mutant that survived on the new RTL is caught by
   `test=reset`. The ECO retries a route that stops on a pin without access
   point with that pin's net.
+- Documents: the interface states when the readout and the peak detector
+  pause, how credits count, what a reset restores and the drain's bound;
+  the specification gives the accuracy of r as the largest errors found by
+  `model/accuracy.py --search 4` (every bin with h = 1 to 4, every N and
+  every S from x = 0.5): 1.06, 1.68 and 3.74 units of 2^-14 below 0.9, to
+  0.95 and near full scale; below x = 0.5 only random draws were run.
 - Earlier releases: the rejection flag (1.2, in the RTL from 1.3), regions,
   the ECO's neighbour rule and the models' input capacitance ranges (1.3).
   No script or patch of an earlier ECO is left in main; release 1.2's stay
