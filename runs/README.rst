@@ -18,10 +18,12 @@ and its hand-off views written again with the models' input capacitance,
 and run 023 is ``make signoff`` of release 1.3 on a clean clone of one
 commit (three earlier starts were stopped before the ECO stage). Run 024
 is make signoff of release 1.4 on a clean clone of one commit, stopped in
-the ECO and continued from its routed database one commit later. Run
+the ECO and continued from its routed database one commit later, and run
+025 is make signoff of release 1.4 from an empty folder at one commit,
+which did not give run 024's layout. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009, 011 to 019 and 022 to 024 give the ``signoff`` command's timing, the others
+to 009, 011 to 019 and 022 to 025 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
@@ -261,3 +263,12 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 0 (sign-off, router check)
      - 13,643
+   * - `025 <025-rebuild-1.4.rst>`_
+     - 63d5832
+     - make signoff on a clean clone of e80af46 from an empty folder; not equal to run 024 from the repair after the tree on; sign-off failed on ``rebuilt``; the ``signoff`` command's timing
+     - +24.8
+     - 0
+     - +11.2
+     - 0 (global route)
+     - 8 (ECO)
+     - 13,643.1

@@ -74,8 +74,9 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 
 A release is rebuilt with `make signoff SIGNOFF_ARGS=--record RUN=0NN`
 from a clean checkout of its commit, with `FLOW_HOME` naming the
-OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow repeats
-exactly at its fixed thread count (8). The history of each release is in
+OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow runs at a fixed
+thread count (8). It repeated release 1.1's and 1.3's builds exactly, but
+not release 1.4's: run 025 (see Status) gave another layout. The history of each release is in
 the release notes (`doc/releases.rst`), and every run has its record under
 `runs/`.
 
@@ -91,8 +92,8 @@ SIGNOFF_ARGS=--record RUN=024` on a clean clone of 2c451d1 and stopped in
 the ECO on a pin without access point (DRT-1231); the clone was
 fast-forwarded to e65fa54, which adds the ECO's retry, and `make handoff
 RUN=024` and `make signoff-checks SIGNOFF_ARGS=--record RUN=024` continued
-from its routed database, so release 1.4 has not been rebuilt from an empty
-folder at one commit. The `signoff` step gave `SIGNOFF FAIL quartzite_puc
+from its routed database. Run 025, the whole flow at e80af46 from an empty
+folder, did not give the same layout (Open, below). The `signoff` step gave `SIGNOFF FAIL quartzite_puc
 (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen,
 antenna, levels, faults, record`: `rebuilt` ran before `make views` had put
 the build's views in place of release 1.3's. `signoff run
@@ -151,8 +152,17 @@ Open:
   survives); listed in `signoff/pending`, run in full by `make signoff`
   (`check-proofs` fails) and reported as not run in CI
   (`tests/proofs/README.rst`, Results).
-- Release 1.4 was continued from its routed database after the ECO fix
-  and not rebuilt from an empty folder at e80af46 (see above).
+- Release 1.4 does not rebuild equal from committed files. Run 025, `make
+  signoff SIGNOFF_ARGS=--record RUN=025` on a clean clone of e80af46 from an
+  empty folder, equals run 024 up to the clock tree's SRAM branch; the
+  detailed placement in the repair after the tree then mirrors one cell
+  more from equal databases (32,560 against 32,559), the route and the ECO
+  differ, and the ECO leaves 8 router markers (own router marker check
+  fails). Its `signoff` step gave `SIGNOFF FAIL quartzite_puc (not signed
+  off): 27 passed; failed: rebuilt`, with the four Liberty models off from
+  the committed views by up to 0.8 ps and 1.3% of pin capacitance
+  (`runs/025-rebuild-1.4.rst`, `signoff/pending`). The signed-off layout
+  is run 024's; the cause inside the placer is not found.
 - The east strip is the densest region, 66.2% on the final database
   against 56.1 to 57.8% elsewhere; its width still follows run 019's areas.
 - The order tokens' paths pass between the port strips more than once; they
