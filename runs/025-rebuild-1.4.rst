@@ -59,11 +59,21 @@ markers, and the clock check failed as in run 024 (skew 50.6 ps at SS).
 The floorplan check passed (densities 56.1 to 66.3%) and so did the model
 read-back on this build's views.
 
+Repeat of the step
+------------------
+
+``flow/clock_repair.tcl`` was run once more by hand at 8 threads, from this
+run's ``cts/2_macro_clock.odb`` (byte-equal to run 024's), in a folder of
+its own: it mirrored 32,559 instances, and its ``3_repair.odb`` is byte for
+byte run 024's. The step's result therefore varies from run to run on equal
+input; two of three runs gave run 024's database.
+
 What it means
 -------------
 
 Release 1.4's signed-off layout is run 024's. ``make signoff`` at e80af46
-does not give it again: the detailed placement after the tree repair is not
+does not always give it again: the repair after the tree, most likely its
+``optimize_mirroring`` (the one line of its log that differs), is not
 repeatable from equal databases at 8 threads, and the route and the ECO
 that follow amplify one mirrored cell into a different layout, here with 8
 router markers the ECO leaves. The cause inside the placer is not found.

@@ -162,7 +162,9 @@ Open:
   off): 27 passed; failed: rebuilt`, with the four Liberty models off from
   the committed views by up to 0.8 ps and 1.3% of pin capacitance
   (`runs/025-rebuild-1.4.rst`, `signoff/pending`). The signed-off layout
-  is run 024's; the cause inside the placer is not found.
+  is run 024's. The same step repeated by hand from the same input gave
+  run 024's database byte for byte, so the step varies from run to run;
+  the cause inside the placer is not found.
 - The east strip is the densest region, 66.2% on the final database
   against 56.1 to 57.8% elsewhere; its width still follows run 019's areas.
 - The order tokens' paths pass between the port strips more than once; they
