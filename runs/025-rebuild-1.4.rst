@@ -57,7 +57,9 @@ its tolerance, for example the setup constraint of ``in_valid`` at SS
 items passed. Own checks: ``check-route`` failed on the ECO's 8 router
 markers, and the clock check failed as in run 024 (skew 50.6 ps at SS).
 The floorplan check passed (densities 56.1 to 66.3%) and so did the model
-read-back on this build's views.
+read-back on this build's views. make signoff as a whole ended ``sign-off failed: signoff
+signoff check-route check-clock check-proofs`` (the proof as listed in
+``signoff/pending``); the bad inputs and the flag mutants (9 of 9) passed.
 
 Repeat of the step
 ------------------
