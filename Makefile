@@ -15,6 +15,9 @@ PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
+# Python's string hashes are seeded per process unless pinned, and the
+# flow's Python steps must give the same result from the same input.
+export PYTHONHASHSEED := 0
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOOLS := $(shell { $(YOSYS) -V; $(OPENROAD) -version; } 2>&1 | tr '\n' ' ')
@@ -28,7 +31,7 @@ ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).gds
 HANDOFF := $(BUILD)/handoff/$(DESIGN).lef
 
-COMMON := flow/config.tcl flow/load.tcl flow/regions.tcl flow/flowdb.py
+COMMON := flow/config.tcl flow/load.tcl flow/regions.tcl flow/mirror.tcl flow/flowdb.py
 INPUTS_synth := design.json $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script
 INPUTS_floorplan := $(SYNTH) $(COMMON) flow/floorplan.tcl flow/scan_swap.py flow/outline.tcl \
   flow/regions.py flow/macros.py flow/pins.py flow/pdn.tcl

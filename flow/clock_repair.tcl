@@ -62,7 +62,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 assign_regions
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 write_db $out_dir/3_repair.odb
 

@@ -1,7 +1,9 @@
 # Flow settings for quartzite_puc on ASAP7, by stage
 
 set design quartzite_puc
-set thread_count 8
+# Results repeat at a fixed thread count; two runs of 7 side by side fit the
+# machine's 15 cores.
+set thread_count 7
 
 # Platform
 if {![info exists ::env(FLOW_HOME)]} {

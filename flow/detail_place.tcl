@@ -10,7 +10,7 @@ global_connect
 
 assign_regions
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,7 @@
 # Views and settings shared by every OpenROAD stage
 source flow/config.tcl
 source flow/regions.tcl
+source flow/mirror.tcl
 set_thread_count $thread_count
 
 # The kit's views disagree on a few arcs between corners (STA-1111) and

@@ -75,7 +75,7 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 A release is rebuilt with `make signoff SIGNOFF_ARGS=--record RUN=0NN`
 from a clean checkout of its commit, with `FLOW_HOME` naming the
 OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow runs at a fixed
-thread count (8). It repeated release 1.1's and 1.3's builds exactly, but
+thread count (7). It repeated release 1.1's and 1.3's builds exactly, but
 not release 1.4's: run 025 (see Status) gave another layout. The history of each release is in
 the release notes (`doc/releases.rst`), and every run has its record under
 `runs/`.
