@@ -11,15 +11,22 @@ Release 1.4
 
 Release 1.4 is a new layout of the same block in the same outline, at the
 same targets, with three faults of release 1.3 mended and the SRAM's margin
-applied to its checks (specification, section Changes). Its signing run is
-run 024 (``runs/024-release-1.4.rst``): ``make signoff
+applied to its checks (specification, section Changes). It is not signed
+off: no ``make signoff`` run from a clean checkout has given SIGNOFF PASS
+for it. Its views come from run 024 (``runs/024-release-1.4.rst``): ``make signoff
 SIGNOFF_ARGS=--record RUN=024`` on a clean clone of 2c451d1 stopped in the
 ECO on a pin without access point, and after the clone was fast-forwarded
 to e65fa54, which adds the ECO's retry, ``make handoff`` and ``make
 signoff-checks`` continued from its routed database. ``signoff run
 signoff/quartzite_puc.toml --release`` on that build, with the locked limits
 and the renewed ``runs/signoff.csv``, gave ``SIGNOFF PASS quartzite_puc: 30
-passed; not applicable: frozen, antenna, levels, faults``.
+passed; not applicable: frozen, antenna, levels, faults``. Run 025, ``make
+signoff`` on a clean clone of e80af46 from an empty folder, gave another
+layout and ended ``SIGNOFF FAIL`` (``rebuilt``;
+``runs/025-rebuild-1.4.rst``), because OpenROAD's ``optimize_mirroring``
+orders nets of equal length by where they lie in memory. Since 4d04f09 the
+flow flips cells in an order fixed by the database; its layout is not yet
+built.
 
 What changed from 1.3:
 
@@ -43,9 +50,10 @@ What changed from 1.3:
 - **ECO.** A route that stops on a pin without access point gives that
   pin's net to the touched nets and routes again.
 
-Open: the clock skew at SS (51.0 ps against the plan's 30 ps) and the token
-proof, which does not close with the 12-entry bypass queue (both in
-``signoff/pending``).
+Open: the sign-off itself (above; ``rebuilt_repeat`` in
+``signoff/pending``), the clock skew at SS (51.0 ps against the plan's 30
+ps) and the token proof, which does not close with the 12-entry bypass
+queue (both in ``signoff/pending``).
 
 Release 1.3
 -----------

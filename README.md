@@ -21,10 +21,12 @@ history SRAMs along the north edge, the output port in the east strip.
 
 ## Targets and results
 
-The latest signed-off release is 1.4. Every figure below comes from its
-signing run 024 (clean clone of 2c451d1, continued at e65fa54 from its
-routed database; `runs/024-release-1.4.rst`), by the `signoff` command or
-by the own checks that `make signoff` runs after it.
+Release 1.4 is not signed off: no `make signoff` run from a clean
+checkout has given SIGNOFF PASS for it (Status). The latest signed-off
+release is 1.3. Every figure below comes from run 024, release 1.4's
+layout (clean clone of 2c451d1, continued at e65fa54 from its routed
+database; `runs/024-release-1.4.rst`), by the `signoff` command or by the
+own checks that `make signoff` runs after it.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,7 +68,7 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 
 | release | signing run | commit that rebuilds it | RTL | verdict of the signing run |
 |---|---|---|---|---|
-| 1.4 | run 024 | e80af46 (flow inputs equal to 2c451d1's but the ECO's DRT-1231 retry, e65fa54) | 63d5832 | `signoff` step of make signoff (`--record`): 27 passed, `rebuilt` failed against release 1.3's views, which its own views then replaced; `--release` with the lock: SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults |
+| 1.4 (not signed off) | none; run 024 made its views | none: e80af46 gave another layout (run 025) | 63d5832 | run 024's `signoff` step of make signoff (`--record`): 27 passed, `rebuilt` failed against release 1.3's views, which its own views then replaced; `--release` with the lock on that build: SIGNOFF PASS quartzite_puc: 30 passed; run 025 at e80af46: SIGNOFF FAIL, 27 passed, `rebuilt` failed |
 | 1.3 | run 023 | 7be6039 | f8d1506 (the flag in `puc_in_port`) | SIGNOFF PASS quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record; `--release` with the lock: SIGNOFF PASS, 30 passed |
 | 1.2 | run 019 | 323d0da | 1636aed with the patches of `eco/config_flag` | SIGNOFF PASS, 29 passed; `--release` with the lock: 31 passed |
 | 1.1 | run 017 | 323d0da (run 019 rebuilt it equal to run 017) | 1636aed | SIGNOFF PASS, 28 passed; `--release` with the lock: 30 passed |
@@ -75,14 +77,19 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 A release is rebuilt with `make signoff SIGNOFF_ARGS=--record RUN=0NN`
 from a clean checkout of its commit, with `FLOW_HOME` naming the
 OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow runs at a fixed
-thread count (7). It repeated release 1.1's and 1.3's builds exactly, but
+thread count (7 since 4d04f09, 8 before). It repeated release 1.1's and 1.3's builds exactly, but
 not release 1.4's: run 025 (see Status) gave another layout. The history of each release is in
 the release notes (`doc/releases.rst`), and every run has its record under
 `runs/`.
 
 ## Status
 
-Release 1.4 is signed off. It mends three faults of release 1.3 and
+Release 1.4 is not signed off. The specification (section Verification
+and sign-off) signs a design off when one `make signoff` run from a clean
+checkout gives SIGNOFF PASS, and no such run has done so for release 1.4:
+run 024 passed only in a separate `signoff --release` after its views were
+committed, and run 025, the whole flow at one commit, ended SIGNOFF FAIL
+because the flow did not repeat run 024's layout. Release 1.4 mends three faults of release 1.3 and
 applies the SRAM's margin to its checks (specification, section Changes):
 the catch-up rule wins back a lag of one or two cycles a cycle at a time,
 the bypass queue holds 12 configuration beats, the history unit keeps its
@@ -107,8 +114,8 @@ e80af46 and passed when run again). CI passed on a clean clone of c61c6c7 with a
 
 Closed:
 
-- Releases 1.0 to 1.4, signed off by the `signoff` command (runs 015, 017,
-  019, 023 and 024; for 1.4 see above).
+- Releases 1.0 to 1.3, signed off by the `signoff` command (runs 015, 017,
+  019 and 023).
 - Release 1.4, fixed latency: a lag left by a cut row or by pauses is won
   back, so beats sampled 256 cycles after the last cut or pause leave at
   their due edge whatever follows, and beats near a cut leave at most two
@@ -161,10 +168,13 @@ Open:
   fails). Its `signoff` step gave `SIGNOFF FAIL quartzite_puc (not signed
   off): 27 passed; failed: rebuilt`, with the four Liberty models off from
   the committed views by up to 0.8 ps and 1.3% of pin capacitance
-  (`runs/025-rebuild-1.4.rst`, `signoff/pending`). The signed-off layout
-  is run 024's. The same step repeated by hand from the same input gave
-  run 024's database byte for byte, so the step varies from run to run;
-  the cause inside the placer is not found.
+  (`runs/025-rebuild-1.4.rst`, `signoff/pending`). The cause is
+  OpenROAD's `optimize_mirroring`: its order among nets of equal length
+  follows where the nets lie in memory, and three repeats of that step from
+  run 024's input flipped 32,560, 32,560 and 32,559 cells. Since 4d04f09
+  the flow flips cells in an order fixed by the database
+  (`flow/mirror.tcl`); the layout of that flow is not yet built, so release
+  1.4 has no commit that rebuilds it and is not signed off.
 - The east strip is the densest region, 66.2% on the final database
   against 56.1 to 57.8% elsewhere; its width still follows run 019's areas.
 - The order tokens' paths pass between the port strips more than once; they
@@ -248,5 +258,5 @@ scripts/spare_power.tcl` gives the spares' own power.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | tests/ | unit tests, generated test inputs in tests/cases |
 | doc/ | specification, interface, integration notes, design review, release notes |
-| views/ | the abstract, timing models and manifest of release 1.4, generated by make handoff on run 024's build and copied by make views (release 1.3's are in views/ of 278c3f4, release 1.2's in views/config_flag of 323d0da) |
+| views/ | the abstract, timing models and manifest of release 1.4 (not signed off), generated by make handoff on run 024's build and copied by make views (release 1.3's are in views/ of 278c3f4, release 1.2's in views/config_flag of 323d0da) |
 | runs/ | run table, run records and layout pictures |
