@@ -61,4 +61,4 @@ foreach vt {L R SL} {
 set eco_hold_margin 12
 set eco_hold_pass 8
 # Routes of the touched nets; a marker's held nets join the next one.
-set eco_route_attempts 3
+set eco_route_attempts 6

@@ -298,9 +298,14 @@ proc nets_near {block touched location margin} {
 # route repeats exactly from the same nets: on run 022, attempt 3 gave
 # attempt 2's five markers on one routed net (net16743, two VIA23 8 nm
 # apart on M3). So when every net of the new markers is routed already,
-# the untouched nets with wiring within eco_marker_margin of a marker lose
-# their wires too, and when there is no such net either, the attempts end.
+# the untouched nets with wiring within a margin of a marker lose their
+# wires too. The margin starts at eco_marker_margin and doubles each time it
+# is used or finds no net, up to eco_marker_margin_max: on run 025, the 57
+# nets within 0.5 um of attempt 2's six new markers were routed again, and
+# attempt 3 left eight, seven of them within 0.1 um of (209.47, 27.41) um.
+# When no net lies within the largest margin, the attempts end.
 set eco_marker_margin 0.5
+set eco_marker_margin_max 4.0
 exec env DB=$::env(ROUTE_DB) OUT=$out_dir/check_routed.rpt openroad -no_init -exit flow/eco_check.tcl \
   >& $out_dir/3_check_routed.log
 set routed_markers {}
@@ -380,15 +385,20 @@ for {set attempt 1} {1} {incr attempt} {
     $attempt [llength [markers $out_dir/drc.rpt]] [llength $new_markers] [llength $added]]
   if {[llength $new_markers] == 0 || $attempt >= $eco_route_attempts} break
   if {[llength $added] == 0} {
-    foreach marker $new_markers {
-      foreach name [nets_near $block $touched [lindex $marker 2] $eco_marker_margin] {
-        if {$name ni $added} {
-          lappend added $name
+    while {1} {
+      foreach marker $new_markers {
+        foreach name [nets_near $block $touched [lindex $marker 2] $eco_marker_margin] {
+          if {$name ni $added} {
+            lappend added $name
+          }
         }
       }
+      set margin_used $eco_marker_margin
+      set eco_marker_margin [expr {min(2.0 * $eco_marker_margin, $eco_marker_margin_max)}]
+      if {[llength $added] > 0 || $margin_used >= $eco_marker_margin_max} break
     }
     puts [format "ECO route attempt %d: every net of its new markers is routed already; %d untouched nets within %.1f um of them: %s" \
-      $attempt [llength $added] $eco_marker_margin [join $added { }]]
+      $attempt [llength $added] $margin_used [join $added { }]]
     if {[llength $added] == 0} {
       puts "ECO route attempt $attempt: a further attempt would repeat this one, so the attempts end"
       break
