@@ -109,7 +109,7 @@ on the same build with those views committed, gave `SIGNOFF PASS quartzite_puc: 
 signoff` exits 1 on the own clock and proof checks (both in
 `signoff/pending`) and, in the run, on the bad input of the stage slack
 check, whose expected line named a count of clones that changed (fixed in
-e80af46 and passed when run again). CI passed on a clean clone of c61c6c7 with an empty HOME (`ci: 14 passed,
+e80af46 and passed when run again). CI passed on a clean clone of 31e846b with an empty HOME (`ci: 14 passed,
 0 failed`); the commits after it change only records and documents.
 
 Closed:
