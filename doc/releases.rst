@@ -11,22 +11,27 @@ Release 1.4
 
 Release 1.4 is a new layout of the same block in the same outline, at the
 same targets, with three faults of release 1.3 mended and the SRAM's margin
-applied to its checks (specification, section Changes). It is not signed
-off: no ``make signoff`` run from a clean checkout has given SIGNOFF PASS
-for it. Its views come from run 024 (``runs/024-release-1.4.rst``): ``make signoff
-SIGNOFF_ARGS=--record RUN=024`` on a clean clone of 2c451d1 stopped in the
-ECO on a pin without access point, and after the clone was fast-forwarded
-to e65fa54, which adds the ECO's retry, ``make handoff`` and ``make
-signoff-checks`` continued from its routed database. ``signoff run
-signoff/quartzite_puc.toml --release`` on that build, with the locked limits
-and the renewed ``runs/signoff.csv``, gave ``SIGNOFF PASS quartzite_puc: 30
-passed; not applicable: frozen, antenna, levels, faults``. Run 025, ``make
-signoff`` on a clean clone of e80af46 from an empty folder, gave another
-layout and ended ``SIGNOFF FAIL`` (``rebuilt``;
-``runs/025-rebuild-1.4.rst``), because OpenROAD's ``optimize_mirroring``
-orders nets of equal length by where they lie in memory. Since 4d04f09 the
-flow flips cells in an order fixed by the database; its layout is not yet
-built.
+applied to its checks (specification, section Changes). It is built by the
+flow at 31e846b: runs 026 and 027, ``make signoff SIGNOFF_ARGS=--record``
+on two clean clones of that commit, gave the same build: equal final DEF,
+abstract, timing models, netlist and parasitics, and a GDS that differs
+only in its date records (``runs/026-027-release-1.4.rst``). Run 026's
+views are committed at d0d987f, the commit that rebuilds the release. On
+run 027's build, with its checkout moved to d0d987f and no stage run
+again, ``make signoff-checks`` ran the ``signoff`` command: ``SIGNOFF PASS
+quartzite_puc: 28 passed; not applicable: lock, frozen, antenna, levels,
+faults, record``, with ``rebuilt`` comparing run 026's views against run
+027's build; ``signoff run signoff/quartzite_puc.toml --release`` with the
+locked limits on the same build gave ``SIGNOFF PASS quartzite_puc: 30 passed; not applicable: frozen, antenna, levels, faults``. Setup +32.3 ps at
+SS, hold +11.7 ps at FF in both modes, 95,851 cells, 93.67 mW. ``make
+signoff`` from a clean checkout of d0d987f or a later commit has not been
+run, so release 1.4 is not yet signed off by one such run.
+
+An earlier layout of release 1.4, run 024, passed ``signoff --release``
+after its views were committed, but run 025, ``make signoff`` at e80af46,
+did not repeat it (``runs/025-rebuild-1.4.rst``): OpenROAD's
+``optimize_mirroring`` takes nets of equal length in memory order. Since
+4d04f09 the flow flips cells in an order fixed by the database.
 
 What changed from 1.3:
 
@@ -46,14 +51,18 @@ What changed from 1.3:
   other data there, and every bench run is repeated with a holding model.
 - **SRAM margin.** Both SDCs derate the SRAM's setup and hold checks by 10%
   (``-cell_check``), 55 ps at SS and FF; timing is met with them (setup
-  +24.7 ps at SS, hold +10.4 ps at FF).
+  +32.3 ps at SS, hold +11.7 ps at FF).
 - **ECO.** A route that stops on a pin without access point gives that
   pin's net to the touched nets and routes again.
 
-Open: the sign-off itself (above; ``rebuilt_repeat`` in
-``signoff/pending``), the clock skew at SS (51.0 ps against the plan's 30
-ps) and the token proof, which does not close with the 12-entry bypass
-queue (both in ``signoff/pending``).
+- **Repeatable build.** Cells are flipped in an order fixed by the database
+  in place of ``optimize_mirroring``, the flow's Python steps run with a
+  pinned hash seed, and the ECO widens its rip-up around markers that stay.
+
+Open: the ``make signoff`` run from a clean checkout of the views' commit
+(above; ``release_run`` in ``signoff/pending``), the clock skew at SS
+(51.7 ps against the plan's 30 ps) and the token proof, which does not
+close with the 12-entry bypass queue (both in ``signoff/pending``).
 
 Release 1.3
 -----------

@@ -79,3 +79,8 @@ does not always give it again: the repair after the tree, most likely its
 repeatable from equal databases at 8 threads, and the route and the ECO
 that follow amplify one mirrored cell into a different layout, here with 8
 router markers the ECO leaves. The cause inside the placer is not found.
+
+Found later: the step that varies is ``optimize_mirroring`` itself, whose
+order among nets of equal length follows memory addresses; release 1.4
+was not signed off by run 024's ``--release`` alone, since no ``make
+signoff`` run from a clean checkout passed. See ``026-027-release-1.4.rst``.

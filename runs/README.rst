@@ -20,10 +20,14 @@ commit (three earlier starts were stopped before the ECO stage). Run 024
 is make signoff of release 1.4 on a clean clone of one commit, stopped in
 the ECO and continued from its routed database one commit later, and run
 025 is make signoff of release 1.4 from an empty folder at one commit,
-which did not give run 024's layout. Run
+which did not give run 024's layout. Runs 026 and 027 are make signoff
+of release 1.4 on two clean clones of one commit, side by side, which
+gave the same build; run 026's ECO was run again after the kernel stopped
+it for memory, and run 027's sign-off ran one commit later, once run
+026's views were committed. Run
 009 is a stand-in netlist through the whole flow, and run 010 the
 clock-tree stage alone on the placement of run 008. Runs 004, 005, 007
-to 009, 011 to 019 and 022 to 025 give the ``signoff`` command's timing, the others
+to 009, 011 to 019, 022 to 025 and 027 give the ``signoff`` command's timing, the others
 the flow's own reports. Timing is at SS (setup) and FF (hold) with the
 derates and the uncertainty of the functional SDC, taken at the last stage
 reached.
@@ -31,7 +35,7 @@ At placement the clocks are ideal and hold is before any repair. Once
 routed, the clocks are propagated and the parasitics extracted. Area is
 standard-cell area at that stage, taps, fill and macros aside.
 ``signoff.csv`` holds the main figures written by the ``signoff`` command
-(``make signoff SIGNOFF_ARGS=--record``): ``quartzite_puc`` from run 024
+(``make signoff SIGNOFF_ARGS=--record``): ``quartzite_puc`` from run 027
 (release 1.4), and ``quartzite_puc_config_flag`` from run 019 (release
 1.2, whose configuration is in 323d0da).
 
@@ -272,3 +276,21 @@ standard-cell area at that stage, taps, fill and macros aside.
      - 0 (global route)
      - 8 (ECO)
      - 13,643.1
+   * - `026 <026-027-release-1.4.rst>`_
+     - 63d5832
+     - make signoff on a clean clone of 31e846b, the ECO run again after it was stopped for memory; build equal to run 027's; the flow's own final timing
+     - +32.3
+     - 0
+     - +11.7
+     - 0 (global route)
+     - 0 (ECO's whole-die check)
+     - 13,639.9
+   * - `027 <026-027-release-1.4.rst>`_
+     - 63d5832
+     - make signoff on a clean clone of 31e846b, sign-off at d0d987f with run 026's views (SIGNOFF PASS); the ``signoff`` command's timing
+     - +32.3
+     - 0
+     - +11.7
+     - 0 (global route)
+     - 0 (sign-off, router check)
+     - 13,640
