@@ -27,11 +27,8 @@ SS, hold +11.7 ps at FF in both modes, 95,851 cells, 93.67 mW. ``make
 signoff`` from a clean checkout of d0d987f or a later commit has not been
 run, so release 1.4 is not yet signed off by one such run.
 
-An earlier layout of release 1.4, run 024, passed ``signoff --release``
-after its views were committed, but run 025, ``make signoff`` at e80af46,
-did not repeat it (``runs/025-rebuild-1.4.rst``): OpenROAD's
-``optimize_mirroring`` takes nets of equal length in memory order. Since
-4d04f09 the flow flips cells in an order fixed by the database.
+An earlier layout of release 1.4 (run 024) was not repeated by ``make
+signoff`` (run 025) and is replaced by this one.
 
 What changed from 1.3:
 

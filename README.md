@@ -76,11 +76,8 @@ They stay estimates until the SRAM has views of its own at SS and FF.
 A release is rebuilt with `make signoff SIGNOFF_ARGS=--record RUN=0NN`
 from a clean checkout of its commit, with `FLOW_HOME` naming the
 OpenROAD-flow-scripts tree that holds the ASAP7 platform. The flow runs at a fixed
-thread count (7 since 4d04f09, 8 before). It repeated release 1.1's and 1.3's builds exactly.
-Run 025 did not repeat run 024's build of release 1.4. The cause was
-OpenROAD's `optimize_mirroring`, whose result depends on memory order, and
-since 4d04f09 the flow flips cells in an order fixed by the database. With
-that change, runs 026 and 027 gave the same build of release 1.4. The history of each release is in
+thread count (7). It repeated release 1.1's and 1.3's builds exactly, and
+runs 026 and 027 gave the same build of release 1.4. The history of each release is in
 the release notes (`doc/releases.rst`), and every run has its record under
 `runs/`.
 
