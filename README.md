@@ -109,7 +109,7 @@ back a lag of one or two cycles a cycle at a time, the bypass queue holds
 field across a stall, and both SDCs derate the SRAM's setup and hold
 checks. `make signoff-checks` exits 1 on the own clock and proof checks,
 both in `signoff/pending`; the other own checks passed. CI passed on a
-clean clone of d0d987f with an empty HOME (`ci: 14 passed, 0 failed`).
+clean clone of 73fc855 with an empty HOME (`ci: 14 passed, 0 failed`).
 The commits after it change only records and documents.
 
 Closed:
